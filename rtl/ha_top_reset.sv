@@ -1,0 +1,41 @@
+module ha_top_reset (
+  input  logic       clk,
+  input  logic       rst_n,
+  output logic [3:0] slice_rst_n,
+  output logic       order_rst_n,
+  output logic       core_rst_n,
+  output logic       csr_rst_n,
+  output logic       csr_port_rst_n
+);
+
+  logic sync_rst_n;
+
+  // only asynchronous input of the agent
+  ha_sync2 u_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (sync_rst_n)
+  );
+
+  // one registered copy per destination, kept apart for placement
+  (* keep *) logic [3:0] slice_copy_n;
+  (* keep *) logic       order_copy_n;
+  (* keep *) logic       core_copy_n;
+  (* keep *) logic       csr_copy_n;
+  (* keep *) logic       csr_port_copy_n;
+
+  always_ff @(posedge clk) begin
+    slice_copy_n    <= {4{sync_rst_n}};
+    order_copy_n    <= sync_rst_n;
+    core_copy_n     <= sync_rst_n;
+    csr_copy_n      <= sync_rst_n;
+    csr_port_copy_n <= sync_rst_n;
+  end
+
+  assign slice_rst_n    = slice_copy_n;
+  assign order_rst_n    = order_copy_n;
+  assign core_rst_n     = core_copy_n;
+  assign csr_rst_n      = csr_copy_n;
+  assign csr_port_rst_n = csr_port_copy_n;
+
+endmodule
