@@ -1,0 +1,64 @@
+{
+  "top": "ha_top",
+  "files": [
+    "rtl/ha_skid.sv",
+    "rtl/ha_clock_gate.sv",
+    "rtl/ha_keep_ao22.sv",
+    "rtl/ha_sync2.sv",
+    "rtl/ha_sram_payload.sv",
+    "rtl/ha_sram_wait.sv",
+    "rtl/ha_slice_*.sv",
+    "rtl/ha_slice.sv",
+    "rtl/ha_sram_line.sv",
+    "rtl/ha_order_*.sv",
+    "rtl/ha_order.sv",
+    "rtl/ha_csr*.sv",
+    "rtl/ha_top_*.sv",
+    "rtl/ha_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ha_top_tb",
+    "files": [
+      "tb/ha_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ha_model.py",
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ha_top/config.mk",
+    "sdc": [
+      "constraints/ha_top_func.sdc",
+      "constraints/ha_top_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,42 @@
+include = "signoff/ha_order.limits.toml"
+design = "designs/ha_order.json"
+
+[files]
+synth = "build/ha_order/1_synth.v"
+odb = "build/ha_order/6_final.odb"
+gds = "build/ha_order/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ha_order_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ha_order_shift.sdc"]
+
+# partition budgets, derived in the plan's port budget section
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after placement"

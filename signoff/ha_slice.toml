@@ -1,0 +1,56 @@
+include = "signoff/ha_slice.limits.toml"
+design = "designs/ha_slice.json"
+
+[files]
+synth = "build/ha_slice/1_synth.v"
+odb = "build/ha_slice/6_final.odb"
+gds = "build/ha_slice/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ha_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ha_slice_shift.sdc"]
+
+# partition budgets, derived in the plan's port budget section
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after placement"
+
+[[extra_bench]]
+top = "ha_slice_e24_tb"
+files = ["tb/ha_slice_bench.sv", "tb/ha_slice_e24_tb.sv"]
+plusargs = ["+test=random +seed=3"]
+
+[[extra_bench]]
+top = "ha_slice_e48_tb"
+files = ["tb/ha_slice_bench.sv", "tb/ha_slice_e48_tb.sv"]
+plusargs = ["+test=random +seed=4"]
