@@ -30,7 +30,15 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=random +seed=1"
+      "+test=memory",
+      "+test=forward",
+      "+test=skid",
+      "+test=order",
+      "+test=pressure",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

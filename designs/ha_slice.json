@@ -32,7 +32,16 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=random +seed=1"
+      "+test=capacity",
+      "+test=lines",
+      "+test=wake",
+      "+test=race",
+      "+test=forward",
+      "+test=order",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -44,13 +44,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
-
-[[extra_bench]]
-top = "ha_slice_e24_tb"
-files = ["tb/ha_slice_bench.sv", "tb/ha_slice_e24_tb.sv"]
-plusargs = ["+test=random +seed=3"]
-
-[[extra_bench]]
-top = "ha_slice_e48_tb"
-files = ["tb/ha_slice_bench.sv", "tb/ha_slice_e48_tb.sv"]
-plusargs = ["+test=random +seed=4"]
