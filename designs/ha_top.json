@@ -38,7 +38,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=conflict",
+      "+test=nack",
+      "+test=stall +seed=1",
+      "+test=stall +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=reset",
+      "+test=csr +seed=1",
+      "+test=csr +seed=2 +phase"
     ]
   },
   "spec": "doc/interface.rst",
