@@ -28,7 +28,7 @@ named by its plusargs.
      - Requests to lines X and Y reach a slice one cycle apart. Both pick free entry 4, because the first writes it only in the next stage. Back-to-back parks take one node.
      - serious
      - The match and the entry, node and line picks also see the request committed in the next stage.
-     - slice bench ``+test=bypass`` (back-to-back requests to one line and to two lines, back-to-back parks), the pipeline model in ``make model``. Planned.
+     - slice bench ``+test=race`` (requests to one line on consecutive cycles, which must give ACCEPT then PARK on the same entry, consecutive requests to other lines on different entries, back-to-back parks), the pipeline model in ``make model``.
    * - DR-2
      - A transaction served by a forward issues no memory read, and only memory data reported arrival, so it never released. Counting forward beats sent instead released a line whose beat was still in the skid buffer.
      - serious
@@ -38,12 +38,12 @@ named by its plusargs.
      - An entry releases with an empty list while a request to its line parks on it. Nothing wakes the parked request and its node leaks. A woken head that needs a new entry is NACKed for a full tracker.
      - serious
      - At release the entry is freed, or it keeps its address and list and takes the woken head. A request that matched an entry in the cycle it was freed is decided again as a new request.
-     - slice bench ``+test=release_race`` (last ack and a request to the same line in one cycle, release with one and with several parked requests), both models in ``make model``. Planned.
+     - slice bench ``+test=race`` (a same-line request from 4 cycles before to 4 cycles after the entry's last ack, with an empty and with a non-empty list, each request served and every entry and node free again afterwards), slice bench ``+test=wake`` (release with one, several and 17 to 19 parked requests on every entry), both models in ``make model``.
    * - DR-4
      - With ``ENTRIES`` = 40, entries 3 and 35 map to one line and payload row 35 overwrites row 3. At 48 the buffer needs 192 lines.
      - serious
      - Each slice allocates its 32 lines from a pool apart from its entries and NACKs a data request when the pool is empty. Payload rows 32 and up are flops. An elaboration assertion holds ``ENTRIES`` to 24 to 48.
-     - slice bench ``+test=line_pool`` at the chosen ``ENTRIES``, and the slice bench built at ``ENTRIES`` 24 and 48. Planned.
+     - slice bench ``+test=lines`` (line pool exhausted) and ``+test=capacity`` (every entry taken and released, payload rows 32 and up included), at the chosen ``ENTRIES`` and at 24 and 48 in ``make entries``.
    * - DR-5
      - A divider started by reset put the CSR edge one core cycle off the SoC's half the time, leaving 188 ps of a 2.222 ns path. Held in reset, it gave the CSR flops no edge to reset on.
      - serious
@@ -58,7 +58,7 @@ named by its plusargs.
      - Under A1 the new request wins once, but the woken head existed only on the SRAM's read data and its node was freed, so it was lost. A spare ``AO22x1`` on the select cost about 60 ps against 40 ps kept.
      - serious
      - In A0 the woken head waits in a staging register until granted. The last gate of the select is a kept ``AO22`` with the A1 term tied inactive, and the wake count comes from the registered grant.
-     - top bench ``+test=wake_backpressure`` (response back-pressure on a woken head), slice bench ``+test=a1_fairness`` on the A1 RTL (five and more consecutive wakes against a waiting request), the A1 ECO script on a trial copy of the A0 database. Planned.
+     - slice bench ``+test=wake`` (response back-pressure on woken heads, a woken head that wins over a stream of new requests) and ``+test=lines`` (a woken data head that waits for a line). Planned: top bench ``+test=wake_backpressure``, slice bench ``+test=a1_fairness`` on the A1 RTL (five and more consecutive wakes against a waiting request), the A1 ECO script on a trial copy of the A0 database.
    * - DR-8
      - At 65 by 132 um the eight macros take 2,247 of 8,580 um2 of ``u_order``, which leaves too little area at 52% for 19,000 cells with their hold buffers and flops.
      - serious
@@ -73,4 +73,4 @@ named by its plusargs.
      - A wait-queue node has 56 bits besides its pointer, and a request had 66 besides its address.
      - moderate
      - 56 request bits are kept when parked, and the rest are checked or consumed at the intake.
-     - top bench ``+test=wake_fields`` (a woken head reissued with every kept field checked against the reference model). Planned.
+     - slice bench ``+test=wake`` (woken heads of every opcode and ack count, with requester, transaction ID, attributes, opcode and ack count checked at the slice ports). Planned: top bench ``+test=wake_fields`` (every kept field checked against the reference model).

@@ -1181,6 +1181,28 @@ module ha_slice_bench #(
     end
   endtask
 
+  // every entry and every node can be taken again
+  task automatic check_pools();
+    int holders [$];
+    int first;
+    calm();
+    auto_ack = 0;
+    holders.delete();
+    for (int i = 0; i <= capacity; i++) holders.push_back(new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0));
+    settle();
+    for (int i = 0; i < capacity; i++) expect_decision(holders[i], K_ACCEPT, 0);
+    expect_decision(holders[capacity], K_NACK, C_TRACKER_FULL);
+    first = next_txn;
+    for (int i = 0; i <= NODES - capacity; i++) void'(new_request(t_addr[holders[i % capacity]], OP_CLEAN_UNIQUE, 0, 0));
+    settle();
+    for (int t = first; t < next_txn; t++) begin
+      if (t - first < NODES - capacity) expect_decision(t, K_PARK, 0);
+      else expect_decision(t, K_NACK, C_NODES_FULL);
+    end
+    check_status(capacity, NODES);
+    drain();
+  endtask
+
   // tests
   task automatic test_capacity();
     int accepted [$];
@@ -1320,6 +1342,10 @@ module ha_slice_bench #(
     int other;
     int stream [$];
     int counts [6] = '{0, 1, 5, 17, 31, 2};
+    int holder_of [64];
+    int entry;
+    int nodes;
+    int woken;
 
     discover(accepted);
     drain();
@@ -1347,6 +1373,34 @@ module ha_slice_bench #(
     check_status(1, 21);
     ack_delay_max = 2;
     drain();
+
+    // lists of 17 to 19 on every entry, so that each count passes 16
+    entry = 0;
+    while (entry < capacity) begin
+      calm();
+      auto_ack = 0;
+      holders.delete();
+      waiters.delete();
+      for (int i = 0; i < capacity; i++) holders.push_back(new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0));
+      settle();
+      foreach (holders[i]) begin
+        expect_decision(holders[i], K_ACCEPT, 0);
+        holder_of[t_entry[holders[i]]] = holders[i];
+      end
+      nodes = capacity;
+      while (entry < capacity && nodes + 17 + entry % 3 <= NODES) begin
+        for (int i = 0; i < 17 + entry % 3; i++) waiters.push_back(new_request(t_addr[holder_of[entry]], random_range(0, 2), random_range(0, 2), 0));
+        nodes += 17 + entry % 3;
+        entry++;
+      end
+      settle();
+      foreach (waiters[i]) expect_decision(waiters[i], K_PARK, 0);
+      check_status(capacity, nodes);
+      woken = n_woken;
+      drain();
+      foreach (waiters[i]) if (t_state[waiters[i]] != S_DONE) fail($sformatf("parked txn %0d on entry %0d not released", waiters[i], t_entry[waiters[i]]));
+      if (n_woken - woken != waiters.size()) fail($sformatf("%0d woken heads, expected %0d", n_woken - woken, waiters.size()));
+    end
 
     // four entries waking together
     auto_ack = 0;
@@ -1403,6 +1457,8 @@ module ha_slice_bench #(
     int holder;
     int late;
     int chain [$];
+    int measured;
+    bit swept [2][9];
 
     discover(accepted);
     drain();
@@ -1419,6 +1475,7 @@ module ha_slice_bench #(
     end
     settle();
     foreach (first[i]) begin
+      if (t_intake[second[i]] != t_intake[first[i]] + 1) fail($sformatf("requests to one line taken at cycles %0d and %0d, not back to back", t_intake[first[i]], t_intake[second[i]]));
       expect_decision(first[i], K_ACCEPT, 0);
       expect_decision(second[i], K_PARK, 0);
       if (t_entry[second[i]] != t_entry[first[i]]) fail("back-to-back request parked on another entry");
@@ -1430,7 +1487,11 @@ module ha_slice_bench #(
     first.delete();
     for (int i = 0; i < 20; i++) first.push_back(new_request(random_addr(), random_range(0, 2), 1, 0));
     settle();
-    foreach (first[i]) expect_decision(first[i], K_ACCEPT, 0);
+    foreach (first[i]) begin
+      expect_decision(first[i], K_ACCEPT, 0);
+      if (i > 0 && t_intake[first[i]] != t_intake[first[i - 1]] + 1) fail($sformatf("requests %0d and %0d not back to back", first[i - 1], first[i]));
+      if (i > 0 && t_entry[first[i]] == t_entry[first[i - 1]]) fail($sformatf("back-to-back requests %0d and %0d both took entry %0d", first[i - 1], first[i], t_entry[first[i]]));
+    end
     drain();
 
     // back-to-back parks
@@ -1440,31 +1501,55 @@ module ha_slice_bench #(
     for (int i = 0; i < 6; i++) chain.push_back(new_request(t_addr[holder], random_range(0, 2), random_range(0, 3), 0));
     settle();
     expect_decision(holder, K_ACCEPT, 0);
-    foreach (chain[i]) expect_decision(chain[i], K_PARK, 0);
+    foreach (chain[i]) begin
+      expect_decision(chain[i], K_PARK, 0);
+      if (t_intake[chain[i]] != t_intake[i == 0 ? holder : chain[i - 1]] + 1) fail($sformatf("park %0d not back to back", chain[i]));
+    end
     check_status(1, 7);
     drain();
 
-    // last ack and a same-line request close together
-    for (int offset = -6; offset <= 10; offset++) begin
-      for (int op = 0; op < 3; op += 2) begin
-        calm();
-        auto_ack = 0;
-        holder = new_request(random_addr(), op, 1, 0);
-        settle();
-        wait_cycles(8);
-        if (offset < 0) begin
-          late = new_request(t_addr[holder], random_range(0, 2), 1, 0);
-          wait_cycles(-offset);
-          release_acks_of(holder);
-        end else begin
-          release_acks_of(holder);
-          wait_cycles(offset);
-          late = new_request(t_addr[holder], random_range(0, 2), 1, 0);
+    // last ack and a same-line request close together, with an empty and a non-empty list
+    for (int list = 0; list < 2; list++) begin
+      for (int offset = -6; offset <= 8; offset++) begin
+        for (int op = 0; op < 3; op += 2) begin
+          calm();
+          auto_ack = 0;
+          holder = new_request(random_addr(), op, 1, 0);
+          settle();
+          chain.delete();
+          for (int i = 0; i < 2 * list; i++) chain.push_back(new_request(t_addr[holder], random_range(0, 2), 1, 0));
+          settle();
+          foreach (chain[i]) expect_decision(chain[i], K_PARK, 0);
+          wait_cycles(8);
+          if (offset < 0) begin
+            late = new_request(t_addr[holder], random_range(0, 2), 1, 0);
+            wait_cycles(-offset);
+            release_acks_of(holder);
+          end else begin
+            release_acks_of(holder);
+            wait_cycles(offset);
+            late = new_request(t_addr[holder], random_range(0, 2), 1, 0);
+          end
+          settle();
+          drain();
+          measured = t_intake[late] - t_last_ack[holder];
+          if (measured >= -4 && measured <= 4) swept[list][measured + 4] = 1'b1;
+
+          // a park refused in the cycle of a wake read is sent again
+          if (t_kind[late] == K_NACK) begin
+            if (list == 0 || t_cause[late] != C_WQ_BUSY) fail($sformatf("same-line request %0d at offset %0d NACKed with cause %0d", late, measured, t_cause[late]));
+            late = new_request(t_addr[late], opcode_of(late), acks_of(late), 0);
+            drain();
+          end
+          if (t_state[late] != S_DONE) fail($sformatf("same-line request %0d at offset %0d not served", late, measured));
+          foreach (chain[i]) if (t_state[chain[i]] != S_DONE) fail($sformatf("parked txn %0d not served", chain[i]));
         end
-        drain();
-        if (t_state[late] != S_DONE) fail($sformatf("same-line request %0d not served", late));
       end
     end
+    for (int list = 0; list < 2; list++) begin
+      for (int i = 0; i < 9; i++) if (!swept[list][i]) fail($sformatf("offset %0d from the last ack not reached with list %0d", i - 4, list));
+    end
+    check_pools();
   endtask
 
   task automatic test_forward();
