@@ -29,6 +29,8 @@ for level in ha_slice ha_order ha_top; do
   step "function-$level" signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,mutants --out "build/ci/$level.function"
 done
 step model-check python3 scripts/model_check.py
+step entries make entries
+step fourstate make fourstate
 
 # flow of the slice through global placement, early checks of every level
 step place-ha_slice make place-ha_slice
