@@ -345,6 +345,10 @@ Every request gets exactly one decision header on ``mesh_rsp_hdr``, which is
 ACCEPT, PARK or NACK. A parked request gets a second header later, ACCEPT
 with the same tracker ID, when it is woken and granted.
 
+The slices share ``mesh_rsp`` round-robin, so after a header of slice n the
+next header comes from the first of slices n+1, n+2, n+3 and n (modulo 4)
+that has a header waiting.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 18 70
@@ -705,7 +709,7 @@ Where requests meet
    * - releases of different slices at read-out
      - order between slices free, lines never split, each slice in release order
    * - decision headers of different slices
-     - order between slices free, each slice in decision order
+     - round-robin between slices (see Decisions), each slice in decision order
    * - ACCEPT header and data response of one transaction
      - the two channels are independent, and the data response may leave before the ACCEPT header when ``mesh_rsp_ready`` is held low
    * - memory reads of different slices

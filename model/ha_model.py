@@ -433,7 +433,7 @@ class Model:
                        + (f"{expected & 0xFFFFFFFF:08x}.." if expected is not None else "no data"))
         if nodata or beat:
             self.open_line = None
-            if request.early:
+            if request.early and request.state != "accepted":
                 request.early_done = True
             else:
                 request.state = "done"

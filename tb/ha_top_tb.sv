@@ -329,6 +329,14 @@ module ha_top_tb;
   int  stalls_mrq = 0;
   int  kind_seen [4];
 
+  // with mem_req_ready high and no parked requests, a request this many edges past its transfer
+  // has its header waiting at the response merge
+  localparam int WAIT_AGE = 16;
+  bit       order_check = 1'b0;
+  bit       order_known = 1'b0;
+  bit [3:0] order_allowed = '0;
+  int       order_strict = 0;
+
   function automatic logic [1:0] slice_of(logic [45:0] addr);
     logic even;
     logic odd;
@@ -723,6 +731,42 @@ module ha_top_tb;
     end
   endfunction
 
+  // after a header of slice n the next comes from the first of n+1, n+2, n+3 and n with one waiting
+  function automatic void round_robin(logic [1:0] slice);
+    bit [3:0] possible;
+    bit [3:0] certain;
+    if (!order_check) begin
+      order_known = 1'b0;
+      return;
+    end
+    if (order_known) begin
+      check(order_allowed[slice], $sformatf("header of slice %0d out of round-robin order (slices allowed %b)", slice, order_allowed));
+      if ($countones(order_allowed) == 1) order_strict++;
+    end
+    possible = '0;
+    certain = '0;
+    foreach (live[index]) begin
+      int id;
+      id = live[index];
+      if (txn[id].state == S_SENT && txn[id].acc_edge < cycle) begin
+        possible[txn[id].slice] = 1'b1;
+        if (txn[id].acc_edge <= cycle - WAIT_AGE) certain[txn[id].slice] = 1'b1;
+      end
+      if (txn[id].state == S_PARKED) possible[txn[id].slice] = 1'b1;
+    end
+    order_known = 1'b0;
+    order_allowed = '0;
+    for (int offset = 1; offset <= 4; offset++) begin
+      logic [1:0] next;
+      next = slice + 2'(offset);
+      order_allowed[next] = possible[next];
+      if (certain[next]) begin
+        order_known = 1'b1;
+        break;
+      end
+    end
+  endfunction
+
   // mesh_dat data responses
   bit         line_open = 1'b0;
   int         line_txn = -1;
@@ -799,7 +843,8 @@ module ha_top_tb;
     end
     if (nodata || beat) begin
       line_open = 1'b0;
-      if (txn[id].early) begin
+      // the ACCEPT header can arrive between the two beats of an early line
+      if (txn[id].early && txn[id].state != S_ACCEPTED) begin
         txn[id].early_done = 1'b1;
       end else begin
         txn[id].state = S_DONE;
@@ -914,6 +959,7 @@ module ha_top_tb;
     unassigned_reads.delete();
     line_entry.delete();
     line_open = 1'b0;
+    order_known = 1'b0;
     if (epoch_current >= 0) epoch_before = epoch_current;
     epoch_current = -1;
     drops_expected = 0;
@@ -1106,6 +1152,7 @@ module ha_top_tb;
       if (mesh_rsp_valid && mesh_rsp_ready) begin
         if (log_on) $display("LOG %0d RSP %h", cycle, mesh_rsp_hdr);
         on_header(mesh_rsp_hdr);
+        round_robin(mesh_rsp_hdr[12:11]);
         if (window_start >= 0 && cycle > window_start && cycle <= window_end) window_hdrs++;
         last_progress = cycle;
       end
@@ -1682,8 +1729,13 @@ module ha_top_tb;
       end
     end
     for (int slice = 0; slice < 4; slice++) begin
+      int parked;
       wait_decided(last[slice], 6000);
-      check(txn[last[slice]].state == S_PARKED, $sformatf("last of 255 parked requests in slice %0d not parked", slice));
+      parked = 0;
+      foreach (live[index]) begin
+        if (txn[live[index]].addr == lines[slice] && txn[live[index]].state == S_PARKED) parked++;
+      end
+      check(parked == 255, $sformatf("slice %0d parked %0d requests behind one entry, 255 nodes were free", slice, parked));
     end
     for (int slice = 0; slice < 4; slice++) begin
       one_request(OP_READ_SHARED, lines[slice], 0, -1, 1'b0, 0, id);
@@ -1693,6 +1745,42 @@ module ha_top_tb;
     end
     axi_read(CSR_WQ01, {16'd256, 16'd256}, 32'h01FF_01FF);
     axi_read(CSR_WQ23, {16'd256, 16'd256}, 32'h01FF_01FF);
+    for (int slice = 0; slice < 4; slice++) release_acks(owners[slice]);
+    wait_settled(30000);
+  endtask
+
+  // every node serves as a freed empty tail
+  task automatic sweep_tails();
+    int          owners [4];
+    int          last [4];
+    int          accepted [4];
+    int          held [$];
+    logic [45:0] lines [4];
+    for (int slice = 0; slice < 4; slice++) begin
+      lines[slice] = addr_for_slice(slice);
+      owners[slice] = new_req(OP_READ_UNIQUE, lines[slice], 1, -1, 1'b1, 0, 0);
+    end
+    for (int step = 0; step < 9; step++) begin
+      for (int index = 0; index < 31; index++) begin
+        for (int slice = 0; slice < 4; slice++) held.push_back(new_req(OP_CLEAN_UNIQUE, addr_for_slice(slice), 1, -1, 1'b1, 0, 0));
+      end
+      accepted = '{0, 0, 0, 0};
+      foreach (held[index]) begin
+        wait_decided(held[index]);
+        if (txn[held[index]].state == S_ACCEPTED) accepted[txn[held[index]].slice]++;
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        check(accepted[slice] == (step == 8 ? 7 : 31), $sformatf("slice %0d accepted %0d new lists with %0d nodes in use", slice, accepted[slice], 31 * step + 1));
+      end
+      foreach (held[index]) release_acks(held[index]);
+      foreach (held[index]) if (txn[held[index]].state == S_ACCEPTED) wait_state(held[index], S_DONE);
+      held.delete();
+      if (step == 8) break;
+      for (int index = 0; index < 31; index++) begin
+        for (int slice = 0; slice < 4; slice++) last[slice] = new_req(index % 3 == 2 ? OP_READ_SHARED : OP_CLEAN_UNIQUE, lines[slice], 0, -1, 1'b0, 0, 0);
+      end
+      for (int slice = 0; slice < 4; slice++) wait_decided(last[slice]);
+    end
     for (int slice = 0; slice < 4; slice++) release_acks(owners[slice]);
     wait_settled(30000);
   endtask
@@ -1757,6 +1845,7 @@ module ha_top_tb;
     check(txn[id].state == S_ACCEPTED, "lines did not return after their memory beats");
     wait_settled();
 
+    sweep_tails();
     fill_nodes();
 
     check(cause_seen[CAUSE_MALFORMED] > 0 && cause_seen[CAUSE_TRACKER] > 0 && cause_seen[CAUSE_LINES] > 0 && cause_seen[CAUSE_NODES] > 0,
@@ -1839,6 +1928,20 @@ module ha_top_tb;
       end
       wait_settled(20000);
     end
+
+    // headers of every slice wait behind a stalled mesh_rsp
+    order_strict = 0;
+    order_check = 1'b1;
+    rsp_stall_pct = 50;
+    for (int index = 0; index < 400; index++) begin
+      void'(new_req(index % 3 == 2 ? OP_CLEAN_UNIQUE : OP_READ_SHARED, addr_for_slice(index % 4), 0, -1, 1'b0, 0, 0));
+      while (send_queue.size() > 4) tick();
+    end
+    wait_settled();
+    order_check = 1'b0;
+    rsp_stall_pct = 0;
+    $display("headers checked against a single round-robin choice: %0d", order_strict);
+    check(order_strict >= 100, "too few headers checked against the round robin");
     $display("mesh_snp stalled %0d cycles", stalls_snp);
     check(stalls_req > 0 && stalls_snp > 0 && stalls_rsp > 0 && stalls_dat > 0 && stalls_mrq > 0, "a channel was never back-pressured");
   endtask
@@ -1890,14 +1993,20 @@ module ha_top_tb;
       if (round < 3) begin
         random_traffic(150, 10);
       end else begin
-        int halves [4];
+        int halves [128];
+
+        // every line gets forward beat 0 and no beat 1 before the reset
+        tick(LINE_RETURN);
         mem_hold_slices = 4'b1111;
-        for (int slice = 0; slice < 4; slice++) halves[slice] = new_req(OP_READ_SHARED, addr_for_slice(slice), 1, 0, 1'b1, 0, 0);
-        for (int slice = 0; slice < 4; slice++) wait_state(halves[slice], S_ACCEPTED);
-        for (int slice = 0; slice < 4; slice++) begin
-          snp_queue.push_back('{txn: -1, hdr: {1'b0, 1'b1, txn[halves[slice]].slice, txn[halves[slice]].entry}, data: random_data(), not_before: 0});
+        for (int index = 0; index < 128; index++) halves[index] = new_req(OP_READ_SHARED, addr_for_slice(index % 4), 1, 0, 1'b1, 0, 0);
+        foreach (halves[index]) wait_state(halves[index], S_ACCEPTED);
+        foreach (halves[index]) begin
+          snp_queue.push_back('{txn: -1, hdr: {1'b0, 1'b1, txn[halves[index]].slice, txn[halves[index]].entry}, data: random_data(), not_before: 0});
         end
         while (snp_queue.size() > 0 || snp_have) tick();
+
+        // beats reach the banks before the reset
+        tick(16);
         mem_hold_slices = 4'b0000;
       end
       stale_reads = 0;
@@ -1919,6 +2028,16 @@ module ha_top_tb;
           end
         end
       join
+
+      // every line is filled from memory after the reset
+      if (round == 3) begin
+        int lines [128];
+        wait_settled(20000);
+        tick(LINE_RETURN);
+        foreach (lines[index]) lines[index] = new_req(OP_READ_SHARED, addr_for_slice(index % 4), 1, -1, 1'b1, 0, 0);
+        foreach (lines[index]) wait_state(lines[index], S_ACCEPTED);
+        foreach (lines[index]) release_acks(lines[index]);
+      end
 
       // new reads on the same lines while old beats still arrive
       mem_latency_min = 4;
