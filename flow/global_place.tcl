@@ -1,0 +1,15 @@
+source $env(PROJECT_ROOT)/flow/common.tcl
+source $project/flow/pins.tcl
+
+read_db $build/2_3_pdn.odb
+read_flow_constraints
+set_parasitic_estimates
+
+# timing-driven global placement
+global_placement -density $place_density -timing_driven -skip_io
+
+# spares first, so that their flops join the chains
+source $project/flow/spares.tcl
+source $project/flow/scan_stitch.tcl
+
+write_db $build/3_3_place_gp.odb

@@ -1,0 +1,20 @@
+source [file dirname [info script]]/../outline.tcl
+set die_width $order_width
+set die_height $order_height
+set core_margin 1.08
+
+# Keep-outs: rows are cut 2 um around the macros, and a soft band of 4 um
+# before their pins stays free in global placement. About five hold buffers an
+# input (80 clocked inputs a line-buffer macro, 0.09 um2 each) take a quarter of
+# that band.
+set macro_halo 2.0
+set pin_band 4.0
+
+# the slices' inner edge pins: above the payload macro, its halo and the core margin
+set slice_pins_bottom 19.88
+set slice_pins_top [expr {$slice_height - 1.0}]
+set slice_pitch [expr {$slice_height + $channel}]
+
+# stage settings
+set place_density 0.62
+set routing_layers M1-M6

@@ -1,0 +1,48 @@
+# The outline follows from the partitions' abstracts: the west band, slices 0
+# and 1 in the west column, u_order in the middle, slices 2 and 3 mirrored in
+# the east column, with 12 um channels between them and the bands north and south.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slice_master [[ord::get_db] findMaster ha_slice]
+set order_master [[ord::get_db] findMaster ha_order]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set order_width [expr {[$order_master getWidth] / double($dbu)}]
+set order_height [expr {[$order_master getHeight] / double($dbu)}]
+
+set west_column [expr {$edge_margin + $west_band}]
+set middle_column [expr {$west_column + $slice_width + $channel}]
+set east_column [expr {$middle_column + $order_width + $channel}]
+set bottom_row [expr {$edge_margin + $south_band}]
+set top_row [expr {$bottom_row + $slice_height + $channel}]
+set die_width [expr {$east_column + $slice_width + $edge_margin}]
+set die_height [expr {$bottom_row + $order_height + $north_band + $edge_margin}]
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# partitions on their rows and tracks
+place_macro -macro_name u_slice0 -location [list $west_column $top_row] -orientation R0
+place_macro -macro_name u_slice1 -location [list $west_column $bottom_row] -orientation R0
+place_macro -macro_name u_order -location [list $middle_column $bottom_row] -orientation R0
+place_macro -macro_name u_slice2 -location [list $east_column $top_row] -orientation MY
+place_macro -macro_name u_slice3 -location [list $east_column $bottom_row] -orientation MY
+
+# North edge, centred, in the mesh stop's order from west to east
+set north_pins [ports {
+  mesh_req_valid mesh_req_ready mesh_req_data[*]
+  mesh_snp_valid mesh_snp_ready mesh_snp_hdr[*] mesh_snp_data[*]
+  clk
+  mesh_rsp_valid mesh_rsp_ready mesh_rsp_hdr[*]
+  mesh_dat_valid mesh_dat_ready mesh_dat_hdr[*] mesh_dat_data[*]
+}]
+set north_span [expr {[llength $north_pins] * 0.4}]
+place_edge_pins north M3 $north_pins [expr {($die_width - $north_span) / 2}] [expr {($die_width + $north_span) / 2}]
+
+# South edge, centred under u_order: memory requests, then memory data
+place_edge_pins south M3 [ports {mem_req_* mem_dat_*}] $middle_column [expr {$middle_column + $order_width}]
+
+# West edge, from north to south: AXI4-Lite, CSR phase, reset, scan
+set west_pins [lreverse [ports {axi_* csr_phase rst_n scan_*}]]
+place_edge_pins west M4 $west_pins [expr {$bottom_row}] [expr {$die_height - $edge_margin - $north_band}]

@@ -1,0 +1,85 @@
+FLOW_BUILD ?= build
+NUM_CORES ?= 4
+FLOW_LEVELS := ha_slice ha_order ha_top
+
+.SECONDEXPANSION:
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
+# overwrites DONT_USE_CELLS from a design's config, so it is given here
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+flow_dir = $(abspath $(FLOW_BUILD))/$(1)
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(call flow_dir,$(1))/orfs \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+openroad_stage = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call flow_dir,$(1)) NUM_CORES=$(NUM_CORES) $(3) \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(call flow_dir,$(1))/$(2)$(4).log flow/$(2).tcl > /dev/null \
+	|| (grep -v STA-1 $(call flow_dir,$(1))/$(2)$(4).log | tail -n 20; exit 1)
+
+# every stage's database stays, so that a run restarts from the stage that changed
+.PRECIOUS: $(FLOW_BUILD)/%/1_synth.v $(FLOW_BUILD)/%/2_1_floorplan.odb $(FLOW_BUILD)/%/2_2_scan.odb \
+	$(FLOW_BUILD)/%/2_3_pdn.odb $(FLOW_BUILD)/%/3_3_place_gp.odb $(FLOW_BUILD)/%/3_5_place_dp.odb
+
+FLOW_COMMON := flow/common.tcl flow/outline.tcl flow/$$*/settings.tcl constraints/$$*_func.sdc
+
+.PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
+	$(addprefix place-,$(FLOW_LEVELS)) abstract-ha_slice abstract-ha_order \
+	$(addprefix check-floorplan-,$(FLOW_LEVELS)) $(addprefix image-,$(FLOW_LEVELS))
+
+$(addprefix synth-,$(FLOW_LEVELS)): synth-%: $(FLOW_BUILD)/%/1_synth.v
+$(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: $(FLOW_BUILD)/%/2_3_pdn.odb
+$(addprefix place-,$(FLOW_LEVELS)): place-%: $(FLOW_BUILD)/%/3_5_place_dp.odb
+abstract-ha_slice: $(FLOW_BUILD)/ha_slice/ha_slice.lef
+abstract-ha_order: $(FLOW_BUILD)/ha_order/ha_order.lef
+
+# synthesis by the stock flow
+$(FLOW_BUILD)/%/1_synth.v: flow/$$*/config.mk flow/synth.mk constraints/$$*_func.sdc $$(wildcard rtl/*.sv)
+	mkdir -p $(call flow_dir,$*)
+	$(call orfs,$*) $(call flow_dir,$*)/orfs/results/asap7/$*/base/1_2_yosys.v > $(call flow_dir,$*)/1_synth.log 2>&1 \
+	|| (tail -30 $(call flow_dir,$*)/1_synth.log; exit 1)
+	cp $(call flow_dir,$*)/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cp $(call flow_dir,$*)/orfs/reports/asap7/$*/base/synth_stat.txt $(call flow_dir,$*)/1_synth_stat.txt
+
+# the top places the partitions from their placed abstracts
+TOP_ABSTRACTS := $(FLOW_BUILD)/ha_slice/ha_slice.lef $(FLOW_BUILD)/ha_order/ha_order.lef
+floorplan_inputs = $(if $(filter ha_top,$(1)),$(TOP_ABSTRACTS))
+
+# floorplan, pins, macros and taps
+$(FLOW_BUILD)/%/2_1_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v flow/floorplan.tcl flow/$$*/floorplan.tcl flow/$$*/settings.tcl flow/pins.tcl $(FLOW_COMMON) $$(call floorplan_inputs,$$*)
+	$(call openroad_stage,$*,floorplan)
+
+# flops to scan flops
+$(FLOW_BUILD)/%/2_2_scan.odb: $(FLOW_BUILD)/%/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call openroad_stage,$*,scan_swap)
+
+# power grid
+$(FLOW_BUILD)/%/2_3_pdn.odb: $(FLOW_BUILD)/%/2_2_scan.odb flow/pdn.tcl flow/ha_top/ring_tracks.tcl $(FLOW_COMMON)
+	$(call openroad_stage,$*,pdn)
+
+# global placement, spare cells and scan chains
+$(FLOW_BUILD)/%/3_3_place_gp.odb: $(FLOW_BUILD)/%/2_3_pdn.odb flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call openroad_stage,$*,global_place)
+
+# repair and detailed placement
+$(FLOW_BUILD)/%/3_5_place_dp.odb: $(FLOW_BUILD)/%/3_3_place_gp.odb flow/detail_place.tcl $(FLOW_COMMON)
+	$(call openroad_stage,$*,detail_place)
+
+# abstract of a placed partition for the top, its timing views one corner a session
+define abstract_rule
+$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/3_5_place_dp.odb flow/abstract.tcl flow/common.tcl flow/$(1)/settings.tcl
+	$$(call openroad_stage,$(1),abstract,CORNERS=fast,_fast)
+	$$(call openroad_stage,$(1),abstract,CORNERS=slow,_slow)
+endef
+$(foreach partition,ha_slice ha_order,$(eval $(call abstract_rule,$(partition))))
+
+# floorplan and scan targets on the placed database
+$(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: $(FLOW_BUILD)/%/3_5_place_dp.odb
+	cd $(CURDIR) && openroad -exit -no_init -python scripts/check_floorplan.py --level $* --odb $< --settings flow/$*/settings.tcl
+
+# picture of the placed level
+$(addprefix image-,$(FLOW_LEVELS)): image-%: $(FLOW_BUILD)/%/3_5_place_dp.odb
+	cd $(CURDIR) && BUILD_DIR=$(call flow_dir,$*) openroad -exit -no_init -log $(call flow_dir,$*)/image.log flow/image.tcl > /dev/null
+	$(PYTHON_EXE) scripts/layout_image.py $(call flow_dir,$*)/placed_boxes.txt $(call flow_dir,$*)/$*_placed.png
