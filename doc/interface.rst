@@ -472,7 +472,7 @@ dropped.
 Transactions
 ============
 
-Each slice has ``ENTRIES`` tracker entries (32 by default). An entry is in
+Each slice has ``ENTRIES`` tracker entries (24 by default). An entry is in
 one of three states.
 
 .. list-table::
@@ -732,36 +732,44 @@ Reset
 
 ``rst_n`` is the only reset, and it resets both clock domains together.
 There is no reset of one domain alone. ``rst_n`` goes through a two-flop
-synchronizer on ``clk`` and one more register, whose output is the
-distributed reset. The distributed reset goes to both partitions and to the
-top's own logic. Every flop that has a reset uses it synchronously, on
-``clk`` in the core domain and on ``clk_csr`` in the CSR block. The
-distributed reset asserts and deasserts at the third rising edge of ``clk``
-after ``rst_n`` changes, or at the fourth when ``rst_n`` changes within the
-setup and hold window of the first synchronizer flop. The agent therefore
-keeps working for those edges after ``rst_n`` falls, and transfers can
-still take place in them.
+synchronizer on ``clk`` and one more register, which is kept as one copy
+for each partition, for the top's core logic and for the CSR block. The
+copies change together, and their outputs are the distributed reset. Every
+flop that has a reset uses it synchronously, on ``clk`` in the core domain
+and on ``clk_csr`` in the CSR block. The distributed reset asserts and
+deasserts at the third rising edge of ``clk`` after ``rst_n`` changes, or at
+the fourth when ``rst_n`` changes within the setup and hold window of the
+first synchronizer flop. The agent therefore keeps working for those edges
+after ``rst_n`` falls, and transfers can still take place in them.
 
 ``rst_n`` must be held low for at least four rising edges of ``clk``. ``clk``
 runs and ``csr_phase`` alternates throughout reset, so the CSR block gets at
 least one ``clk_csr`` edge with the distributed reset asserted.
+
+The reset of the core domain takes effect at the first ``clk`` edge after
+the distributed reset asserts. The CSR block samples the distributed reset
+only at ``clk_csr`` edges, so its reset takes effect at the first
+``clk_csr`` edge after the distributed reset asserts, which is one or two
+``clk`` edges later depending on ``csr_phase``. Every AXI output comes
+from a ``clk_csr`` register and changes only at ``clk_csr`` edges, in reset
+as well.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 32 36
 
    * - port
-     - while the distributed reset is asserted
-     - after it deasserts
+     - from the edge at which the reset of its domain takes effect
+     - after the distributed reset deasserts
    * - ``mesh_req_ready``, ``mesh_snp_ready``
-     - low, no transfer
+     - low
      - high from the first ``clk`` edge after deassertion
    * - ``mesh_rsp_valid``, ``mesh_dat_valid``, ``mem_req_valid``
      - low
      - low until a transaction produces output
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - low, no transfer
-     - high by the first ``clk_csr`` edge after deassertion, which can transfer an access
+     - low
+     - high from the first ``clk_csr`` edge after deassertion
    * - ``axi_bvalid``, ``axi_rvalid``
      - low
      - low until an access completes
@@ -772,10 +780,18 @@ least one ``clk_csr`` edge with the distributed reset asserted.
      - no meaning while their valid is low
      - no meaning while their valid is low
 
+The ready and valid outputs are still driven from before the reset in the
+cycle that ends at the edge at which the reset of their domain takes
+effect. A request, ack or AXI access transferred at that edge is discarded
+without a response. A header, data beat, memory read or AXI response
+transferred at that edge has been sent.
+
 A request can be transferred at the first ``clk`` edge at which
-``mesh_req_ready`` is high, and an AXI access at the first ``clk_csr`` edge
-at which its ready is high. The number of ``clk`` edges from ``rst_n``
-rising to ``mesh_req_ready`` high is measured by the top testbench.
+``mesh_req_ready`` is high, which is the second ``clk`` edge after
+deassertion. An AXI access can be transferred at the first ``clk_csr`` edge
+at which its ready is high, which is the second ``clk_csr`` edge after
+deassertion. The number of ``clk`` edges from ``rst_n`` rising to each ready
+is measured by the top testbench.
 
 .. list-table::
    :header-rows: 1
@@ -928,13 +944,15 @@ flop with at most two gates between, and no combinational path runs from a
 partition input to a partition output. Valid and ready pairs go through
 two-entry skid buffers, so ready is registered. Ready is low in reset and
 rises at the first edge after reset ends. ``rst_n`` of a partition is the
-distributed reset, synchronous and active low. ``scan_out`` is tied low in
-the RTL, and the chains are stitched in layout.
+distributed reset, synchronous and active low. ``ha_order`` captures it in a
+local register before its reset tree, so its outputs enter and leave reset
+one edge after those of a slice. ``scan_out`` is tied low in the RTL, and the
+chains are stitched in layout.
 
 Tracker slice
 -------------
 
-``ha_slice`` has one parameter, ``ENTRIES`` (default 32, legal 24 to 48, held
+``ha_slice`` has one parameter, ``ENTRIES`` (default 24, legal 24 to 48, held
 by an elaboration assertion). It is placed four times without a parameter
 override and does not know its own slice number. The top adds the slice
 number to tracker IDs and memory tags.

@@ -44,11 +44,11 @@ Both partitions are hardened blocks, and the top places them as macros. The
 agent has 4 x 21,000 + 19,000 + 10,000 = 113,000 cells, 50,000 of them
 unique, and 4 x 2 + 8 = 16 SRAMs.
 
-The slice has one parameter, ``ENTRIES``, the number of tracker entries. It is
-32 by default and may be set from 24 to 48, a range held by an elaboration
-assertion. The top places the partitions without a parameter override, so
-the value is the default in the slice's source. It is set after the first
-synthesis to the value that brings the slice nearest 21,000 cells.
+The slice has one parameter, ``ENTRIES``, the number of tracker entries. It
+may be set from 24 to 48, a range held by an elaboration assertion. The top
+places the partitions without a parameter override, so the value is the
+default in the slice's source. The first synthesis at 32 entries gave 30,930
+cells, so the default is 24, the legal value nearest 21,000 cells.
 
 The top's own logic sits in the bands and channels between the partitions.
 

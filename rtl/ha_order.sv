@@ -74,6 +74,14 @@ module ha_order (
   output logic [255:0] rsp_data
 );
 
+  // local reset register, so the port's budget ends at one flop
+  logic reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic [3:0]        fwd_valid;
   logic [3:0]        fwd_ready;
   logic [19:0]       fwd_line;
@@ -182,7 +190,7 @@ module ha_order (
   // buffer writes
   ha_order_write u_write (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .fwd_valid          (fwd_valid),
     .fwd_ready          (fwd_ready),
@@ -208,7 +216,7 @@ module ha_order (
   // arrival and free tracking
   ha_order_lines u_lines (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .mem_seen_valid    (mem_seen_valid),
     .mem_seen_line     (mem_seen_line),
     .mem_seen_beat     (mem_seen_beat),
@@ -243,7 +251,7 @@ module ha_order (
   for (genvar slice = 0; slice < 4; slice++) begin : g_queue
     ha_order_queue u_queue (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_n),
       .rel_valid  (rel_valid[slice]),
       .rel_ready  (rel_ready[slice]),
       .rel_line   (rel_line[slice*5 +: 5]),
@@ -258,7 +266,7 @@ module ha_order (
   // read-out in release order
   ha_order_read u_read (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .head_valid        (head_valid),
     .head_line         (head_line),
     .head_hdr          (head_hdr),
@@ -277,7 +285,7 @@ module ha_order (
   // data response register
   ha_order_output u_output (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_hdr       (beat_hdr),

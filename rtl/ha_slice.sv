@@ -1,5 +1,5 @@
 module ha_slice #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

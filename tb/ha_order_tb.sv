@@ -526,7 +526,8 @@ module ha_order_tb;
     if (cycle > watchdog_cycles) fail($sformatf("watchdog at %0d cycles", watchdog_cycles));
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges > 1) check_reset_outputs();
+      // rst_n reaches the reset tree through one local register
+      if (reset_edges > 2) check_reset_outputs();
     end else begin
       reset_edges = 0;
       monitor();

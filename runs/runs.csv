@@ -1,0 +1,4 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+p1,405fcb1,ha_slice,placed,9.6,0,,,,,52.1,p1-first-placement.rst
+p1,405fcb1,ha_order,placed,-0.6,-0.6,,,,,52.2,p1-first-placement.rst
+p1,405fcb1,ha_top,placed,-373.5,-10711,,,,,71.0,p1-first-placement.rst
