@@ -1,7 +1,6 @@
 module ha_csr (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            port_rst_n,
   input  logic            csr_phase,
   input  logic            scan_en,
   input  logic            axi_awvalid,
@@ -41,6 +40,9 @@ module ha_csr (
   logic [3:0]      trk_full_nack;
   logic [31:0]     nack_count;
   logic [31:0]     drop_count;
+  logic            awready_q;
+  logic            wready_q;
+  logic            arready_q;
   logic            aw_full_q;
   logic [9:0]      aw_word_q;
   logic            w_full_q;
@@ -58,6 +60,10 @@ module ha_csr (
   logic            w_take;
   logic            ar_take;
   logic            write;
+  logic            aw_full_next;
+  logic            w_full_next;
+  logic            bvalid_next;
+  logic            rvalid_next;
   logic            write_ctrl;
   logic            write_sticky;
   logic            write_mapped;
@@ -97,20 +103,23 @@ module ha_csr (
   );
 
   // write address and data, either order
-  assign aw_take = axi_awvalid && !aw_full_q && !bvalid_q;
-  assign w_take  = axi_wvalid && !w_full_q && !bvalid_q;
+  assign aw_take = axi_awvalid && awready_q;
+  assign w_take  = axi_wvalid && wready_q;
   assign write   = aw_full_q && w_full_q;
+
+  assign aw_full_next = !write && (aw_full_q || aw_take);
+  assign w_full_next  = !write && (w_full_q || w_take);
+  assign bvalid_next  = write || (bvalid_q && !axi_bready);
 
   always_ff @(posedge clk_csr) begin
     if (!rst_n) begin
       aw_full_q <= 1'b0;
       w_full_q  <= 1'b0;
-    end else if (write) begin
-      aw_full_q <= 1'b0;
-      w_full_q  <= 1'b0;
+      bvalid_q  <= 1'b0;
     end else begin
-      aw_full_q <= aw_full_q || aw_take;
-      w_full_q  <= w_full_q || w_take;
+      aw_full_q <= aw_full_next;
+      w_full_q  <= w_full_next;
+      bvalid_q  <= bvalid_next;
     end
   end
 
@@ -148,23 +157,14 @@ module ha_csr (
 
   // write response
   always_ff @(posedge clk_csr) begin
-    if (!rst_n) begin
-      bvalid_q <= 1'b0;
-    end else if (write) begin
-      bvalid_q <= 1'b1;
-    end else if (axi_bready) begin
-      bvalid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_csr) begin
     if (write) begin
       bresp_q <= write_mapped ? OKAY : SLVERR;
     end
   end
 
   // register reads
-  assign ar_take     = axi_arvalid && !rvalid_q;
+  assign ar_take     = axi_arvalid && arready_q;
+  assign rvalid_next = ar_take || (rvalid_q && !axi_rready);
   assign read_word   = axi_araddr[11:2];
   assign read_mapped = read_word < 10'd8;
 
@@ -189,10 +189,8 @@ module ha_csr (
   always_ff @(posedge clk_csr) begin
     if (!rst_n) begin
       rvalid_q <= 1'b0;
-    end else if (ar_take) begin
-      rvalid_q <= 1'b1;
-    end else if (axi_rready) begin
-      rvalid_q <= 1'b0;
+    end else begin
+      rvalid_q <= rvalid_next;
     end
   end
 
@@ -203,15 +201,26 @@ module ha_csr (
     end
   end
 
-  // the csr flops see a reset change only at the next csr edge, so the
-  // handshake outputs are also gated by a core-side reset copy. that copy
-  // drives only these gates because the path is timed clk to clk_csr
-  assign axi_awready = !aw_full_q && !bvalid_q && port_rst_n;
-  assign axi_wready  = !w_full_q && !bvalid_q && port_rst_n;
-  assign axi_bvalid  = bvalid_q && port_rst_n;
+  // handshake outputs straight from clk_csr flops. a core-side term here
+  // would leave one core cycle to an output timed on clk_csr
+  always_ff @(posedge clk_csr) begin
+    if (!rst_n) begin
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      arready_q <= 1'b0;
+    end else begin
+      awready_q <= !aw_full_next && !bvalid_next;
+      wready_q  <= !w_full_next && !bvalid_next;
+      arready_q <= !rvalid_next;
+    end
+  end
+
+  assign axi_awready = awready_q;
+  assign axi_wready  = wready_q;
+  assign axi_bvalid  = bvalid_q;
   assign axi_bresp   = bresp_q;
-  assign axi_arready = !rvalid_q && port_rst_n;
-  assign axi_rvalid  = rvalid_q && port_rst_n;
+  assign axi_arready = arready_q;
+  assign axi_rvalid  = rvalid_q;
   assign axi_rdata   = rdata_q;
   assign axi_rresp   = rresp_q;
 

@@ -51,7 +51,6 @@ module ha_top (
   logic                    order_rst_n;
   logic                    core_rst_n;
   logic                    csr_rst_n;
-  logic                    csr_port_rst_n;
   logic [3:0]              slice0_scan_in;
   logic [3:0]              slice0_scan_out;
   logic [3:0]              slice1_scan_in;
@@ -118,13 +117,12 @@ module ha_top (
 
   // reset
   ha_top_reset u_reset (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .slice_rst_n    (slice_rst_n),
-    .order_rst_n    (order_rst_n),
-    .core_rst_n     (core_rst_n),
-    .csr_rst_n      (csr_rst_n),
-    .csr_port_rst_n (csr_port_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slice_rst_n (slice_rst_n),
+    .order_rst_n (order_rst_n),
+    .core_rst_n  (core_rst_n),
+    .csr_rst_n   (csr_rst_n)
   );
 
   // scan chains through the partitions
@@ -444,7 +442,8 @@ module ha_top (
   end
 
   ha_top_merge #(
-    .WIDTH (67)
+    .WIDTH       (67),
+    .OUTPUT_SKID (1'b1)
   ) u_memory_request (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -498,7 +497,6 @@ module ha_top (
   ha_csr u_csr (
     .clk          (clk),
     .rst_n        (csr_rst_n),
-    .port_rst_n   (csr_port_rst_n),
     .csr_phase    (csr_phase),
     .scan_en      (scan_en),
     .axi_awvalid  (axi_awvalid),

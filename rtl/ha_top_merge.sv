@@ -1,5 +1,6 @@
 module ha_top_merge #(
-  parameter int WIDTH = 38
+  parameter int WIDTH       = 38,
+  parameter bit OUTPUT_SKID = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -25,14 +26,13 @@ module ha_top_merge #(
   logic [3:0]            direct;
   logic [3:0]            held;
   logic                  out_free;
-  logic [3:0]            leave;
+  logic [1:0]            advance;
   logic [3:0]            hold_next;
   logic [WIDTH-1:0]      grant_data;
   logic [1:0]            grant_source;
 
   assign take      = in_valid & ready_q;
   assign candidate = hold_valid | take;
-  assign out_free  = !out_valid_q || out_ready;
 
   // round robin from first_q
   always_comb begin
@@ -57,34 +57,55 @@ module ha_top_merge #(
 
   assign grant_source = {grant[3] || grant[2], grant[3] || grant[1]};
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid_q <= 1'b0;
-    end else if (out_free) begin
-      out_valid_q <= |candidate;
+  // output stage. the register keeps the round robin exact at the port,
+  // but out_ready then reaches the merge state. the skid picks the next
+  // source before out_ready is known, so out_ready drives only its enables
+  if (OUTPUT_SKID) begin : g_skid
+    ha_skid #(
+      .WIDTH (WIDTH + 2)
+    ) u_output (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (|candidate),
+      .in_ready  (out_free),
+      .in_data   ({grant_source, grant_data}),
+      .out_valid (out_valid_q),
+      .out_ready (out_ready),
+      .out_data  ({out_source_q, out_data_q})
+    );
+  end else begin : g_register
+    assign out_free = !out_valid_q || out_ready;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid_q <= 1'b0;
+      end else if (out_free) begin
+        out_valid_q <= |candidate;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (out_free) begin
+        out_data_q   <= grant_data;
+        out_source_q <= grant_source;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data_q   <= grant_data;
-      out_source_q <= grant_source;
-    end
-  end
+  // out_free only selects between next states computed without it, to keep
+  // the ready input short
+  assign advance   = |candidate ? grant_source + 2'd1 : first_q;
+  assign hold_next = out_free ? candidate & ~grant : candidate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_q <= 2'd0;
-    end else if (out_free && |candidate) begin
-      first_q <= grant_source + 2'd1;
+    end else if (out_free) begin
+      first_q <= advance;
     end
   end
 
   // one held header per source, ready registered
-  assign leave     = grant & {4{out_free}};
-  assign hold_next = candidate & ~leave;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 4'b0000;

@@ -4,11 +4,14 @@ module ha_top_reset (
   output logic [3:0] slice_rst_n,
   output logic       order_rst_n,
   output logic       core_rst_n,
-  output logic       csr_rst_n,
-  output logic       csr_port_rst_n
+  output logic       csr_rst_n
 );
 
-  logic sync_rst_n;
+  logic       sync_rst_n;
+  logic [3:0] slice_copy_n;
+  logic       order_copy_n;
+  logic       core_copy_n;
+  logic       csr_copy_n;
 
   // only asynchronous input of the agent
   ha_sync2 u_sync (
@@ -17,25 +20,33 @@ module ha_top_reset (
     .q   (sync_rst_n)
   );
 
-  // one registered copy per destination, kept apart for placement
-  (* keep *) logic [3:0] slice_copy_n;
-  (* keep *) logic       order_copy_n;
-  (* keep *) logic       core_copy_n;
-  (* keep *) logic       csr_copy_n;
-  (* keep *) logic       csr_port_copy_n;
-
-  always_ff @(posedge clk) begin
-    slice_copy_n    <= {4{sync_rst_n}};
-    order_copy_n    <= sync_rst_n;
-    core_copy_n     <= sync_rst_n;
-    csr_copy_n      <= sync_rst_n;
-    csr_port_copy_n <= sync_rst_n;
+  // one registered copy per destination, each placed near it. the keep on
+  // every procedure stops synthesis from merging the copies into one flop
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_copy_n[slice] <= sync_rst_n;
+    end
   end
 
-  assign slice_rst_n    = slice_copy_n;
-  assign order_rst_n    = order_copy_n;
-  assign core_rst_n     = core_copy_n;
-  assign csr_rst_n      = csr_copy_n;
-  assign csr_port_rst_n = csr_port_copy_n;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    order_copy_n <= sync_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_copy_n <= sync_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    csr_copy_n <= sync_rst_n;
+  end
+
+  assign slice_rst_n = slice_copy_n;
+  assign order_rst_n = order_copy_n;
+  assign core_rst_n  = core_copy_n;
+  assign csr_rst_n   = csr_copy_n;
 
 endmodule
