@@ -946,7 +946,9 @@ two-entry skid buffers, so ready is registered. Ready is low in reset and
 rises at the first edge after reset ends. ``rst_n`` of a partition is the
 distributed reset, synchronous and active low. ``ha_order`` captures it in a
 local register before its reset tree, so its outputs enter and leave reset
-one edge after those of a slice. ``scan_out`` is tied low in the RTL, and the
+one edge after those of a slice, and it takes memory beats on ``mdat_*`` from
+the second edge after ``rst_n`` deasserts. The top sends none earlier,
+because no memory read is outstanding then. ``scan_out`` is tied low in the RTL, and the
 chains are stitched in layout.
 
 Tracker slice

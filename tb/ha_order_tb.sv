@@ -452,7 +452,8 @@ module ha_order_tb;
     // memory beats, any order
     index = -1;
     due_beats.delete();
-    foreach (mem_beats[i]) if (mem_beats[i].due <= cycle) due_beats.push_back(i);
+    // the partition leaves reset one edge after rst_n, through its local register
+    foreach (mem_beats[i]) if (mem_beats[i].due <= cycle && cycle >= reset_end_cycle) due_beats.push_back(i);
     if (due_beats.size() > 0) index = random_range(0, 1) == 0 ? due_beats[0] : due_beats[random_range(0, due_beats.size() - 1)];
     if (index >= 0) begin
       mdat_cur = mem_beats[index].txn;
@@ -772,7 +773,7 @@ module ha_order_tb;
       mem_beats[$ - 1].due = cycle + 1;
       while (reset_count > 0) @(posedge clk);
       wait_cycles(3);
-      if (t_mem_time[t][1] != reset_end_cycle && t_mem_time[t][0] != reset_end_cycle) fail("memory beat not driven in the first cycle after reset");
+      if (t_mem_time[t][1] != reset_end_cycle + 1 && t_mem_time[t][0] != reset_end_cycle + 1) fail("memory beat not driven in the first cycle after the partition's reset");
       run_traffic(300);
     end
   endtask
