@@ -44,6 +44,7 @@ def kit_files():
 
 
 def build(top, bench_files, out):
+    out.mkdir(parents=True, exist_ok=True)
     design = json.loads(DESIGN.read_text())
     models = sorted(glob.glob(str(ROOT / "rtl" / "models" / "*.sv")))
     sources = kit_files() + models + design_files(design) + bench_files
