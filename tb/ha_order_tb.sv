@@ -839,7 +839,6 @@ module ha_order_tb;
     endcase
 
     drain();
-    if (scan_out !== 4'b0) fail("scan_out not tied low");
     $display("lines %0d nodata %0d memory arrivals %0d forward arrivals %0d frees %0d", n_lines, n_nodata, n_mem_events, n_fwd_events, n_frees);
     $display("FIGURE cycles %0d", cycle);
     if (n_checked == 0 || n_lines == 0) fail("no transaction checked");

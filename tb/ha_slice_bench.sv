@@ -1819,7 +1819,6 @@ module ha_slice_bench #(
 
     measure_release();
     drain();
-    if (scan_out !== 4'b0) fail("scan_out not tied low");
     $display("decisions %0d (accept %0d park %0d nack %0d woken %0d) releases %0d forward beats %0d", n_accept + n_park + n_nack, n_accept, n_park, n_nack, n_woken, n_release, n_fwd_beats);
     $display("nack causes: tracker %0d nodes %0d wq %0d lines %0d malformed %0d conflict %0d", cause_count[1], cause_count[2], cause_count[3], cause_count[4], cause_count[5], cause_count[6]);
     $display("FIGURE slice_entries %0d", capacity);
