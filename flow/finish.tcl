@@ -1,0 +1,43 @@
+source $env(PROJECT_ROOT)/flow/common.tcl
+source $project/flow/backend.tcl
+
+read_db $build/5_2_route.odb
+
+# Every row filled, taps kept. Plain fillers only, because decaps placed after
+# routing can break the spacing to wires. The placer fills beside each cell
+# with a filler of its Vt.
+set fillers {}
+foreach vt $vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+
+# global_connect skips cells marked do-not-touch (the kept issue select and the
+# spares), so their supply pins are joined with the mark lifted
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
+# database and DEF before extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# Timing on extracted parasitics. ASAP7 has one set of extraction rules, so one
+# SPEF serves both corners, read for each.
+read_clocked_constraints
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+report_stage 6_final
+report_design_area
