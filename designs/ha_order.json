@@ -50,8 +50,7 @@
   "flow": {
     "config": "flow/ha_order/config.mk",
     "sdc": [
-      "constraints/ha_order_func.sdc",
-      "constraints/ha_order_shift.sdc"
+      "constraints/ha_order_func.sdc"
     ]
   },
   "goal": null,

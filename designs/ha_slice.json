@@ -54,8 +54,7 @@
   "flow": {
     "config": "flow/ha_slice/config.mk",
     "sdc": [
-      "constraints/ha_slice_func.sdc",
-      "constraints/ha_slice_shift.sdc"
+      "constraints/ha_slice_func.sdc"
     ]
   },
   "goal": null,

@@ -56,14 +56,15 @@
   "macros": [
     "fakeregfile_32x46",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ha_slice",
+    "ha_order"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/ha_top/config.mk",
     "sdc": [
-      "constraints/ha_top_func.sdc",
-      "constraints/ha_top_shift.sdc"
+      "constraints/ha_top_func.sdc"
     ]
   },
   "goal": null,

@@ -37,3 +37,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
+
+# hardened partitions; their views join at the first routed build
+[[macro]]
+name = "ha_slice"
+
+[[macro]]
+name = "ha_order"
