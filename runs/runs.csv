@@ -2,3 +2,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 p1,405fcb1,ha_slice,placed,9.6,0,,,,,52.1,p1-first-placement.rst
 p1,405fcb1,ha_order,placed,-0.6,-0.6,,,,,52.2,p1-first-placement.rst
 p1,405fcb1,ha_top,placed,-373.5,-10711,,,,,71.0,p1-first-placement.rst
+r1,405fcb1,ha_slice,routed and signoff run,-52.2,-379.1,11.1,0,0,5120.5,55.0,r1-slice-first-route.rst
