@@ -36,6 +36,11 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# Scan outputs carry shift data alone, from the chain's last lockup latch,
+# which opens on the falling edge. In functional mode scan_en holds every scan
+# flop on its D input, so their setup is timed in shift mode only. Hold stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # forward beats and releases from the slices
 set_input_delay {*}$outside -max $budget [get_ports {fwd*_valid fwd*_line[*] fwd*_beat fwd*_data[*] rel*_valid rel*_line[*] rel*_hdr[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {fwd*_valid fwd*_line[*] fwd*_beat fwd*_data[*] rel*_valid rel*_line[*] rel*_hdr[*]}]

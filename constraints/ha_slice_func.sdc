@@ -35,6 +35,11 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_park_en scan_en scan_in
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*] sts_*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*] sts_*}]
 
+# Scan outputs carry shift data alone, from the chain's last lockup latch,
+# which opens on the falling edge. In functional mode scan_en holds every scan
+# flop on its D input, so their setup is timed in shift mode only. Hold stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # request and snoop from the north band
 set_input_delay {*}$outside -max $budget [get_ports {req_valid req_data[*] req_bad snp_valid snp_hdr[*] snp_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*] req_bad snp_valid snp_hdr[*] snp_data[*]}]

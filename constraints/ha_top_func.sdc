@@ -14,6 +14,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # scan shift off
 set_case_analysis 0 [get_ports scan_en]
 
+# At 24 entries the entry index has five bits, so bit 5 of each slice's release
+# header is tied low inside the slice, and the slice's timing view has no arc
+# for it.
+set_case_analysis 0 [get_pins {u_slice*/rel_hdr[5]}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -50,6 +55,12 @@ set_input_delay {*}$outside -max 500 [get_ports {csr_phase rst_n scan_en scan_in
 set_input_delay {*}$outside -min 0 [get_ports {csr_phase rst_n scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan data between the partitions and out of the top leaves each chain's last
+# lockup latch on the falling edge. In functional mode scan_en holds every scan
+# flop on its D input, so the setup of these hops is timed in shift mode only.
+# Hold stays.
+set_false_path -setup -through [get_pins {u_slice*/scan_out[*] u_order/scan_out[*]}]
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer.
 # Its delay is bounded to one core period, and its hold check is dropped because

@@ -6,6 +6,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # scan shift on
 set_case_analysis 1 [get_ports scan_en]
 
+# At 24 entries the entry index has five bits, so bit 5 of each slice's release
+# header is tied low inside the slice, and the slice's timing view has no arc
+# for it.
+set_case_analysis 0 [get_pins {u_slice*/rel_hdr[5]}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -48,7 +48,8 @@ The slice has one parameter, ``ENTRIES``, the number of tracker entries. It
 may be set from 24 to 48, a range held by an elaboration assertion. The top
 places the partitions without a parameter override, so the value is the
 default in the slice's source. The first synthesis at 32 entries gave 30,930
-cells, so the default is 24, the legal value nearest 21,000 cells.
+cells, so the default is 24, the legal value nearest 21,000 cells. At 24
+entries the slice has 25,931 cells.
 
 The top's own logic sits in the bands and channels between the partitions.
 
@@ -313,9 +314,9 @@ the partition chains into its eight (see CEYHAN-HA integration notes, Scan).
 Floorplan
 =========
 
-The outline is 362 by 177 um, about 2.05 to 1, with the long side north. A
+The outline is 408.4 by 205 um, about 2 to 1, with the long side north. A
 5 um margin on every edge holds the pins and the core boundary, and the core
-of 352 by 167 um is filled by the bands, partitions and channels.
+of 398.4 by 195 um is filled by the bands, partitions and channels.
 
 ::
 
@@ -324,12 +325,12 @@ of 352 by 167 um is filled by the bands, partitions and channels.
    |    | north band, 25 um                                             |
    | w  +-----------------+----+---------------+----+-------------------+
    | e  | u_slice0 (R0)   |    |               |    | u_slice2 (MY)     |
-   | s  | 120 x 60 um     | 12 | u_order (R0)  | 12 | 120 x 60 um       |
-   | t  +-----------------+ um | 76 x 132 um   | um +-------------------+
+   | s  | 131.4 x 74 um   | 12 | u_order (R0)  | 12 | 131.4 x 74 um     |
+   | t  +-----------------+ um | 99.6 x 160 um | um +-------------------+
    |    | channel 12 um   |    |               |    | channel 12 um     |
    | b  +-----------------+    |               |    +-------------------+
    | a  | u_slice1 (R0)   |    |               |    | u_slice3 (MY)     |
-   | n  | 120 x 60 um     |    |               |    | 120 x 60 um       |
+   | n  | 131.4 x 74 um   |    |               |    | 131.4 x 74 um     |
    | d  +-----------------+----+---------------+----+-------------------+
    |    | south band, 10 um                                             |
    +----+---------------------------------------------------------------+
@@ -503,9 +504,12 @@ them.
 
 The planned outlines therefore hold the estimated cells at 52% when the
 average cell takes 0.140 um2 in a slice and 0.156 um2 in ``u_order``. After
-the first synthesis the measured figures go into the table below, and each
-partition is resized to (cell area + macro area) / 0.52, keeping the slice
-height at half of the ``u_order`` height less the 12 um channel.
+the first synthesis each partition is resized so that its placed cells, taps
+and macros fill 52% of its core. From synthesis to placement the cell area
+grows by the scan flops, tie cells, spares and repair buffers, by 15% in the
+slice and 19% in ``u_order``. The slice height stays at half of the
+``u_order`` height less the 12 um channel, and is chosen so that the top
+comes out near 2 to 1.
 
 .. list-table:: Measured sizes
    :header-rows: 1
@@ -515,41 +519,63 @@ height at half of the ``u_order`` height less the 12 um channel.
      - estimate
      - measured
      - outline from it
-   * - slice cells
+   * - slice cells, 32 entries
      - 21,000
-     - set after first synthesis
-     - set after first synthesis
-   * - slice cell area
+     - 30,930
+     - 
+   * - slice cells, 24 entries
+     - 
+     - 25,931
+     - 131.4 x 74 um
+   * - slice cell area, synthesis and placed
      - 1,890 um2
-     - set after first synthesis
+     - 3,471 and 4,002 um2
+     - 
+   * - slice utilization, placed
+     - 52%
+     - 52.1%
      - 
    * - ``u_order`` cells
      - 19,000
-     - set after first synthesis
-     - set after first synthesis
-   * - ``u_order`` cell area
+     - 35,964
+     - 99.6 x 160 um
+   * - ``u_order`` cell area, synthesis and placed
      - 1,710 um2
-     - set after first synthesis
+     - 4,719 and 5,628 um2
+     - 
+   * - ``u_order`` utilization, placed
+     - 52%
+     - 51.8%
      - 
    * - top cells of its own
      - 10,000
-     - set after first synthesis
-     - 
+     - 14,779
+     - 408.4 x 205 um
    * - ``ENTRIES``
      - 32
-     - set after first synthesis
+     - 24
      - 
+
+Every level has more cells than its estimate, the slice 23% more even at the
+smallest legal ``ENTRIES``, ``u_order`` 89% more and the top 48% more, so the
+agent has 4 x 25,931 + 35,964 + 14,779 = 154,467 cells. The outlines follow
+the measured cells, and no function was added or removed to meet an
+estimate. ``u_order`` had 34,741 cells at its first synthesis, before its
+reset input got a register of its own, and the top 14,359, before its reset
+copies, AXI outputs and memory request ready were reworked for timing.
 
 Outline
 -------
 
 The core width is the west band, two slices, ``u_order`` and two channels,
-12 + 120 + 12 + 76 + 12 + 120 = 352 um. The core height is the south band,
-two slices, one channel and the north band, 10 + 60 + 12 + 60 + 25 = 167 um,
-and ``u_order`` fills 60 + 12 + 60 = 132 um of it. With the 5 um margin the
-outline is 362 by 177 um (64,074 um2). The bands and channels have
-58,784 − 4 x 7,200 − 10,032 = 19,952 um2, against 900 um2 for the top's own
-cells at the first estimate.
+12 + 131.4 + 12 + 99.6 + 12 + 131.4 = 398.4 um. The core height is the south
+band, two slices, one channel and the north band,
+10 + 74 + 12 + 74 + 25 = 195 um, and ``u_order`` fills 74 + 12 + 74 = 160 um
+of it. With the 5 um margin the outline is 408.4 by 205 um (83,722 um2), 1.99
+to 1. The bands and channels have 77,688 − 4 x 9,724 − 15,936 = 22,856 um2,
+against 1,941 um2 for the top's own cells at synthesis. The partitions are
+placed on their pin grid, which can narrow a channel by up to 0.05 um but
+never widens it.
 
 North band
 ----------
@@ -587,12 +613,12 @@ the 25 um band carries its nets with 26% of the usable tracks to spare.
 M7
 --
 
-About 5,656 M7 tracks cross the outline at 0.064 um pitch, and 1,886 of
-them are blocked. Over one slice, 120 um wide, 1,875 tracks cross and 1,250
+About 6,381 M7 tracks cross the outline at 0.064 um pitch, and 2,127 of
+them are blocked. Over one slice, 131.4 um wide, 2,053 tracks cross and 1,369
 are free. The feeds of ``u_slice1`` over ``u_slice0`` are its north-edge
 ports, 105 request, 266 snoop, 40 decision, 19 status and configuration and
-11 clock, reset and scan nets, 441 in all, which take 35% of the free tracks.
-The 69 memory read nets of ``u_slice0`` over ``u_slice1`` take 6%.
+11 clock, reset and scan nets, 441 in all, which take 32% of the free tracks.
+The 69 memory read nets of ``u_slice0`` over ``u_slice1`` take 5%.
 
 Port budgets
 ------------
@@ -653,8 +679,9 @@ Partition port budgets
 Outside every partition port there is one flop of the top or of the other
 partition, at most two gates and a repeated route. The longest route runs
 from the intake in the centre of the north band to ``u_slice1`` or
-``u_slice3``, about 110 um along the band and 72 um down M7, so it is taken
-as 200 um. At SS with the derates the outside takes 70 ps for the flop's
+``u_slice3``, about 128 um along the band and 86 um down M7, 214 um in all.
+It is taken as 200 um, and the 14 um beyond that, about 11 ps, comes out of
+the margin. At SS with the derates the outside takes 70 ps for the flop's
 clock-to-output, 70 ps for two gates, 160 ps for the route and 50 ps for the
 difference in clock arrival between the levels. With 100 ps of margin that
 is 70 + 70 + 160 + 50 + 100 = 450 ps, which every partition port gets as its

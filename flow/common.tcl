@@ -17,13 +17,13 @@ set top_layer [lindex [split $routing_layers -] end]
 # low Vt first, as in synthesis, so flops and clock buffers are LVT
 set vts {L R SL}
 
-# Timing views at the slow and fast corners. A partition's timing model is
-# written with one corner loaded, since with both every view would get the slow
-# corner's clock to output.
+# Timing at the slow and fast corners. A partition's timing model is written
+# for each corner, typical too, with that corner alone loaded, since with
+# several every view would get the slow corner's clock to output.
 set corners [expr {[info exists env(CORNERS)] ? $env(CORNERS) : "slow fast"}]
 define_corners {*}$corners
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
   foreach vt $vts {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_${date}.lib.gz
@@ -31,7 +31,7 @@ foreach corner $corners {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
   }
 
-  # the SRAMs have one typical view for both corners
+  # the SRAMs have one typical view for every corner
   foreach macro $macros {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }

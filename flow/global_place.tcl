@@ -8,6 +8,15 @@ set_parasitic_estimates
 # timing-driven global placement
 global_placement -density $place_density -timing_driven -skip_io
 
+# A region only guides global placement. The legalizer would keep every other
+# cell out of it, spares and repair buffers too, so it goes here.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # spares first, so that their flops join the chains
 source $project/flow/spares.tcl
 source $project/flow/scan_stitch.tcl

@@ -63,12 +63,29 @@ foreach inst [$block getInsts] {
 set flops [lsort -real -index 0 $flops]
 set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
 
-# the scan outputs are tied low in the RTL: their tie cells go
+# The scan outputs are tied low in the RTL, and synthesis drives each from a
+# buffer of the constant, whose input got a tie cell of its own. Both go, or
+# the port would have two drivers once its chain ends there.
 foreach name [ports {scan_out[*]}] {
   set net [port_net $name]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [$driver getInst]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    set tie_net [[$inst findITerm A] getNet]
+    set tie [$tie_net getFirstOutput]
+    odb::dbInst_destroy $inst
+    if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  } elseif {[string match TIE* $master]} {
+    odb::dbInst_destroy $inst
+  } else {
+    error "$name is driven by [$inst getName] ($master), not a constant"
   }
 }
 

@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -27,6 +28,11 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm $pin] connect $net
   }
   [$scan_flop findITerm SE] connect $scan_enable
+
+  # a flop in a placement region stays in it
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   incr swapped
 }
 puts "scan flops: $swapped"

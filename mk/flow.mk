@@ -35,8 +35,15 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: $(FLOW_BUILD)/%/3_5_place_dp.odb
 abstract-ha_slice: $(FLOW_BUILD)/ha_slice/ha_slice.lef
 abstract-ha_order: $(FLOW_BUILD)/ha_order/ha_order.lef
 
+# each level's sources, as its config.mk reads them, so that an edit of one
+# level's RTL doesn't send the others through the flow again
+FLOW_RTL_ha_slice := $(wildcard rtl/ha_slice*.sv) rtl/ha_sram_payload.sv rtl/ha_sram_wait.sv \
+	rtl/ha_skid.sv rtl/ha_keep_ao22.sv rtl/ha_clock_gate.sv
+FLOW_RTL_ha_order := $(wildcard rtl/ha_order*.sv) rtl/ha_sram_line.sv rtl/ha_skid.sv rtl/ha_clock_gate.sv
+FLOW_RTL_ha_top := $(wildcard rtl/*.sv)
+
 # synthesis by the stock flow
-$(FLOW_BUILD)/%/1_synth.v: flow/$$*/config.mk flow/synth.mk constraints/$$*_func.sdc $$(wildcard rtl/*.sv)
+$(FLOW_BUILD)/%/1_synth.v: flow/$$*/config.mk flow/synth.mk constraints/$$*_func.sdc $$(FLOW_RTL_$$*)
 	mkdir -p $(call flow_dir,$*)
 	$(call orfs,$*) $(call flow_dir,$*)/orfs/results/asap7/$*/base/1_2_yosys.v > $(call flow_dir,$*)/1_synth.log 2>&1 \
 	|| (tail -30 $(call flow_dir,$*)/1_synth.log; exit 1)
@@ -71,6 +78,7 @@ $(FLOW_BUILD)/%/3_5_place_dp.odb: $(FLOW_BUILD)/%/3_3_place_gp.odb flow/detail_p
 define abstract_rule
 $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/3_5_place_dp.odb flow/abstract.tcl flow/common.tcl flow/$(1)/settings.tcl
 	$$(call openroad_stage,$(1),abstract,CORNERS=fast,_fast)
+	$$(call openroad_stage,$(1),abstract,CORNERS=typical,_typical)
 	$$(call openroad_stage,$(1),abstract,CORNERS=slow,_slow)
 endef
 $(foreach partition,ha_slice ha_order,$(eval $(call abstract_rule,$(partition))))

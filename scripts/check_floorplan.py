@@ -194,6 +194,7 @@ class Checker:
                       if inst.getMaster().getName().startswith("SDFH")}
         seen = set()
         complete = 0
+        shorted = []
         for index in range(expected):
             out_port = self.block.findBTerm(f"scan_out[{index}]")
             net = out_port.getNet() if out_port else None
@@ -203,6 +204,9 @@ class Checker:
                 if any(bterm.getName().startswith("scan_in[") for bterm in net.getBTerms()):
                     start = [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_in[")][0]
                     break
+                drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+                if len(drivers) > 1:
+                    shorted.append(net.getName())
                 iterm = self.driver(net)
                 if iterm is None:
                     break
@@ -226,6 +230,7 @@ class Checker:
             self.expect(good, f"chain {index}: scan_in[{index}] to scan_out[{index}], {length} flops here"
                         + ("" if good else f" (traced back to {start})"))
         self.expect(complete == expected, f"{complete} of {expected} chains")
+        self.expect(not shorted, f"one driver on every chain net ({len(shorted)} not: {' '.join(shorted[:3])})")
         missing = scan_flops - seen
         self.expect(not missing, f"every scan flop in a chain ({len(missing)} not: {' '.join(sorted(missing)[:3])})")
 

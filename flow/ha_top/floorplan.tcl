@@ -22,12 +22,25 @@ initialize_floorplan \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# partitions on their rows and tracks
-place_macro -macro_name u_slice0 -location [list $west_column $top_row] -orientation R0
-place_macro -macro_name u_slice1 -location [list $west_column $bottom_row] -orientation R0
-place_macro -macro_name u_order -location [list $middle_column $bottom_row] -orientation R0
-place_macro -macro_name u_slice2 -location [list $east_column $top_row] -orientation MY
-place_macro -macro_name u_slice3 -location [list $east_column $bottom_row] -orientation MY
+# Partitions on their rows and tracks. place_macro rounds a location up to
+# the block's grid (0.036 um across, 0.048 um up), so each column and row
+# starts from the edge of the one before it less one step, and no channel
+# grows beyond its width.
+proc place_partition {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+}
+set step_x 0.036
+set step_y 0.048
+lassign [place_partition u_slice1 $west_column $bottom_row R0] slice_right slice_top
+set top_row [expr {$slice_top + $channel - $step_y}]
+place_partition u_slice0 $west_column $top_row R0
+lassign [place_partition u_order [expr {$slice_right + $channel - $step_x}] $bottom_row R0] order_right
+set middle_column [expr {$order_right - $order_width}]
+set east_column [expr {$order_right + $channel - $step_x}]
+place_partition u_slice2 $east_column $top_row MY
+place_partition u_slice3 $east_column $bottom_row MY
 
 # North edge, centred, in the mesh stop's order from west to east
 set north_pins [ports {
@@ -46,3 +59,18 @@ place_edge_pins south M3 [ports {mem_req_* mem_dat_*}] $middle_column [expr {$mi
 # West edge, from north to south: AXI4-Lite, CSR phase, reset, scan
 set west_pins [lreverse [ports {axi_* csr_phase rst_n scan_*}]]
 place_edge_pins west M4 $west_pins [expr {$bottom_row}] [expr {$die_height - $edge_margin - $north_band}]
+
+# The CSR block's registers are guided into the west band beside the AXI4-Lite
+# pins, where the plan places the block, and its logic follows them.
+set csr_region [odb::dbRegion_create $block csr]
+$csr_region setRegionType INCLUSIVE
+set core [$block getCoreArea]
+odb::dbBox_create $csr_region [$core xMin] [expr {round($bottom_row * $dbu)}] \
+  [expr {round(($west_column - $macro_halo) * $dbu)}] [expr {round(($die_height - $edge_margin - $north_band) * $dbu)}]
+set csr_group [odb::dbGroup_create $csr_region csr]
+foreach inst [$block getInsts] {
+  if {[string match u_csr.* [$inst getName]]} {
+    $csr_group addInst $inst
+  }
+}
+puts "csr region: [llength [$csr_group getInsts]] instances"
