@@ -3,3 +3,6 @@ p1,405fcb1,ha_slice,placed,9.6,0,,,,,52.1,p1-first-placement.rst
 p1,405fcb1,ha_order,placed,-0.6,-0.6,,,,,52.2,p1-first-placement.rst
 p1,405fcb1,ha_top,placed,-373.5,-10711,,,,,71.0,p1-first-placement.rst
 r1,405fcb1,ha_slice,routed and signoff run,-52.2,-379.1,11.1,0,0,5120.5,55.0,r1-slice-first-route.rst
+p2,0a0a937,ha_slice,placed,40.0,0,,,,,52.1,p2-resized-placement.rst
+p2,0a0a937,ha_order,placed,6.1,0,,,,,51.8,p2-resized-placement.rst
+p2,0a0a937,ha_top,placed,-17.7,-66.8,,,,,70.0,p2-resized-placement.rst
