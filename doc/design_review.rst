@@ -33,7 +33,7 @@ named by its plusargs.
      - A transaction served by a forward issues no memory read, and only memory data reported arrival, so it never released. Counting forward beats sent instead released a line whose beat was still in the skid buffer.
      - serious
      - The ordering partition reports arrival per line and source once both beats are in the banks. A forward overwrites memory data and blocks later memory beats to its line.
-     - slice bench ``+test=sources`` (forward only, memory only, forward before and after memory data), order bench ``+test=forward_skid`` (a forward beat held in the skid buffer at release). Planned.
+     - slice bench ``+test=forward`` (release on forward data, on memory data and with late memory data), order bench ``+test=forward`` and ``+test=skid`` (forward only, forward before and after memory data, a forward beat held in the skid buffer by memory beats on its bank), top bench ``+test=conflict`` (forward only, forward before and after memory data).
    * - DR-3
      - An entry releases with an empty list while a request to its line parks on it. Nothing wakes the parked request and its node leaks. A woken head that needs a new entry is NACKed for a full tracker.
      - serious
@@ -48,12 +48,12 @@ named by its plusargs.
      - A divider started by reset put the CSR edge one core cycle off the SoC's half the time, leaving 188 ps of a 2.222 ns path. Held in reset, it gave the CSR flops no edge to reset on.
      - serious
      - ``csr_phase`` from the SoC drives the clock gate's enable in every state, reset included.
-     - top bench ``+test=csr_phase`` (AXI accesses with both phases of ``csr_phase`` at reset release, an access in the first CSR cycle after reset), the four-state simulation. Planned.
+     - top bench ``+test=csr +seed=1`` and ``+test=csr +seed=2 +phase`` (every register, reset released in both ``csr_phase`` parities, an AXI access waiting at reset release), the four-state simulation in ``make fourstate``.
    * - DR-6
      - A read of line 0 is outstanding at reset. After reset line 0 is allocated again and the old beats, which cannot be held back, are released as its data.
      - serious
      - A one-bit epoch in the memory tag changes at every reset. Beats of an older epoch, or for a line with no read outstanding, are dropped.
-     - top bench ``+test=reset_traffic`` (reset in mid-traffic with reads outstanding, memory beats during reset). Planned.
+     - top bench ``+test=reset`` (four resets in mid-traffic with reads outstanding, memory beats during and after each reset, the epoch change and ``DROP_COUNT`` checked), the message model's broken variant without the epoch filter in ``make model``.
    * - DR-7
      - Under A1 the new request wins once, but the woken head existed only on the SRAM's read data and its node was freed, so it was lost. A spare ``AO22x1`` on the select cost about 60 ps against 40 ps kept.
      - serious
@@ -63,7 +63,7 @@ named by its plusargs.
      - At 65 by 132 um the eight macros take 2,247 of 8,580 um2 of ``u_order``, which leaves too little area at 52% for 19,000 cells with their hold buffers and flops.
      - serious
      - ``u_order`` is planned at 76 by 132 um and the outline at 362 by 177 um, both set again after the first synthesis.
-     - placed utilization of ``u_order``, measured by the project's own script. Planned.
+     - placed utilization of ``u_order`` by ``scripts/check_floorplan.py``: 51.8% at 99.6 by 160 um in run P2, after the first synthesis gave 35,964 cells.
    * - DR-9
      - A cut of a 15 um north band over ``u_order`` carries about 468 nets against about 410 usable M4 and M6 tracks.
      - serious
