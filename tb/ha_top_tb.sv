@@ -5,6 +5,14 @@ module ha_top_tb;
   localparam int MAX_REQUESTS = 12000;
   localparam int MAX_READS = 12000;
 
+  // per slice, from the interface specification
+  localparam int ENTRIES = 24;
+  localparam int LINES   = 32;
+  localparam int NODES   = 256;
+
+  // lines of a slice that held transactions can cover at once
+  localparam int HELD_LINES = (ENTRIES < LINES) ? ENTRIES : LINES;
+
   // a line goes back to its pool some cycles after its read-out and memory beats, so a NACK for
   // exhausted lines is accepted until this many cycles after the bench saw both
   localparam int LINE_RETURN = 16;
@@ -555,18 +563,18 @@ module ha_top_tb;
       if (!cfg_park_en) begin
         nack_ok[CAUSE_CONFLICT] = 1'b1;
       end else begin
-        if (nodes_high >= 256) nack_ok[CAUSE_NODES] = 1'b1;
+        if (nodes_high >= NODES) nack_ok[CAUSE_NODES] = 1'b1;
         if (wake) nack_ok[CAUSE_WQ] = 1'b1;
-        if (nodes_low < 256) park_ok = 1'b1;
+        if (nodes_low < NODES) park_ok = 1'b1;
       end
     end
     if (!busy) begin
-      if (entries_high >= 32) nack_ok[CAUSE_TRACKER] = 1'b1;
-      if (entries_low < 32) begin
-        if (txn[id].data_op && lines_high >= 32) nack_ok[CAUSE_LINES] = 1'b1;
-        if (!(txn[id].data_op && lines_low >= 32)) begin
-          if (nodes_high >= 256) nack_ok[CAUSE_NODES] = 1'b1;
-          if (nodes_low < 256) accept_ok = 1'b1;
+      if (entries_high >= ENTRIES) nack_ok[CAUSE_TRACKER] = 1'b1;
+      if (entries_low < ENTRIES) begin
+        if (txn[id].data_op && lines_high >= LINES) nack_ok[CAUSE_LINES] = 1'b1;
+        if (!(txn[id].data_op && lines_low >= LINES)) begin
+          if (nodes_high >= NODES) nack_ok[CAUSE_NODES] = 1'b1;
+          if (nodes_low < NODES) accept_ok = 1'b1;
         end
       end
     end
@@ -1696,7 +1704,8 @@ module ha_top_tb;
     mem_hold_slices = 4'b0000;
     for (int read = 0; read < read_count; read++) mem_reads[read].hold = 1'b0;
     wait_settled();
-    for (int entry = 0; entry < 32; entry++) stray_ack({2'd3, 6'(entry)}, entry % 5 == 0, cycle + 1);
+    for (int entry = 0; entry < 64; entry++) stray_ack({2'd3, 6'(entry)}, entry % 5 == 0, cycle + 1);
+    while (snp_queue.size() > 0 || snp_have) tick();
     tick(60);
     for (int round = 0; round < 12; round++) void'(new_req(random_word() % 3, addr_for_slice(3), 1 + random_word() % 3, -1, 1'b0, 0, 0));
     wait_settled();
@@ -1713,7 +1722,7 @@ module ha_top_tb;
     set_ctrl(1'b1, 3'd0);
   endtask
 
-  // one owner and 255 parked requests take every node, in every slice
+  // one owner and NODES - 1 parked requests take every node, in every slice
   task automatic fill_nodes();
     int          id;
     int          owners [4];
@@ -1723,7 +1732,7 @@ module ha_top_tb;
       lines[slice] = addr_for_slice(slice);
       owners[slice] = new_req(OP_READ_SHARED, lines[slice], 1, -1, 1'b1, 0, 0);
     end
-    for (int node = 0; node < 255; node++) begin
+    for (int node = 0; node < NODES - 1; node++) begin
       for (int slice = 0; slice < 4; slice++) begin
         last[slice] = new_req(node % 3 == 2 ? OP_CLEAN_UNIQUE : OP_READ_SHARED, lines[slice], 0, -1, 1'b0, 0, 0);
       end
@@ -1735,7 +1744,7 @@ module ha_top_tb;
       foreach (live[index]) begin
         if (txn[live[index]].addr == lines[slice] && txn[live[index]].state == S_PARKED) parked++;
       end
-      check(parked == 255, $sformatf("slice %0d parked %0d requests behind one entry, 255 nodes were free", slice, parked));
+      check(parked == NODES - 1, $sformatf("slice %0d parked %0d requests behind one entry, %0d nodes were free", slice, parked, NODES - 1));
     end
     for (int slice = 0; slice < 4; slice++) begin
       one_request(OP_READ_SHARED, lines[slice], 0, -1, 1'b0, 0, id);
@@ -1743,13 +1752,19 @@ module ha_top_tb;
       one_request(OP_READ_SHARED, addr_for_slice(slice), 0, -1, 1'b0, 0, id);
       check(txn[id].state == S_NACKED, "new line with no free node not NACKed");
     end
-    axi_read(CSR_WQ01, {16'd256, 16'd256}, 32'h01FF_01FF);
-    axi_read(CSR_WQ23, {16'd256, 16'd256}, 32'h01FF_01FF);
+    axi_read(CSR_WQ01, {16'(NODES), 16'(NODES)}, 32'h01FF_01FF);
+    axi_read(CSR_WQ23, {16'(NODES), 16'(NODES)}, 32'h01FF_01FF);
     for (int slice = 0; slice < 4; slice++) release_acks(owners[slice]);
     wait_settled(30000);
   endtask
 
-  // every node serves as a freed empty tail
+  // every node serves as a freed empty tail. Each step opens as many new lists as the entries
+  // beside the owner allow, frees them, and parks as many requests on the owner, so that the
+  // next step's tails are nodes not yet used. The last step gets the nodes that are left.
+  localparam int TAIL_LISTS = ENTRIES - 1;
+  localparam int TAIL_STEPS = (NODES - 1) / TAIL_LISTS;
+  localparam int TAIL_LAST  = (NODES - 1) % TAIL_LISTS;
+
   task automatic sweep_tails();
     int          owners [4];
     int          last [4];
@@ -1760,8 +1775,8 @@ module ha_top_tb;
       lines[slice] = addr_for_slice(slice);
       owners[slice] = new_req(OP_READ_UNIQUE, lines[slice], 1, -1, 1'b1, 0, 0);
     end
-    for (int step = 0; step < 9; step++) begin
-      for (int index = 0; index < 31; index++) begin
+    for (int step = 0; step <= TAIL_STEPS; step++) begin
+      for (int index = 0; index < TAIL_LISTS; index++) begin
         for (int slice = 0; slice < 4; slice++) held.push_back(new_req(OP_CLEAN_UNIQUE, addr_for_slice(slice), 1, -1, 1'b1, 0, 0));
       end
       accepted = '{0, 0, 0, 0};
@@ -1770,13 +1785,14 @@ module ha_top_tb;
         if (txn[held[index]].state == S_ACCEPTED) accepted[txn[held[index]].slice]++;
       end
       for (int slice = 0; slice < 4; slice++) begin
-        check(accepted[slice] == (step == 8 ? 7 : 31), $sformatf("slice %0d accepted %0d new lists with %0d nodes in use", slice, accepted[slice], 31 * step + 1));
+        check(accepted[slice] == (step == TAIL_STEPS ? TAIL_LAST : TAIL_LISTS),
+              $sformatf("slice %0d accepted %0d new lists with %0d nodes in use", slice, accepted[slice], TAIL_LISTS * step + 1));
       end
       foreach (held[index]) release_acks(held[index]);
       foreach (held[index]) if (txn[held[index]].state == S_ACCEPTED) wait_state(held[index], S_DONE);
       held.delete();
-      if (step == 8) break;
-      for (int index = 0; index < 31; index++) begin
+      if (step == TAIL_STEPS) break;
+      for (int index = 0; index < TAIL_LISTS; index++) begin
         for (int slice = 0; slice < 4; slice++) last[slice] = new_req(index % 3 == 2 ? OP_READ_SHARED : OP_CLEAN_UNIQUE, lines[slice], 0, -1, 1'b0, 0, 0);
       end
       for (int slice = 0; slice < 4; slice++) wait_decided(last[slice]);
@@ -1815,8 +1831,11 @@ module ha_top_tb;
     wait_settled();
 
     // tracker full, data and dataless
-    for (int entry = 0; entry < 32; entry++) held.push_back(new_req(entry % 3, addr_for_slice(2), 1, -1, 1'b1, 0, 0));
-    wait_decided(held[31]);
+    for (int entry = 0; entry < ENTRIES; entry++) held.push_back(new_req(entry % 3, addr_for_slice(2), 1, -1, 1'b1, 0, 0));
+    foreach (held[index]) begin
+      wait_decided(held[index]);
+      check(txn[held[index]].state == S_ACCEPTED, $sformatf("request %0d of %0d to an idle tracker not accepted", index, ENTRIES));
+    end
     one_request(OP_READ_SHARED, addr_for_slice(2), 0, -1, 1'b0, 0, id);
     check(txn[id].state == S_NACKED, "request to a full tracker not NACKed");
     one_request(OP_CLEAN_UNIQUE, addr_for_slice(2), 0, -1, 1'b0, 0, id);
@@ -1830,8 +1849,12 @@ module ha_top_tb;
 
     // forwards free their entries while held memory beats keep the lines
     mem_hold_slices = 4'b0010;
-    for (int line = 0; line < 32; line++) held.push_back(new_req(OP_READ_SHARED, addr_for_slice(1), 1, 0, 1'b0, 0, 0));
-    foreach (held[index]) wait_state(held[index], S_DONE);
+    for (int line = 0; line < LINES; line++) begin
+      held.push_back(new_req(OP_READ_SHARED, addr_for_slice(1), 1, 0, 1'b0, 0, 0));
+
+      // the lines outnumber the entries, so each batch must free its entries first
+      if (held.size() % ENTRIES == 0 || line == LINES - 1) foreach (held[index]) wait_state(held[index], S_DONE);
+    end
     tick(10);
     one_request(OP_READ_UNIQUE, addr_for_slice(1), 0, -1, 1'b0, 0, id);
     check(txn[id].state == S_NACKED, "data request with every line held not NACKed");
@@ -1993,12 +2016,16 @@ module ha_top_tb;
       if (round < 3) begin
         random_traffic(150, 10);
       end else begin
-        int halves [128];
+        int wholes [$];
+        int halves [$];
 
-        // every line gets forward beat 0 and no beat 1 before the reset
+        // every line has forward data at the reset. The lines beyond the entries take a whole
+        // forward and are kept by their held memory beats, and the others get beat 0 and no beat 1.
         tick(LINE_RETURN);
         mem_hold_slices = 4'b1111;
-        for (int index = 0; index < 128; index++) halves[index] = new_req(OP_READ_SHARED, addr_for_slice(index % 4), 1, 0, 1'b1, 0, 0);
+        for (int index = 0; index < 4 * (LINES - HELD_LINES); index++) wholes.push_back(new_req(OP_READ_SHARED, addr_for_slice(index % 4), 1, 0, 1'b0, 0, 0));
+        foreach (wholes[index]) wait_state(wholes[index], S_DONE);
+        for (int index = 0; index < 4 * HELD_LINES; index++) halves.push_back(new_req(OP_READ_SHARED, addr_for_slice(index % 4), 1, 0, 1'b1, 0, 0));
         foreach (halves[index]) wait_state(halves[index], S_ACCEPTED);
         foreach (halves[index]) begin
           snp_queue.push_back('{txn: -1, hdr: {1'b0, 1'b1, txn[halves[index]].slice, txn[halves[index]].entry}, data: random_data(), not_before: 0});
@@ -2031,12 +2058,41 @@ module ha_top_tb;
 
       // every line is filled from memory after the reset
       if (round == 3) begin
-        int lines [128];
+        int kept [$];
+        int lines [$];
         wait_settled(20000);
         tick(LINE_RETURN);
-        foreach (lines[index]) lines[index] = new_req(OP_READ_SHARED, addr_for_slice(index % 4), 1, -1, 1'b1, 0, 0);
-        foreach (lines[index]) wait_state(lines[index], S_ACCEPTED);
-        foreach (lines[index]) release_acks(lines[index]);
+        for (int pass = 0; pass < 2; pass++) begin
+
+          // the second pass keeps the lowest lines with whole forwards and held memory beats, so
+          // that its memory reads reach the lines beyond the entries
+          if (pass == 1) begin
+            mem_hold_slices = 4'b1111;
+            for (int index = 0; index < 4 * (LINES - HELD_LINES); index++) kept.push_back(new_req(OP_READ_SHARED, addr_for_slice(index % 4), 1, 0, 1'b0, 0, 0));
+            foreach (kept[index]) wait_state(kept[index], S_DONE);
+            mem_hold_slices = 4'b0000;
+          end
+          mem_hold_slices = 4'b1111;
+          for (int index = 0; index < 4 * HELD_LINES; index++) lines.push_back(new_req(OP_READ_SHARED, addr_for_slice(index % 4), 1, -1, 1'b1, 0, 0));
+          foreach (lines[index]) begin
+            wait_state(lines[index], S_ACCEPTED);
+            while (txn[lines[index]].read < 0) tick();
+          end
+          mem_hold_slices = 4'b0000;
+          foreach (lines[index]) release_acks(lines[index]);
+          foreach (lines[index]) while (txn[lines[index]].acks_done < txn[lines[index]].ack_count) tick();
+
+          // every beat 1 of the pass comes after every beat 0, so a line that reports its memory
+          // data before beat 1 is read out with stale data
+          foreach (lines[index]) begin
+            mem_reads[txn[lines[index]].read].due0 = cycle;
+            mem_reads[txn[lines[index]].read].due1 = cycle + 8 * HELD_LINES;
+          end
+          for (int read = 0; read < read_count; read++) mem_reads[read].hold = 1'b0;
+          wait_settled(20000);
+          tick(LINE_RETURN);
+          lines.delete();
+        end
       end
 
       // new reads on the same lines while old beats still arrive
@@ -2143,13 +2199,18 @@ module ha_top_tb;
       axi_read(CSR_NACKS, 32'd4);
 
       // tracker full in slice 2 sets STICKY, written one to clear
-      for (int index = 0; index < 31; index++) held.push_back(new_req(OP_CLEAN_UNIQUE, addr_for_slice(2), 1, -1, 1'b1, 0, 0));
+      for (int index = counts[2]; index < ENTRIES; index++) held.push_back(new_req(OP_CLEAN_UNIQUE, addr_for_slice(2), 1, -1, 1'b1, 0, 0));
       one_request(OP_READ_SHARED, addr_for_slice(2), 0, -1, 1'b0, 0, id);
       check(txn[id].state == S_NACKED, "request to a full tracker not NACKed");
       tick(10);
-      axi_read(CSR_TRK_OCC, {8'd7, 8'd32, 8'd5, 8'd3});
+      axi_read(CSR_TRK_OCC, {8'd7, 8'(ENTRIES), 8'd5, 8'd3});
       axi_read(CSR_STICKY, 32'h0000_0004);
       axi_read(CSR_NACKS, 32'd5);
+
+      // writes to other addresses leave STICKY set
+      axi_write(CSR_NACKS, 32'hFFFF_FFFF, 4'b1111);
+      axi_write(12'h034, 32'hFFFF_FFFF, 4'b1111, 2'd2);
+      axi_read(CSR_STICKY, 32'h0000_0004);
       axi_write(CSR_STICKY, 32'h0000_0004, 4'b0000);
       axi_read(CSR_STICKY, 32'h0000_0004);
       axi_write(CSR_STICKY, 32'hFFFF_FFFB, 4'b1111);
