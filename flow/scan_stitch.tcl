@@ -1,8 +1,5 @@
-# Scan chains by location. The flops of the level are split into equal chains
-# over stripes from west to east. Each chain runs down and up columns of its
-# stripe, so that it begins and ends at the north edge beside its scan pins.
-# At the top, the RTL already joins the partitions' chains to the scan ports;
-# the top's own flops go in ahead of the partition that a scan input feeds.
+# Each chain runs down and up the columns of its own stripe, so that it starts
+# and ends at the north edge beside its scan pins.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
