@@ -34,10 +34,10 @@ step fourstate make fourstate
 
 # flow of the slice through global placement, early checks of every level
 step place-ha_slice make place-ha_slice
-step synth-ha_order make synth-ha_order
+step place-ha_order make place-ha_order
 step synth-ha_top make synth-ha_top
 step early-ha_slice signoff run signoff/ha_slice.toml --early build/ha_slice/3_3_place_gp.odb --out build/ci/ha_slice.early
-step early-ha_order signoff run signoff/ha_order.toml --early build/ha_order/1_synth.v --out build/ci/ha_order.early
+step early-ha_order signoff run signoff/ha_order.toml --early build/ha_order/3_3_place_gp.odb --out build/ci/ha_order.early
 step early-ha_top signoff run signoff/ha_top.toml --early build/ha_top/1_synth.v --out build/ci/ha_top.early
 step floorplan-ha_slice make check-floorplan-ha_slice
 
