@@ -104,7 +104,7 @@ Icarus Verilog, KLayout and python3, and `rumur` for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at every level, the model check, the four-state simulation, the slice bench at 24 and 48 entries, the slice flow through placement, synthesis of the other levels, `signoff run --early` at every level and the floorplan check |
+| `make ci` | the test command: lock, design, bench and mutants at every level, the model check, the four-state simulation, the slice bench at 24 and 48 entries, the flow of both partitions through placement and of the top through synthesis, `signoff run --early` at every level and the floorplan check of the slice |
 | `make model` | both Murphi models with rumur, and the broken variants that must fail |
 | `make fourstate` | the four-state simulation and its self-test |
 | `make entries` | the slice bench at `ENTRIES` 24 and 48 |
