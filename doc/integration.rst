@@ -166,15 +166,28 @@ adds its own flops by location.
    :header-rows: 1
    :widths: 16 84
 
-   * - top chain i
-     - order from ``scan_in[i]`` to ``scan_out[i]``
-   * - 0 to 3
-     - top flops of the west half, ``u_slice0`` chain i, ``u_slice1`` chain i
-   * - 4 to 7
-     - top flops of the east half, ``u_slice2`` chain i − 4, ``u_slice3`` chain i − 4, ``u_order`` chain i − 4
+   * - top chain
+     - order from ``scan_in`` to ``scan_out``
+   * - 0
+     - top flops, ``u_slice0`` chains 0 and 1
+   * - 1
+     - top flops, ``u_slice0`` chains 2 and 3
+   * - 2
+     - top flops, ``u_slice1`` chains 0 and 1
+   * - 3
+     - top flops, ``u_slice1`` chains 2 and 3
+   * - 4
+     - top flops, ``u_slice2`` chains 0 and 1, ``u_order`` chain 0
+   * - 5
+     - top flops, ``u_slice2`` chains 2 and 3, ``u_order`` chain 1
+   * - 6
+     - top flops, ``u_slice3`` chains 0 and 1, ``u_order`` chain 2
+   * - 7
+     - top flops, ``u_slice3`` chains 2 and 3, ``u_order`` chain 3
 
-Chains 4 to 7 pass through one partition chain more, so the top gives more of
-its own flops to chains 0 to 3 to balance the lengths. Each partition chain
+The RTL of the top makes these joins, and the stitch puts the top's own flops
+ahead of the first partition chain of each top chain. Chains 4 to 7 pass
+through one partition chain more than chains 0 to 3. Each partition chain
 ends in a ``DLLx1`` lockup latch before its ``scan_out`` pin, and the top
 places a lockup latch where a chain passes between ``clk`` and ``clk_csr``
 flops. Shift runs at 100 MHz with 4.0 ns of the 10 ns period outside the
