@@ -36,7 +36,7 @@ foreach corner $corners {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
   foreach block $blocks {
-    read_liberty -corner $corner [file dirname $build]/$block/${block}_$corner.lib
+    read_liberty -corner $corner [file dirname $build]/views/${block}_$corner.lib
   }
 }
 
@@ -50,7 +50,7 @@ proc read_physical_views {} {
     read_lef $platform/lef/$macro.lef
   }
   foreach block $blocks {
-    read_lef [file dirname $build]/$block/$block.lef
+    read_lef [file dirname $build]/views/$block.lef
   }
 }
 

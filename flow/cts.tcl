@@ -87,9 +87,12 @@ detailed_placement
 read_clocked_constraints
 estimate_parasitics -placement
 
-# setup, then hold with a margin for the flat timing of the whole agent
+# Setup, then hold with a margin for the flat timing of the whole agent. Hold
+# repair keeps 20 ps of setup, since its delay cells on port paths lost that
+# much once routed.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 50
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

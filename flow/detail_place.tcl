@@ -1,12 +1,18 @@
 source $env(PROJECT_ROOT)/flow/common.tcl
+source $project/flow/backend.tcl
 
 read_db $build/3_3_place_gp.odb
 read_flow_constraints
 set_parasitic_estimates
+set_backend_dont_use
 estimate_parasitics -placement
 
+# A buffer at every port that switches, so that the parent sees one known
+# load and drive. The clock port is left to the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # slew, capacitance and fanout, then setup at the slow corner
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 50
 
 detailed_placement

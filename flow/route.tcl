@@ -8,8 +8,11 @@ if {$step eq "global"} {
   set_parasitic_estimates
   set_backend_dont_use
 
-  # stock capacity less a quarter on every layer
-  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  # M2 is kept half free, since its end-of-line keep-outs made most of the
+  # detailed router's work on the first slice
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-$top_layer 0.2
   pin_access
 
   # A route with overflow stops here, with its congestion report and database
@@ -22,14 +25,14 @@ if {$step eq "global"} {
 
   # repair on global-route parasitics, rerouting only what changed
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
 
   estimate_parasitics -global_routing
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 50
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+  repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 30
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion

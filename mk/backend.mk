@@ -1,5 +1,5 @@
 FLOW_BUILD ?= build
-NUM_CORES ?= 4
+NUM_CORES ?= 6
 
 .SECONDEXPANSION:
 BACKEND_LEVELS := ha_slice ha_order ha_top
@@ -59,5 +59,6 @@ $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/6_final.odb scripts/stream_gds.py
 $(FLOW_BUILD)/views/%_slow.lib: $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.gds flow/views.tcl $(BACKEND_COMMON)
 	mkdir -p $(FLOW_BUILD)/views
 	$(call openroad_stage,$*,views,CORNERS=fast,_fast)
+	$(call openroad_stage,$*,views,CORNERS=typical,_typical)
 	$(call openroad_stage,$*,views,CORNERS=slow,_slow)
 	cp $(FLOW_BUILD)/$*/6_final.gds $(FLOW_BUILD)/views/$*.gds

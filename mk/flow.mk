@@ -1,5 +1,5 @@
 FLOW_BUILD ?= build
-NUM_CORES ?= 4
+NUM_CORES ?= 6
 FLOW_LEVELS := ha_slice ha_order ha_top
 
 .SECONDEXPANSION:
@@ -26,14 +26,12 @@ openroad_stage = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(c
 FLOW_COMMON := flow/common.tcl flow/outline.tcl flow/$$*/settings.tcl constraints/$$*_func.sdc
 
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
-	$(addprefix place-,$(FLOW_LEVELS)) abstract-ha_slice abstract-ha_order \
+	$(addprefix place-,$(FLOW_LEVELS)) \
 	$(addprefix check-floorplan-,$(FLOW_LEVELS)) $(addprefix image-,$(FLOW_LEVELS))
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%: $(FLOW_BUILD)/%/1_synth.v
 $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: $(FLOW_BUILD)/%/2_3_pdn.odb
 $(addprefix place-,$(FLOW_LEVELS)): place-%: $(FLOW_BUILD)/%/3_5_place_dp.odb
-abstract-ha_slice: $(FLOW_BUILD)/ha_slice/ha_slice.lef
-abstract-ha_order: $(FLOW_BUILD)/ha_order/ha_order.lef
 
 # each level's sources, as its config.mk reads them, so that an edit of one
 # level's RTL doesn't send the others through the flow again
@@ -50,8 +48,9 @@ $(FLOW_BUILD)/%/1_synth.v: flow/$$*/config.mk flow/synth.mk constraints/$$*_func
 	cp $(call flow_dir,$*)/orfs/results/asap7/$*/base/1_2_yosys.v $@
 	cp $(call flow_dir,$*)/orfs/reports/asap7/$*/base/synth_stat.txt $(call flow_dir,$*)/1_synth_stat.txt
 
-# the top places the partitions from their placed abstracts
-TOP_ABSTRACTS := $(FLOW_BUILD)/ha_slice/ha_slice.lef $(FLOW_BUILD)/ha_order/ha_order.lef
+# The top places the partitions from the views of their routed layouts, so
+# that its tree is balanced against their final clock insertion delay.
+TOP_ABSTRACTS := $(FLOW_BUILD)/views/ha_slice_slow.lib $(FLOW_BUILD)/views/ha_order_slow.lib
 floorplan_inputs = $(if $(filter ha_top,$(1)),$(TOP_ABSTRACTS))
 
 # floorplan, pins, macros and taps
@@ -73,15 +72,6 @@ $(FLOW_BUILD)/%/3_3_place_gp.odb: $(FLOW_BUILD)/%/2_3_pdn.odb flow/global_place.
 # repair and detailed placement
 $(FLOW_BUILD)/%/3_5_place_dp.odb: $(FLOW_BUILD)/%/3_3_place_gp.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call openroad_stage,$*,detail_place)
-
-# abstract of a placed partition for the top, its timing views one corner a session
-define abstract_rule
-$(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/3_5_place_dp.odb flow/abstract.tcl flow/common.tcl flow/$(1)/settings.tcl
-	$$(call openroad_stage,$(1),abstract,CORNERS=fast,_fast)
-	$$(call openroad_stage,$(1),abstract,CORNERS=typical,_typical)
-	$$(call openroad_stage,$(1),abstract,CORNERS=slow,_slow)
-endef
-$(foreach partition,ha_slice ha_order,$(eval $(call abstract_rule,$(partition))))
 
 # floorplan and scan targets on the placed database
 $(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: $(FLOW_BUILD)/%/3_5_place_dp.odb

@@ -40,3 +40,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain's lockup latches, where a chain changes clock root and before it leaves the level, as in the plan's scan section"

@@ -1,4 +1,4 @@
-include = "signoff/ha_top.limits.toml"
+include = ["signoff/ha_top.limits.toml", "signoff/ha_top_bumps.toml"]
 design = "designs/ha_top.json"
 
 [files]
@@ -38,9 +38,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
 
-# hardened partitions; their views join at the first routed build
+# hardened partitions, from the views of their routed layouts
 [[macro]]
 name = "ha_slice"
+lef = "build/views/ha_slice.lef"
+gds = "build/views/ha_slice.gds"
+lib = { slow = "build/views/ha_slice_slow.lib", typical = "build/views/ha_slice_typical.lib", fast = "build/views/ha_slice_fast.lib" }
 
 [[macro]]
 name = "ha_order"
+lef = "build/views/ha_order.lef"
+gds = "build/views/ha_order.gds"
+lib = { slow = "build/views/ha_order_slow.lib", typical = "build/views/ha_order_typical.lib", fast = "build/views/ha_order_fast.lib" }
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain's lockup latches, where a chain changes clock root and before it leaves the level, as in the plan's scan section"
