@@ -51,8 +51,8 @@ set_output_delay {*}$csr_outside -max 890 [get_ports {axi_awready axi_wready axi
 set_output_delay {*}$csr_outside -min 0 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 
 # CSR phase, reset and scan
-set_input_delay {*}$outside -max 500 [get_ports {csr_phase rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {csr_phase rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 500 [get_ports {csr_phase scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {csr_phase scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
@@ -64,6 +64,9 @@ set_false_path -setup -through [get_pins {u_slice*/scan_out[*] u_order/scan_out[
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer.
 # Its delay is bounded to one core period, and its hold check is dropped because
-# the second stage resolves any metastability.
+# the second stage resolves any metastability. The bound ignores clock latency,
+# so its input delay is taken from the clock edge and not from the mean arrival.
+set_input_delay -clock clk -max 500 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

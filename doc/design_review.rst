@@ -7,7 +7,9 @@ three independent readings that had only the requirements and the plan. The
 first worked through ordinary operation, the second through limits, errors
 and mode changes, and the third through the budgets. Each finding below was
 shown with a failing case and is fixed in the plan. A finding that more than
-one reading reported is listed once.
+one reading reported is listed once. Findings DR-11 to DR-16 came from a
+second reading of the plan, after the first implementation, and each was
+tested on the design as it stood before any change.
 
 The last column names the bench test or flow run that covers the finding.
 An entry marked planned has no test or run in the project yet. The benches
@@ -32,7 +34,7 @@ named by its plusargs.
    * - DR-2
      - A transaction served by a forward issues no memory read, and only memory data reported arrival, so it never released. Counting forward beats sent instead released a line whose beat was still in the skid buffer.
      - serious
-     - The ordering partition reports arrival per line and source once both beats are in the banks. A forward overwrites memory data and blocks later memory beats to its line.
+     - The ordering partition reports memory arrival per line once both beats are in the banks, and a forward's arrival is handled as in DR-12. A forward overwrites memory data and blocks later memory beats to its line.
      - slice bench ``+test=forward`` (release on forward data, on memory data and with late memory data), order bench ``+test=forward`` and ``+test=skid`` (forward only, forward before and after memory data, a forward beat held in the skid buffer by memory beats on its bank), top bench ``+test=conflict`` (forward only, forward before and after memory data).
    * - DR-3
      - An entry releases with an empty list while a request to its line parks on it. Nothing wakes the parked request and its node leaks. A woken head that needs a new entry is NACKed for a full tracker.
@@ -74,3 +76,33 @@ named by its plusargs.
      - moderate
      - 56 request bits are kept when parked, and the rest are checked or consumed at the intake.
      - slice bench ``+test=wake`` (woken heads of every opcode and ack count, with requester, transaction ID, attributes, opcode and ack count checked at the slice ports). Planned: top bench ``+test=wake_fields`` (every kept field checked against the reference model).
+   * - DR-11
+     - A forward serves line L while its memory read is still out. L is read out and returns to the pool, the next data request takes L and issues a read with the same tag, and the late beats of the first read pass the epoch filter and leave as the new request's data.
+     - serious
+     - A line returns to its pool only when it has been read out and both beats of its memory read have arrived, and beats blocked by a forward count as arrived. The specification and RTL already had this rule, so nothing was changed.
+     - top bench ``+test=conflict`` (a forward on a held memory read, then a request that must take another line, and the line back in the pool after the late beats), top bench ``+test=nack`` (every line of a slice kept by late beats after forwards), order bench ``+test=forward`` (memory beats after the read-out). All passed before. With the line returned at read-out alone, each of them fails, the first with the new request given the old data.
+   * - DR-12
+     - A forward's arrival reached the release loop through the ordering partition and back, five register steps after its beat 1. The last ack to the first data beat took 13 cycles when the forward was the last ack, and 12 when a plain ack followed beat 1 in the next cycle, against 9.
+     - serious
+     - Once the slice has counted a forward at its beat 1, it treats the forward as its own data, since it passes the beats on as it takes them, and the forward arrival report (``ord_fwd``) is removed. The ordering partition reads out no release of a slice while a forward beat of that slice waits in its skid buffer. Both cases now take 8 cycles.
+     - top bench ``+test=latency`` (both cases, and memory data three cycles before the last ack, checked against 9 cycles, which failed with 13 before), slice bench ``+test=forward`` (a forward as the last ack releases as soon as a plain ack, 10 against 3 cycles before, and its beats stay on offer until taken), order bench, every test (releases sent as soon as the forward's beat 1 is on offer, which gave wrong data without the wait).
+   * - DR-13
+     - A request matches entry E at step 3 while E is active with an empty list, then waits at step 4 behind woken heads or held outputs. E's last ack frees E meanwhile, and the request is parked on the free entry by its old match, where nothing wakes it. A release in the commit cycle itself is a second form.
+     - serious
+     - None needed in the RTL, whose decision masks the registered match with the entries in use in the decision cycle. The interface specification now says that rule 2 looks only at those entries and that nothing else takes a free entry while a request waits.
+     - slice bench ``+test=race`` (a same-line request held by memory read back-pressure and behind a woken head while its entry is freed, accepted when decided after the release and parked before it, and the sweep of the last ack from 4 cycles before to 4 after). It passed on the RTL as it stood. With the match cleared only for an entry releasing in the decision cycle, the held requests park on the free entry and the run fails.
+   * - DR-14
+     - Entry 0 of slice 0 waits for acks when the agent is reset. A new transaction takes entry 0 after the reset, and an old ack and an old forward still in the mesh name tracker ID {0, 0}. They complete it early with the old forward's data.
+     - serious
+     - The tracker ID carries the epoch bit as ``{epoch, slice, entry}`` on ``mesh_rsp``, ``mesh_snp`` and ``mesh_dat``. The top drops a snoop transfer of another epoch before it reaches a slice and counts it in ``DROP_COUNT``. The three header ports grow by one bit, and the partition ports are unchanged.
+     - top bench ``+test=reset`` (a reset while a transaction waits for acks, then an old ack and forward ahead of the new transaction's own on the same entry, its release only after its own acks with its own forward data, and ``DROP_COUNT``), the reference model in ``scripts/model_check.py``. The test failed on the RTL before the change, which released the new transaction with none of its own acks and the old forward's data.
+   * - DR-15
+     - Eight entries are active and 248 requests are parked, so all 256 nodes are in use while most entries are free. A request to a new line is allocated with no node for its list's empty tail, and a later park writes over a node of another list.
+     - serious
+     - None needed. Rule 3c of the decision NACKs the request with NODES_FULL, and the RTL and the reference model agree. The cause table now says that NODES_FULL also covers a new list's tail.
+     - slice bench ``+test=capacity`` (eight lists holding every node, new-line requests NACKed, a woken head freeing a node for the next new line, a park on that line, and every parked request woken in order), top bench ``+test=nack`` and ``+test=random +seed=4`` (one entry and 255 parked requests in each slice). The test passed on the RTL as it stood and fails without rule 3c.
+   * - DR-16
+     - A read of line L with epoch 0 is outstanding across two resets, after which the epoch is 0 again. A new read of L is issued, and the old beats match its epoch and tag and are released as its data.
+     - moderate
+     - None possible in the agent with a one-bit epoch. The interface specification and the integration notes require memory and mesh to deliver or discard every beat, ack and forward of the period before a reset before the next reset is asserted.
+     - top bench, a check at every reset assertion on its own memory and mesh models that fails while beats or snoop transfers of the period before the last reset are outstanding. ``+test=reset`` breaks the rule once on purpose and requires the check to fire.

@@ -98,12 +98,16 @@ alternates. The agent goes on working for three or four rising edges of
 ``clk`` after ``rst_n`` falls, until the synchronized reset reaches its
 logic.
 
-A reset discards every transaction in flight. After a reset the mesh must
-send no conflict ack or forward for a transaction that was accepted before
-it. Memory may still return beats of reads issued before the reset, which
-the agent drops by the epoch bit in the tag. Because the epoch has one bit,
-memory must deliver or discard every beat of those reads before the next
-reset is asserted.
+A reset discards every transaction in flight. The mesh may still deliver
+conflict acks and forwards of transactions accepted before the reset, and
+memory may still return beats of reads issued before it. The agent drops
+them by the epoch bit that it puts into every tracker ID and memory tag, so
+the mesh must return the tracker ID of the ACCEPT header unchanged on
+``mesh_snp``. The epoch has one bit and takes its old value again at the
+second reset. Memory and mesh must therefore deliver or discard every beat,
+ack and forward of the period before a reset before the next reset is
+asserted. Where memory latency can exceed the time between two resets, the
+SoC's reset sequence must wait for the memory controllers to drain.
 
 Pins
 ====
@@ -116,7 +120,7 @@ Pins
      - pins
      - interfaces
    * - north
-     - 721
+     - 724
      - ``mesh_req``, ``mesh_snp``, ``clk``, ``mesh_rsp``, ``mesh_dat``, west to east, centred
    * - south
      - 338

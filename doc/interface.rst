@@ -71,7 +71,7 @@ Ports
      - snoop response and conflict ack handshake
    * - ``mesh_snp_hdr``
      - in
-     - 10
+     - 11
      - north
      - snoop header (see Snoop responses and conflict acks)
    * - ``mesh_snp_data``
@@ -86,7 +86,7 @@ Ports
      - decision header handshake
    * - ``mesh_rsp_hdr``
      - out
-     - 40
+     - 41
      - north
      - decision header (see Decisions)
    * - ``mesh_dat_valid``, ``mesh_dat_ready``
@@ -96,7 +96,7 @@ Ports
      - data response handshake
    * - ``mesh_dat_hdr``
      - out
-     - 38
+     - 39
      - north
      - data response header (see Data responses)
    * - ``mesh_dat_data``
@@ -362,15 +362,19 @@ that has a header waiting.
    * - 4:2
      - cause
      - NACK cause (table below), 0 for ACCEPT and PARK
-   * - 12:5
+   * - 13:5
      - tracker ID
-     - ``{slice[1:0], entry[5:0]}``. ACCEPT gives the allocated entry, PARK the entry that the request waits on, NACK ``{slice, 6'd0}``
-   * - 23:13
+     - ``{epoch, slice[1:0], entry[5:0]}``. ACCEPT gives the allocated entry, PARK the entry that the request waits on, NACK ``{epoch, slice, 6'd0}``
+   * - 24:14
      - requester
      - from the request
-   * - 39:24
+   * - 40:25
      - transaction ID
      - from the request
+
+The epoch in a tracker ID is the agent's epoch bit (see Memory reads), which
+changes at every reset. Acks and forwards return it to the agent, so those of
+a transaction accepted before a reset can be told from those of a new one.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +388,7 @@ that has a header waiting.
      - no free entry in the slice
    * - 2
      - NODES_FULL
-     - no free wait-queue node
+     - no free wait-queue node, for a parked request or for the empty tail of a new entry's list
    * - 3
      - WQ_BUSY
      - the wait-queue SRAM is taken by a wake read in the decision cycle
@@ -422,9 +426,15 @@ applies.
       allocated, a line too for a data opcode, and the memory read of a data
       opcode is issued. The request gets ACCEPT.
 
-A request whose address matched an entry in the cycle that the entry is
-freed is decided again as a new request by rule 3 and is never parked on the
-freed entry.
+Rule 2 looks only at the entries in use in the decision cycle. A request can
+reach the slice while its line's entry is in use and wait before its
+decision, behind a woken head or while the slice's decision or memory read
+outputs are held. When that entry is released with an empty wait queue, it
+is freed in the cycle of the release and matches no request decided in that
+cycle or later. Such a request is decided as a new request by rule 3 and is
+never parked on the freed entry. Nothing else can take a free entry while a
+request waits for its decision, because a woken head is granted on its own
+entry.
 
 The mesh must send no conflict ack and no forward for a transaction before
 that transaction's ACCEPT header has been transferred. A NACKed request is
@@ -444,13 +454,13 @@ ID.
    * - bits
      - field
      - value
-   * - 7:0
+   * - 8:0
      - tracker ID
-     - ``{slice[1:0], entry[5:0]}``
-   * - 8
+     - ``{epoch, slice[1:0], entry[5:0]}``
+   * - 9
      - forward
      - 0 plain ack, 1 forward data beat
-   * - 9
+   * - 10
      - beat
      - forward beat number (0 first, 1 second), 0 for a plain ack
 
@@ -460,6 +470,11 @@ between them. The mesh must keep this rule. A forward counts as one ack,
 counted at beat 1, and names the forward as the data source of its
 transaction. The mesh must send exactly the expected number of acks for
 each transaction, counting each forward as one.
+
+A transfer whose epoch differs from the agent's current epoch belongs to a
+transaction accepted before the last reset. The top takes it as usual and
+drops it with its data before it reaches a slice, and each such transfer
+adds one to ``DROP_COUNT``.
 
 The slice takes an ack or a forward only for an entry in state ACTIVE whose
 remaining count is above zero. Any other ack or forward is dropped with its
@@ -511,10 +526,13 @@ one of three states.
 Reset puts every entry in FREE. Entries in ACTIVE and WAKE are in use. They
 take part in the address match and count in ``TRK_OCC``.
 
-A transaction is complete when its remaining ack count is 0 and either it is
-a CLEAN_UNIQUE or the data of its source is in the line buffer. The source
-is the forward when any of its counted acks was a forward, and memory
-otherwise. A transaction with an ack count of 0 and a data opcode completes
+A transaction is complete when its remaining ack count is 0 and it is a
+CLEAN_UNIQUE, its source is the forward, or its memory data is in the line
+buffer. The source is the forward when any of its counted acks was a
+forward, and memory otherwise. A forward that is the last ack therefore
+completes its transaction at its beat 1, while its beats are still on their
+way to the line buffer, and the read-out waits for them (see Lines and data
+sources). A transaction with an ack count of 0 and a data opcode completes
 when its memory data is in. A CLEAN_UNIQUE with an ack count of 0 completes
 at once.
 
@@ -579,15 +597,19 @@ The line buffer in the ordering partition has 128 lines of 64 bytes. Line
 lines, kept in a free pool apart from its entries. A data request takes the
 lowest free line of its slice when it is accepted or granted. A line returns
 to its pool when it has been read out to ``mesh_dat`` and both beats of its
-memory read have arrived.
+memory read have arrived. A line that a forward served is therefore kept
+after its read-out until its memory read is complete, so the late beats of
+that read never reach the next transaction on the line.
 
-The ordering partition reports arrival per line and per source once both
-beats of that source are in the line buffer. A forward beat overwrites
-memory data in its line and blocks every later memory beat to that line.
-The data released for a line is therefore the forward's whenever the
-transaction's source is the forward, whichever arrives first. A blocked
-memory beat still counts as received for the memory read and for the
-line's return to the pool.
+The ordering partition reports the arrival of memory data per line once both
+memory beats have been received. Forward data is not reported. The slice
+passes each forward beat on as it takes it, and the ordering partition reads
+out no release of a slice while a forward beat of that slice waits there to
+be written (see Partition ports). A forward beat overwrites memory data in
+its line and blocks every later memory beat to that line. The data released
+for a line is therefore the forward's whenever the transaction's source is
+the forward, whichever arrives first. A blocked memory beat still counts as
+received for the memory read and for the line's return to the pool.
 
 Data responses
 ==============
@@ -599,22 +621,22 @@ Data responses
    * - bits
      - field
      - value
-   * - 7:0
+   * - 8:0
      - tracker ID
-     - ``{slice[1:0], entry[5:0]}``
-   * - 18:8
+     - ``{epoch, slice[1:0], entry[5:0]}``
+   * - 19:9
      - requester
      - from the request
-   * - 34:19
+   * - 35:20
      - transaction ID
      - from the request
-   * - 35
+   * - 36
      - source
      - 0 memory, 1 forward, 0 when ``nodata`` is set
-   * - 36
+   * - 37
      - beat
      - 0 or 1
-   * - 37
+   * - 38
      - nodata
      - 1 for the completion of a CLEAN_UNIQUE
 
@@ -671,9 +693,8 @@ the following holds:
 Every dropped beat adds one to ``DROP_COUNT``. Beats that arrive while the
 agent is in reset are ignored and not counted.
 
-Because the epoch has one bit, memory must deliver or discard every beat of
-the reads issued before a reset before the reset that follows it is
-asserted.
+The epoch has one bit, which limits how soon a reset may follow another
+(see Reset).
 
 Where requests meet
 ===================
@@ -688,7 +709,7 @@ Where requests meet
      - the second matches the first's entry through the bypass and is parked on it (or NACKed by rule 2). One line never holds two entries.
    * - two requests to different lines reach one slice in consecutive cycles
      - they never take the same entry, wait-queue node or line
-   * - a request matches an entry in the cycle that the entry is freed
+   * - the entry of a request's line is freed in the request's decision cycle, or earlier while the request waits for its decision
      - decided as a new request by rule 3, never parked on the freed entry
    * - a request matches an entry in WAKE
      - parked at the tail of that entry's list, behind the requests already parked
@@ -717,7 +738,7 @@ Where requests meet
    * - a request for a slice that cannot take it
      - ``mesh_req_ready`` may fall, and requests to every slice then wait
    * - a forward waiting for the line buffer
-     - ``mesh_snp_ready`` may fall, and snoop traffic to every slice then waits
+     - ``mesh_snp_ready`` may fall, and snoop traffic to every slice then waits. Data responses of that slice wait as well.
    * - AXI write address and write data
      - either order or together, and the B response follows both
    * - AXI read and write to one register
@@ -806,11 +827,16 @@ is measured by the top testbench.
 
 A reset discards every transaction in flight. A request without its decision
 header, a transaction without its data response and an AXI access without
-its response get nothing after the reset. After a reset the mesh must send
-no ack or forward for a transaction accepted before it. Memory beats of
-reads issued before the reset are dropped by the epoch (see Memory reads).
-Reset clears the CSR registers to their reset values and the counters to
-zero.
+its response get nothing after the reset. Reset clears the CSR registers to
+their reset values and the counters to zero.
+
+Acks and forwards of transactions accepted before a reset may still arrive
+after it, and so may memory beats of reads issued before it. They are
+dropped by the epoch in their tracker ID or tag (see Snoop responses and
+conflict acks, and Memory reads). Because the epoch has one bit, it takes
+its old value again at the second reset. Memory and mesh must therefore
+deliver or discard every memory beat, ack and forward that carries the epoch
+of the period before a reset before the next reset is asserted.
 
 Control and status registers
 ============================
@@ -864,7 +890,7 @@ response is not fixed.
    * - 0x01C
      - DROP_COUNT
      - RO
-     - memory beats dropped (see Memory reads), wraps at 2^32
+     - memory beats and snoop transfers dropped (see Memory reads, and Snoop responses and conflict acks), wraps at 2^32
 
 Bits not listed read 0. CTRL honours ``wstrb`` per byte, so ``agent_id``
 is written with ``wstrb[0]`` and ``park_en`` with ``wstrb[1]``. A write to
@@ -909,10 +935,10 @@ which the output in question is valid.
 The limits apply without contention. For ``decision_cycles`` that means no
 staged head in the slice, no request ahead in the slice's pipeline that is
 held, and ``mesh_rsp_ready`` high. For ``ack_to_data_cycles`` the last ack is
-a plain ack, the arrival of the named source's data has already been
-reported to the slice, no
-other release of any slice is waiting or being read out, and
-``mesh_dat_ready`` is high.
+a plain ack or a forward. When the source is memory, both memory beats have
+been transferred on ``mem_dat`` at least three cycles before the last ack.
+No other release of any slice is waiting or being read out, no other forward
+beat is on its way to the line buffer, and ``mesh_dat_ready`` is high.
 
 The throughput figures are counted over a window of at least 1,000 cycles
 inside the sustained part of a run in which ``mesh_req_valid`` is held high
@@ -956,8 +982,8 @@ Tracker slice
 
 ``ha_slice`` has one parameter, ``ENTRIES`` (default 24, legal 24 to 48, held
 by an elaboration assertion). It is placed four times without a parameter
-override and does not know its own slice number. The top adds the slice
-number to tracker IDs and memory tags.
+override and does not know its own slice number. The top adds the epoch and
+the slice number to tracker IDs and memory tags.
 
 .. list-table::
    :header-rows: 1
@@ -1039,10 +1065,6 @@ number to tracker IDs and memory tags.
      - in
      - 1, 5
      - both memory beats of the line have been received
-   * - ``ord_fwd_valid``, ``ord_fwd_line``
-     - in
-     - 1, 5
-     - both forward beats of the line are in the line buffer
    * - ``ord_free_valid``, ``ord_free_line``
      - in
      - 1, 5
@@ -1065,10 +1087,12 @@ number to tracker IDs and memory tags.
      - one pulse for every NACK header that leaves ``dec``
 
 The ``ord`` inputs are one-cycle events without a ready, at most one of each
-kind a cycle. The slice keeps one arrival flag per line and source, set by
-these events and cleared when the line is allocated. Forward beats that the
-slice takes leave on ``fwd`` with the line of their entry. The ``sts``
-outputs are registered.
+kind a cycle. The slice keeps one memory arrival flag per line, set by
+``ord_mem`` and cleared when the line is allocated. Forward beats that the
+slice takes leave on ``fwd`` with the line of their entry, in the order
+taken. From the cycle before a release whose source is the forward is
+transferred on ``rel`` until beat 1 of that forward is transferred on
+``fwd``, ``fwd_valid`` is high. The ``sts`` outputs are registered.
 
 Ordering partition
 ------------------
@@ -1114,10 +1138,6 @@ slice and the per-line state. Its ports come in the order ``clk``,
      - out
      - 1, 5
      - memory arrival event to slice n
-   * - ``ord<n>_fwd_valid``, ``ord<n>_fwd_line``
-     - out
-     - 1, 5
-     - forward arrival event to slice n
    * - ``ord<n>_free_valid``, ``ord<n>_free_line``
      - out
      - 1, 5
@@ -1137,19 +1157,24 @@ slice and the per-line state. Its ports come in the order ``clk``,
    * - ``rsp_hdr``, ``rsp_data``
      - out
      - 38, 256
-     - header in the ``mesh_dat_hdr`` layout, data beat
+     - header in the ``mesh_dat_hdr`` layout less its epoch bit 8, data beat
 
 Beat b of line L is written to bank b at address L. Each bank takes one
 write and gives one read a cycle. Memory beats have write priority because
 they cannot be held. Forward beats wait in a skid buffer per slice and hold
 ``fwd<n>_ready`` low while they wait. Per line the partition keeps the
-memory beats seen, the forward beats written, and a forward flag that blocks
-later memory beats.
+memory beats seen, a flag set by the first forward beat written, which
+blocks later memory beats, and whether the line has been read out.
 
 The read-out serves the four release queues round-robin. A data release is
 read as beat 0 from bank 0 and then beat 1 from bank 1 with the header from
 the queue entry and tracker ID ``{n, entry}``. A release with ``nodata``
 gives one transfer with data zero and reads no bank. An empty queue is
-bypassed. A line is returned to its slice on ``ord<n>_free`` when it has
-been read out and both of its memory beats have been seen, and its state
-is cleared then.
+bypassed. The queue of slice n is not served in a cycle in which a forward
+beat of slice n waits in its skid buffer. Because a slice keeps
+``fwd<n>_valid`` high from the cycle before it sends a release named for a
+forward until that forward's beat 1 is taken, and a beat offered to the
+skid buffer keeps it occupied until the beat is written, both forward beats
+are in the banks when the line is read. A line is returned to its slice on
+``ord<n>_free`` when it has been read out and both of its memory beats have
+been seen, and its state is cleared then.

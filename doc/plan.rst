@@ -68,13 +68,13 @@ The top's own logic sits in the bands and channels between the partitions.
      - snoop register, routing by tracker ID
    * - response merge
      - north band
-     - decision headers of four slices to ``mesh_rsp``, slice number added
+     - decision headers of four slices, registered as they enter, to ``mesh_rsp``, slice number and epoch added
    * - data output
      - north band
      - output register of ``mesh_dat``
    * - memory request arbiter
      - south band
-     - memory reads of four slices to ``mem_req``, tag formed
+     - memory reads of four slices, registered as they enter, to ``mem_req``, tag formed
    * - memory data filter
      - south band
      - ``mem_dat`` register, epoch bit, outstanding flags, drop count
@@ -108,20 +108,23 @@ therefore never take two entries, and two requests never take one entry,
 node or line. A request without a match is accepted when an entry, a node
 for its list's empty tail and, for a data opcode, a line are free. Its
 payload row is written, an ACCEPT header carries the tracker ID
-``{slice[1:0], entry[5:0]}``, and a data opcode issues its memory read. A
-request that matches is parked at the tail of the entry's list when a node
-is free and the wait-queue SRAM is not taken by a wake read. Any other
-request is NACKed. The decision order and causes are given in the CEYHAN-HA
-interface, Decisions.
+``{epoch, slice[1:0], entry[5:0]}``, and a data opcode issues its memory
+read. A request that matches an entry in use in its decision cycle is parked
+at the tail of the entry's list when a node is free and the wait-queue SRAM
+is not taken by a wake read. Any other request is NACKed. The decision
+order and causes are given in the CEYHAN-HA interface, Decisions.
 
 Conflict acks and forwards arrive on ``mesh_snp`` with the tracker ID. The
 top routes each one to its slice, which counts the acks and passes forward
 beats on to the ordering partition. In one cycle the ack-to-release loop
 decodes the entry, decrements its count, detects completion, picks the oldest
 complete entry by age matrix and updates its state. A transaction is
-complete when its acks are in and the data of the source that they name
-(forward or memory) is in the line buffer. The ordering partition reports
-arrival per line and per source once both beats are written.
+complete when its acks are in and, unless they name a forward, its memory
+data is in the line buffer. The ordering partition reports memory arrival
+per line once both beats are written. A forward needs no report, because
+the slice passes its beats on as it takes them, and the ordering partition
+reads a slice's releases out only while none of that slice's forward beats
+waits to be written.
 
 At release the entry is freed, or, when its wait queue is not empty, it
 keeps its address and list and its head is read into the slice's staging
@@ -134,7 +137,9 @@ The ordering partition keeps one release queue per slice and reads released
 lines out to ``mesh_dat``, two beats each. A line belongs to one slice, so
 keeping order within each slice's queue keeps order per line. Memory reads
 carry a one-bit epoch in their tag, which changes at every reset, and beats
-of an older epoch or for a line with no read outstanding are dropped.
+of an older epoch or for a line with no read outstanding are dropped. The
+same bit is part of every tracker ID, so the top drops acks and forwards of
+transactions accepted before the last reset.
 
 Pipeline and latency
 ====================
@@ -165,8 +170,11 @@ Each step loads its register at the edge given.
      - slice ``dec`` register
      - 4
    * - 6
-     - top response register, drives ``mesh_rsp``
+     - top decision input register (skid buffer)
      - 5
+   * - 7
+     - top response register, drives ``mesh_rsp``
+     - 6
 
 .. list-table:: Last conflict ack to first data beat
    :header-rows: 1
@@ -200,10 +208,12 @@ Each step loads its register at the edge given.
      - top output register, drives ``mesh_dat``
      - 7
 
-The header is valid at edge 6 against a limit of 7, and the first data beat
-at edge 8 against a limit of 9, so each latency keeps one cycle spare. If the
-loop and the payload read address do not fit one cycle, the payload read
-moves to step 4 and the spare cycle is used. The measurement and its
+The header is valid at edge 7 against a limit of 7, and the first data beat
+at edge 8 against a limit of 9. The decision's spare cycle went to the top's
+input register, because the response merge's grant logic behind a partition
+port and a long wire missed the clock at placement. The data path keeps its
+spare cycle. If the loop and the payload read address do not fit one cycle,
+the payload read moves to step 4 and uses it. The measurement and its
 conditions are given in the CEYHAN-HA interface, Latency and throughput.
 
 The intake takes one request a cycle and the response channel issues one
@@ -401,8 +411,8 @@ Pins
      - pins
      - order
    * - north
-     - 721
-     - west to east ``mesh_req`` (114), ``mesh_snp`` (268), ``clk``, ``mesh_rsp`` (42), ``mesh_dat`` (296), centred on the edge
+     - 724
+     - west to east ``mesh_req`` (114), ``mesh_snp`` (269), ``clk``, ``mesh_rsp`` (43), ``mesh_dat`` (297), centred on the edge
    * - south
      - 338
      - west to east ``mem_req`` (72), ``mem_dat`` (266), centred under ``u_order``
@@ -693,8 +703,8 @@ channel, well inside the 160 ps allowed for the route.
 Latency and bandwidth
 ---------------------
 
-The decision takes six register steps and the ack-to-data path eight, each
-against a limit one cycle longer (see Pipeline and latency). The data
+The decision takes seven register steps against a limit of seven, and the
+ack-to-data path eight against nine (see Pipeline and latency). The data
 channel moves 256 bits = 32 bytes a cycle, and 32 bytes / 1.111 ns =
 28.8 GB/s. The line buffer keeps up because memory beats take at most one
 write a cycle in one bank, forward beats take the write slots left, and the

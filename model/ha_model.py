@@ -212,6 +212,11 @@ class Model:
             self.in_reset = False
             self.reset_rise = cycle
 
+    def see_epoch(self, value, where):
+        if self.epoch is None:
+            self.epoch = value
+        self.check(value == self.epoch, f"{where} epoch {value}, current {self.epoch}")
+
     def agent_choices(self, cycle):
         if cycle - self.ctrl_edge <= CONFIG_DELAY:
             return {self.ctrl & 7, self.ctrl_before & 7}
@@ -315,11 +320,12 @@ class Model:
         kind = field_of(header, 0, 2)
         cause = field_of(header, 2, 3)
         tid = field_of(header, 5, 8)
-        key = (field_of(header, 13, 11), field_of(header, 24, 16))
+        key = (field_of(header, 14, 11), field_of(header, 25, 16))
         request = self.requests.get(key)
         if request is None or request.state == "aborted":
-            self.error(f"header {header:010x} names no request")
+            self.error(f"header {header:011x} names no request")
             return
+        self.see_epoch(field_of(header, 13, 1), f"request {key} header")
         self.check(kind != 3, f"request {key} reserved header kind")
         self.check(tid >> 6 == request.slice, f"request {key} header slice {tid >> 6}, address hashes to {request.slice}")
         self.check(kind == NACK or cause == 0, f"request {key} cause {cause} on kind {kind}")
@@ -391,14 +397,15 @@ class Model:
         header = int(header, 16)
         data = int(data, 16)
         tid = field_of(header, 0, 8)
-        key = (field_of(header, 8, 11), field_of(header, 19, 16))
-        source = field_of(header, 35, 1)
-        beat = field_of(header, 36, 1)
-        nodata = field_of(header, 37, 1)
+        key = (field_of(header, 9, 11), field_of(header, 20, 16))
+        source = field_of(header, 36, 1)
+        beat = field_of(header, 37, 1)
+        nodata = field_of(header, 38, 1)
         request = self.requests.get(key)
         if request is None or request.state == "aborted":
             self.error(f"data header {header:010x} names no request")
             return
+        self.see_epoch(field_of(header, 8, 1), f"request {key} data header")
         if self.open_line is not None:
             self.check(request is self.open_line and beat == 1 and not nodata, f"data of {key} between the beats of {self.open_line.key}")
         else:
@@ -448,9 +455,15 @@ class Model:
         header = int(header, 16)
         data = int(data, 16)
         tid = field_of(header, 0, 8)
-        forward = field_of(header, 8, 1)
-        beat = field_of(header, 9, 1)
+        epoch = field_of(header, 8, 1)
+        forward = field_of(header, 9, 1)
+        beat = field_of(header, 10, 1)
         self.check(not self.in_reset, "snoop taken in reset")
+
+        # a transfer from before the last reset is dropped at the intake
+        if self.epoch is not None and epoch != self.epoch:
+            self.drop_edges.append(cycle)
+            return
         if forward and beat == 0:
             self.forward_first[tid] = data
             return
@@ -474,9 +487,7 @@ class Model:
         read = Read(int(addr, 16), int(tag, 16), int(attr, 16), cycle)
         self.reads.append(read)
         self.check(field_of(read.tag, 5, 2) == slice_of(read.addr), f"memory tag {read.tag:02x} for slice {slice_of(read.addr)}")
-        if self.epoch is None:
-            self.epoch = read.tag >> 7
-        self.check(read.tag >> 7 == self.epoch, f"memory tag epoch {read.tag >> 7}, current {self.epoch}")
+        self.see_epoch(read.tag >> 7, "memory tag")
         line = read.tag & 127
         self.check(line not in self.outstanding, f"memory read on line {line:02x} before its last read completed")
         self.outstanding[line] = read

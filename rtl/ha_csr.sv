@@ -27,7 +27,8 @@ module ha_csr (
   input  logic [3:0][8:0] sts_wq_occ,
   input  logic [3:0]      sts_wq_full,
   input  logic [3:0]      sts_nack,
-  input  logic            drop
+  input  logic            drop,
+  input  logic            snoop_drop
 );
 
   localparam logic [31:0] IDENTITY = 32'h4841_0001;
@@ -95,6 +96,7 @@ module ha_csr (
     .sts_wq_full   (sts_wq_full),
     .sts_nack      (sts_nack),
     .drop          (drop),
+    .snoop_drop    (snoop_drop),
     .trk_occ       (trk_occ),
     .wq_occ        (wq_occ),
     .trk_full_nack (trk_full_nack),

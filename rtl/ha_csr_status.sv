@@ -7,6 +7,7 @@ module ha_csr_status (
   input  logic [3:0]      sts_wq_full,
   input  logic [3:0]      sts_nack,
   input  logic            drop,
+  input  logic            snoop_drop,
   output logic [3:0][5:0] trk_occ,
   output logic [3:0][8:0] wq_occ,
   output logic [3:0]      trk_full_nack,
@@ -76,7 +77,7 @@ module ha_csr_status (
       drop_count_q <= '0;
     end else begin
       nack_count_q <= nack_count_q + 32'(nack_sum);
-      drop_count_q <= drop_count_q + 32'(drop);
+      drop_count_q <= drop_count_q + 32'(drop) + 32'(snoop_drop);
     end
   end
 

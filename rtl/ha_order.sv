@@ -42,26 +42,18 @@ module ha_order (
   input  logic [34:0]  rel3_hdr,
   output logic         ord0_mem_valid,
   output logic [4:0]   ord0_mem_line,
-  output logic         ord0_fwd_valid,
-  output logic [4:0]   ord0_fwd_line,
   output logic         ord0_free_valid,
   output logic [4:0]   ord0_free_line,
   output logic         ord1_mem_valid,
   output logic [4:0]   ord1_mem_line,
-  output logic         ord1_fwd_valid,
-  output logic [4:0]   ord1_fwd_line,
   output logic         ord1_free_valid,
   output logic [4:0]   ord1_free_line,
   output logic         ord2_mem_valid,
   output logic [4:0]   ord2_mem_line,
-  output logic         ord2_fwd_valid,
-  output logic [4:0]   ord2_fwd_line,
   output logic         ord2_free_valid,
   output logic [4:0]   ord2_free_line,
   output logic         ord3_mem_valid,
   output logic [4:0]   ord3_mem_line,
-  output logic         ord3_fwd_valid,
-  output logic [4:0]   ord3_fwd_line,
   output logic         ord3_free_valid,
   output logic [4:0]   ord3_free_line,
   input  logic         mdat_valid,
@@ -93,8 +85,6 @@ module ha_order (
   logic [139:0]      rel_hdr;
   logic [3:0]        ord_mem_valid;
   logic [19:0]       ord_mem_line;
-  logic [3:0]        ord_fwd_valid;
-  logic [19:0]       ord_fwd_line;
   logic [3:0]        ord_free_valid;
   logic [19:0]       ord_free_line;
   logic              mem_blocked;
@@ -103,7 +93,7 @@ module ha_order (
   logic              mem_seen_beat;
   logic [3:0]        fwd_written;
   logic [19:0]       fwd_written_index;
-  logic [3:0]        fwd_written_beat;
+  logic [3:0]        forward_waiting;
   logic [1:0]        bank_write_enable;
   logic [13:0]       bank_write_address;
   logic [511:0]      bank_write_data;
@@ -164,26 +154,18 @@ module ha_order (
   assign rel3_ready   = rel_ready[3];
   assign ord0_mem_valid  = ord_mem_valid[0];
   assign ord0_mem_line   = ord_mem_line[0 +: 5];
-  assign ord0_fwd_valid  = ord_fwd_valid[0];
-  assign ord0_fwd_line   = ord_fwd_line[0 +: 5];
   assign ord0_free_valid = ord_free_valid[0];
   assign ord0_free_line  = ord_free_line[0 +: 5];
   assign ord1_mem_valid  = ord_mem_valid[1];
   assign ord1_mem_line   = ord_mem_line[5 +: 5];
-  assign ord1_fwd_valid  = ord_fwd_valid[1];
-  assign ord1_fwd_line   = ord_fwd_line[5 +: 5];
   assign ord1_free_valid = ord_free_valid[1];
   assign ord1_free_line  = ord_free_line[5 +: 5];
   assign ord2_mem_valid  = ord_mem_valid[2];
   assign ord2_mem_line   = ord_mem_line[10 +: 5];
-  assign ord2_fwd_valid  = ord_fwd_valid[2];
-  assign ord2_fwd_line   = ord_fwd_line[10 +: 5];
   assign ord2_free_valid = ord_free_valid[2];
   assign ord2_free_line  = ord_free_line[10 +: 5];
   assign ord3_mem_valid  = ord_mem_valid[3];
   assign ord3_mem_line   = ord_mem_line[15 +: 5];
-  assign ord3_fwd_valid  = ord_fwd_valid[3];
-  assign ord3_fwd_line   = ord_fwd_line[15 +: 5];
   assign ord3_free_valid = ord_free_valid[3];
   assign ord3_free_line  = ord_free_line[15 +: 5];
 
@@ -207,7 +189,7 @@ module ha_order (
     .mem_seen_beat      (mem_seen_beat),
     .fwd_written        (fwd_written),
     .fwd_written_index  (fwd_written_index),
-    .fwd_written_beat   (fwd_written_beat),
+    .forward_waiting    (forward_waiting),
     .bank_write_enable  (bank_write_enable),
     .bank_write_address (bank_write_address),
     .bank_write_data    (bank_write_data)
@@ -223,13 +205,10 @@ module ha_order (
     .mem_blocked       (mem_blocked),
     .fwd_written       (fwd_written),
     .fwd_written_index (fwd_written_index),
-    .fwd_written_beat  (fwd_written_beat),
     .read_done_valid   (read_done_valid),
     .read_done_line    (read_done_line),
     .ord_mem_valid     (ord_mem_valid),
     .ord_mem_line      (ord_mem_line),
-    .ord_fwd_valid     (ord_fwd_valid),
-    .ord_fwd_line      (ord_fwd_line),
     .ord_free_valid    (ord_free_valid),
     .ord_free_line     (ord_free_line)
   );
@@ -271,6 +250,7 @@ module ha_order (
     .head_line         (head_line),
     .head_hdr          (head_hdr),
     .head_pop          (head_pop),
+    .forward_waiting   (forward_waiting),
     .credit            (credit),
     .bank_read_enable  (bank_read_enable),
     .bank_read_address (bank_read_address),

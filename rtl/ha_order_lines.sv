@@ -7,21 +7,17 @@ module ha_order_lines (
   output logic        mem_blocked,
   input  logic [3:0]  fwd_written,
   input  logic [19:0] fwd_written_index,
-  input  logic [3:0]  fwd_written_beat,
   input  logic        read_done_valid,
   input  logic [6:0]  read_done_line,
   output logic [3:0]  ord_mem_valid,
   output logic [19:0] ord_mem_line,
-  output logic [3:0]  ord_fwd_valid,
-  output logic [19:0] ord_fwd_line,
   output logic [3:0]  ord_free_valid,
   output logic [19:0] ord_free_line
 );
 
   logic [127:0] mem_first;
   logic [127:0] mem_second;
-  logic [127:0] fwd_first;
-  logic [127:0] fwd_second;
+  logic [127:0] forwarded;
   logic [127:0] read_done;
   logic [127:0] pending;
   logic [3:0]   free_found;
@@ -47,8 +43,7 @@ module ha_order_lines (
       if (!rst_n || free_hit) begin
         mem_first[line]  <= 1'b0;
         mem_second[line] <= 1'b0;
-        fwd_first[line]  <= 1'b0;
-        fwd_second[line] <= 1'b0;
+        forwarded[line]  <= 1'b0;
         read_done[line]  <= 1'b0;
       end else begin
         if (mem_hit && !mem_seen_beat) begin
@@ -57,11 +52,8 @@ module ha_order_lines (
         if (mem_hit && mem_seen_beat) begin
           mem_second[line] <= 1'b1;
         end
-        if (fwd_hit && !fwd_written_beat[SLICE]) begin
-          fwd_first[line] <= 1'b1;
-        end
-        if (fwd_hit && fwd_written_beat[SLICE]) begin
-          fwd_second[line] <= 1'b1;
+        if (fwd_hit) begin
+          forwarded[line] <= 1'b1;
         end
         if (read_hit) begin
           read_done[line] <= 1'b1;
@@ -73,18 +65,12 @@ module ha_order_lines (
   end
 
   // forward data blocks memory beats
-  assign mem_blocked = fwd_first[mem_seen_line] || fwd_second[mem_seen_line];
+  assign mem_blocked = forwarded[mem_seen_line];
 
   // both beats in
   assign mem_complete = mem_seen_valid && (mem_seen_beat ? mem_first[mem_seen_line] : mem_second[mem_seen_line]);
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
-    logic [6:0] fwd_line;
-    logic       fwd_complete;
-
-    assign fwd_line     = {slice[1:0], fwd_written_index[slice*5 +: 5]};
-    assign fwd_complete = fwd_written[slice] && (fwd_written_beat[slice] ? fwd_first[fwd_line] : fwd_second[fwd_line]);
-
     // lowest line ready to free
     always_comb begin
       free_found[slice]        = 1'b0;
@@ -102,19 +88,13 @@ module ha_order_lines (
       if (!rst_n) begin
         ord_mem_valid[slice]        <= 1'b0;
         ord_mem_line[slice*5 +: 5]  <= '0;
-        ord_fwd_valid[slice]        <= 1'b0;
-        ord_fwd_line[slice*5 +: 5]  <= '0;
         ord_free_valid[slice]       <= 1'b0;
         ord_free_line[slice*5 +: 5] <= '0;
       end else begin
         ord_mem_valid[slice]  <= mem_complete && (mem_seen_line[6:5] == slice[1:0]);
-        ord_fwd_valid[slice]  <= fwd_complete;
         ord_free_valid[slice] <= free_found[slice];
         if (mem_complete) begin
           ord_mem_line[slice*5 +: 5] <= mem_seen_line[4:0];
-        end
-        if (fwd_complete) begin
-          ord_fwd_line[slice*5 +: 5] <= fwd_written_index[slice*5 +: 5];
         end
         if (free_found[slice]) begin
           ord_free_line[slice*5 +: 5] <= free_index[slice*5 +: 5];

@@ -5,6 +5,7 @@ module ha_order_read (
   input  logic [19:0]      head_line,
   input  logic [139:0]     head_hdr,
   output logic [3:0]       head_pop,
+  input  logic [3:0]       forward_waiting,
   input  logic             credit,
   output logic [1:0]       bank_read_enable,
   output logic [6:0]       bank_read_address,
@@ -20,6 +21,7 @@ module ha_order_read (
   logic [6:0]  second_line;
   logic [35:0] second_hdr;
   logic [1:0]  pointer;
+  logic [3:0]  eligible;
   logic [3:0]  grant;
   logic [1:0]  grant_slice;
   logic        grant_any;
@@ -30,6 +32,12 @@ module ha_order_read (
   logic        issue_first;
   logic        issue_second;
 
+  // releases wait for forward beats
+  // A release can arrive while beats of its forward are still on fwd_* or in the slice's skid
+  // buffer here. The slice offers them before it sends the release, and a beat on offer keeps
+  // the skid buffer occupied, so an empty buffer means that every one is written.
+  assign eligible = head_valid & ~forward_waiting;
+
   // round robin at line boundaries
   always_comb begin
     grant       = '0;
@@ -38,7 +46,7 @@ module ha_order_read (
     candidate   = '0;
     for (int offset = 0; offset < 4; offset++) begin
       candidate = pointer + offset[1:0];
-      if (!grant_any && head_valid[candidate]) begin
+      if (!grant_any && eligible[candidate]) begin
         grant[candidate] = 1'b1;
         grant_slice      = candidate;
         grant_any        = 1'b1;

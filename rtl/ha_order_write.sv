@@ -17,7 +17,7 @@ module ha_order_write (
   output logic          mem_seen_beat,
   output logic [3:0]    fwd_written,
   output logic [19:0]   fwd_written_index,
-  output logic [3:0]    fwd_written_beat,
+  output logic [3:0]    forward_waiting,
   output logic [1:0]    bank_write_enable,
   output logic [13:0]   bank_write_address,
   output logic [511:0]  bank_write_data
@@ -138,6 +138,8 @@ module ha_order_write (
   assign mem_seen_beat     = mem_beat_q;
   assign fwd_written       = head_ready;
   assign fwd_written_index = head_index;
-  assign fwd_written_beat  = head_beat;
+
+  // a forward beat of the slice waits for its bank
+  assign forward_waiting   = head_valid;
 
 endmodule

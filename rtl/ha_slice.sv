@@ -33,8 +33,6 @@ module ha_slice #(
   output logic [34:0]  rel_hdr,
   input  logic         ord_mem_valid,
   input  logic [4:0]   ord_mem_line,
-  input  logic         ord_fwd_valid,
-  input  logic [4:0]   ord_fwd_line,
   input  logic         ord_free_valid,
   input  logic [4:0]   ord_free_line,
   input  logic         cfg_park_en,
@@ -136,8 +134,6 @@ module ha_slice #(
 
   logic                     memory_event;
   logic [4:0]               memory_event_line;
-  logic                     forward_event;
-  logic [4:0]               forward_event_line;
   logic                     free_event;
   logic [4:0]               free_event_line;
   logic                     park_enable;
@@ -380,8 +376,6 @@ module ha_slice #(
     .forward_line       (forward_line),
     .memory_event       (memory_event),
     .memory_event_line  (memory_event_line),
-    .forward_event      (forward_event),
-    .forward_event_line (forward_event_line),
     .release_enable     (release_enable),
     .release_read       (release_read),
     .release_index      (release_index),
@@ -499,18 +493,15 @@ module ha_slice #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_event  <= 1'b0;
-      forward_event <= 1'b0;
       free_event    <= 1'b0;
     end else begin
       memory_event  <= ord_mem_valid;
-      forward_event <= ord_fwd_valid;
       free_event    <= ord_free_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     memory_event_line  <= ord_mem_line;
-    forward_event_line <= ord_fwd_line;
     free_event_line    <= ord_free_line;
     park_enable        <= cfg_park_en;
   end

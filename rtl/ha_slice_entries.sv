@@ -27,8 +27,6 @@ module ha_slice_entries #(
 
   input  logic                     memory_event,
   input  logic [4:0]               memory_event_line,
-  input  logic                     forward_event,
-  input  logic [4:0]               forward_event_line,
 
   input  logic                     release_enable,
   output logic                     release_read,
@@ -67,7 +65,6 @@ module ha_slice_entries #(
   logic [ENTRIES-1:0]      nodata;
   logic [ENTRIES-1:0]      forward_source;
   logic [ENTRIES-1:0]      memory_in;
-  logic [ENTRIES-1:0]      forward_in;
   logic [ENTRIES-1:0][7:0] head;
   logic [ENTRIES-1:0][7:0] tail;
   logic [ENTRIES-1:0][7:0] count;
@@ -100,7 +97,10 @@ module ha_slice_entries #(
                             && state[entry] == STATE_ACTIVE && acks[entry] != 5'd0;
     assign acks_done      = acks[entry] == 5'd0 || (ack_here && acks[entry] == 5'd1);
     assign source_forward = forward_source[entry] || (ack_here && snoop_forward);
-    assign data_in        = nodata[entry] || (source_forward ? forward_in[entry] : memory_in[entry]);
+
+    // a counted forward is its own data, because its beat 1 enters the fwd_* buffer in the same
+    // cycle. The ordering partition holds the read-out until both beats are written.
+    assign data_in        = nodata[entry] || source_forward || memory_in[entry];
     assign complete[entry] = state[entry] == STATE_ACTIVE && acks_done && data_in;
 
     assign address_valid[entry] = state[entry] != STATE_FREE;
@@ -140,16 +140,12 @@ module ha_slice_entries #(
       if (activate_here) begin
         forward_source[entry] <= 1'b0;
         memory_in[entry]      <= 1'b0;
-        forward_in[entry]     <= 1'b0;
       end else begin
         if (ack_here && snoop_forward) begin
           forward_source[entry] <= 1'b1;
         end
         if (memory_event && memory_event_line == line[entry]) begin
           memory_in[entry] <= 1'b1;
-        end
-        if (forward_event && forward_event_line == line[entry]) begin
-          forward_in[entry] <= 1'b1;
         end
       end
     end

@@ -10,14 +10,14 @@ module ha_top (
   input  logic [111:0] mesh_req_data,
   input  logic         mesh_snp_valid,
   output logic         mesh_snp_ready,
-  input  logic [9:0]   mesh_snp_hdr,
+  input  logic [10:0]  mesh_snp_hdr,
   input  logic [255:0] mesh_snp_data,
   output logic         mesh_rsp_valid,
   input  logic         mesh_rsp_ready,
-  output logic [39:0]  mesh_rsp_hdr,
+  output logic [40:0]  mesh_rsp_hdr,
   output logic         mesh_dat_valid,
   input  logic         mesh_dat_ready,
-  output logic [37:0]  mesh_dat_hdr,
+  output logic [38:0]  mesh_dat_hdr,
   output logic [255:0] mesh_dat_data,
   output logic         mem_req_valid,
   input  logic         mem_req_ready,
@@ -80,6 +80,12 @@ module ha_top (
   logic [3:0][4:0]         mrq_line;
   logic [3:0][15:0]        mrq_attr;
   logic [3:0][66:0]        mrq_data;
+  logic [3:0]              dec_in_valid;
+  logic [3:0]              dec_in_ready;
+  logic [3:0][37:0]        dec_in_hdr;
+  logic [3:0]              mrq_in_valid;
+  logic [3:0]              mrq_in_ready;
+  logic [3:0][66:0]        mrq_in_data;
   logic [3:0]              fwd_valid;
   logic [3:0]              fwd_ready;
   logic [3:0][4:0]         fwd_line;
@@ -91,8 +97,6 @@ module ha_top (
   logic [3:0][34:0]        rel_hdr;
   logic [3:0]              ord_mem_valid;
   logic [3:0][4:0]         ord_mem_line;
-  logic [3:0]              ord_fwd_valid;
-  logic [3:0][4:0]         ord_fwd_line;
   logic [3:0]              ord_free_valid;
   logic [3:0][4:0]         ord_free_line;
   logic [3:0][5:0]         sts_trk_occ;
@@ -108,12 +112,15 @@ module ha_top (
   logic                    rsp_ready;
   logic [37:0]             rsp_hdr;
   logic [255:0]            rsp_data;
+  logic [37:0]             data_header;
   logic [37:0]             decision;
   logic [1:0]              decision_slice;
   logic [66:0]             memory_request;
   logic [1:0]              memory_slice;
   logic                    epoch;
+  logic                    mesh_epoch;
   logic                    drop;
+  logic                    snoop_drop;
 
   // reset
   ha_top_reset u_reset (
@@ -147,10 +154,17 @@ module ha_top (
     .req_bad        (req_bad)
   );
 
+  // The epoch of the tracker ids is copied next to the mesh ports. It changes
+  // only in reset, so the copy's one-cycle lag is never seen at a port.
+  always_ff @(posedge clk) begin
+    mesh_epoch <= epoch;
+  end
+
   // snoop responses and conflict acks
   ha_top_snoop u_snoop (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .epoch          (mesh_epoch),
     .mesh_snp_valid (mesh_snp_valid),
     .mesh_snp_ready (mesh_snp_ready),
     .mesh_snp_hdr   (mesh_snp_hdr),
@@ -158,7 +172,8 @@ module ha_top (
     .snp_valid      (snp_valid),
     .snp_ready      (snp_ready),
     .snp_hdr        (snp_hdr),
-    .snp_data       (snp_data)
+    .snp_data       (snp_data),
+    .drop           (snoop_drop)
   );
 
   // tracker slices
@@ -195,8 +210,6 @@ module ha_top (
     .rel_hdr        (rel_hdr[0]),
     .ord_mem_valid  (ord_mem_valid[0]),
     .ord_mem_line   (ord_mem_line[0]),
-    .ord_fwd_valid  (ord_fwd_valid[0]),
-    .ord_fwd_line   (ord_fwd_line[0]),
     .ord_free_valid (ord_free_valid[0]),
     .ord_free_line  (ord_free_line[0]),
     .cfg_park_en    (cfg_park_en),
@@ -240,8 +253,6 @@ module ha_top (
     .rel_hdr        (rel_hdr[1]),
     .ord_mem_valid  (ord_mem_valid[1]),
     .ord_mem_line   (ord_mem_line[1]),
-    .ord_fwd_valid  (ord_fwd_valid[1]),
-    .ord_fwd_line   (ord_fwd_line[1]),
     .ord_free_valid (ord_free_valid[1]),
     .ord_free_line  (ord_free_line[1]),
     .cfg_park_en    (cfg_park_en),
@@ -285,8 +296,6 @@ module ha_top (
     .rel_hdr        (rel_hdr[2]),
     .ord_mem_valid  (ord_mem_valid[2]),
     .ord_mem_line   (ord_mem_line[2]),
-    .ord_fwd_valid  (ord_fwd_valid[2]),
-    .ord_fwd_line   (ord_fwd_line[2]),
     .ord_free_valid (ord_free_valid[2]),
     .ord_free_line  (ord_free_line[2]),
     .cfg_park_en    (cfg_park_en),
@@ -330,8 +339,6 @@ module ha_top (
     .rel_hdr        (rel_hdr[3]),
     .ord_mem_valid  (ord_mem_valid[3]),
     .ord_mem_line   (ord_mem_line[3]),
-    .ord_fwd_valid  (ord_fwd_valid[3]),
-    .ord_fwd_line   (ord_fwd_line[3]),
     .ord_free_valid (ord_free_valid[3]),
     .ord_free_line  (ord_free_line[3]),
     .cfg_park_en    (cfg_park_en),
@@ -387,26 +394,18 @@ module ha_top (
     .rel3_hdr        (rel_hdr[3]),
     .ord0_mem_valid  (ord_mem_valid[0]),
     .ord0_mem_line   (ord_mem_line[0]),
-    .ord0_fwd_valid  (ord_fwd_valid[0]),
-    .ord0_fwd_line   (ord_fwd_line[0]),
     .ord0_free_valid (ord_free_valid[0]),
     .ord0_free_line  (ord_free_line[0]),
     .ord1_mem_valid  (ord_mem_valid[1]),
     .ord1_mem_line   (ord_mem_line[1]),
-    .ord1_fwd_valid  (ord_fwd_valid[1]),
-    .ord1_fwd_line   (ord_fwd_line[1]),
     .ord1_free_valid (ord_free_valid[1]),
     .ord1_free_line  (ord_free_line[1]),
     .ord2_mem_valid  (ord_mem_valid[2]),
     .ord2_mem_line   (ord_mem_line[2]),
-    .ord2_fwd_valid  (ord_fwd_valid[2]),
-    .ord2_fwd_line   (ord_fwd_line[2]),
     .ord2_free_valid (ord_free_valid[2]),
     .ord2_free_line  (ord_free_line[2]),
     .ord3_mem_valid  (ord_mem_valid[3]),
     .ord3_mem_line   (ord_mem_line[3]),
-    .ord3_fwd_valid  (ord_fwd_valid[3]),
-    .ord3_fwd_line   (ord_fwd_line[3]),
     .ord3_free_valid (ord_free_valid[3]),
     .ord3_free_line  (ord_free_line[3]),
     .mdat_valid      (mdat_valid),
@@ -419,22 +418,53 @@ module ha_top (
     .rsp_data        (rsp_data)
   );
 
-  // response merge, slice number into the tracker id
+  // Decisions and memory requests are registered where they enter the top,
+  // since the merges' grant logic after a partition port and a long wire
+  // missed the clock. Neither channel has a latency bound that the cycle breaks.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_partition_input
+    ha_skid #(
+      .WIDTH (38)
+    ) u_decision (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .in_valid  (dec_valid[slice]),
+      .in_ready  (dec_ready[slice]),
+      .in_data   (dec_hdr[slice]),
+      .out_valid (dec_in_valid[slice]),
+      .out_ready (dec_in_ready[slice]),
+      .out_data  (dec_in_hdr[slice])
+    );
+
+    ha_skid #(
+      .WIDTH (67)
+    ) u_memory_request (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .in_valid  (mrq_valid[slice]),
+      .in_ready  (mrq_ready[slice]),
+      .in_data   (mrq_data[slice]),
+      .out_valid (mrq_in_valid[slice]),
+      .out_ready (mrq_in_ready[slice]),
+      .out_data  (mrq_in_data[slice])
+    );
+  end
+
+  // response merge, epoch and slice number into the tracker id
   ha_top_merge #(
     .WIDTH (38)
   ) u_response (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .in_valid   (dec_valid),
-    .in_ready   (dec_ready),
-    .in_data    (dec_hdr),
+    .in_valid   (dec_in_valid),
+    .in_ready   (dec_in_ready),
+    .in_data    (dec_in_hdr),
     .out_valid  (mesh_rsp_valid),
     .out_ready  (mesh_rsp_ready),
     .out_data   (decision),
     .out_source (decision_slice)
   );
 
-  assign mesh_rsp_hdr = {decision[37:11], decision_slice, decision[10:0]};
+  assign mesh_rsp_hdr = {decision[37:11], mesh_epoch, decision_slice, decision[10:0]};
 
   // memory request arbiter
   for (genvar slice = 0; slice < 4; slice++) begin : g_memory_request
@@ -447,9 +477,9 @@ module ha_top (
   ) u_memory_request (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .in_valid   (mrq_valid),
-    .in_ready   (mrq_ready),
-    .in_data    (mrq_data),
+    .in_valid   (mrq_in_valid),
+    .in_ready   (mrq_in_ready),
+    .in_data    (mrq_in_data),
     .out_valid  (mem_req_valid),
     .out_ready  (mem_req_ready),
     .out_data   (memory_request),
@@ -490,8 +520,10 @@ module ha_top (
     .in_data   ({rsp_hdr, rsp_data}),
     .out_valid (mesh_dat_valid),
     .out_ready (mesh_dat_ready),
-    .out_data  ({mesh_dat_hdr, mesh_dat_data})
+    .out_data  ({data_header, mesh_dat_data})
   );
+
+  assign mesh_dat_hdr = {data_header[37:8], mesh_epoch, data_header[7:0]};
 
   // registers
   ha_csr u_csr (
@@ -523,7 +555,8 @@ module ha_top (
     .sts_wq_occ   (sts_wq_occ),
     .sts_wq_full  (sts_wq_full),
     .sts_nack     (sts_nack),
-    .drop         (drop)
+    .drop         (drop),
+    .snoop_drop   (snoop_drop)
   );
 
 endmodule

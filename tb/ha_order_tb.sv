@@ -23,8 +23,6 @@ module ha_order_tb;
   logic [34:0]  rel_hdr [4];
   logic         ord_mem_valid [4];
   logic [4:0]   ord_mem_line [4];
-  logic         ord_fwd_valid [4];
-  logic [4:0]   ord_fwd_line [4];
   logic         ord_free_valid [4];
   logic [4:0]   ord_free_line [4];
   logic         mdat_valid;
@@ -80,26 +78,18 @@ module ha_order_tb;
     .rel3_hdr       (rel_hdr[3]),
     .ord0_mem_valid (ord_mem_valid[0]),
     .ord0_mem_line  (ord_mem_line[0]),
-    .ord0_fwd_valid (ord_fwd_valid[0]),
-    .ord0_fwd_line  (ord_fwd_line[0]),
     .ord0_free_valid(ord_free_valid[0]),
     .ord0_free_line (ord_free_line[0]),
     .ord1_mem_valid (ord_mem_valid[1]),
     .ord1_mem_line  (ord_mem_line[1]),
-    .ord1_fwd_valid (ord_fwd_valid[1]),
-    .ord1_fwd_line  (ord_fwd_line[1]),
     .ord1_free_valid(ord_free_valid[1]),
     .ord1_free_line (ord_free_line[1]),
     .ord2_mem_valid (ord_mem_valid[2]),
     .ord2_mem_line  (ord_mem_line[2]),
-    .ord2_fwd_valid (ord_fwd_valid[2]),
-    .ord2_fwd_line  (ord_fwd_line[2]),
     .ord2_free_valid(ord_free_valid[2]),
     .ord2_free_line (ord_free_line[2]),
     .ord3_mem_valid (ord_mem_valid[3]),
     .ord3_mem_line  (ord_mem_line[3]),
-    .ord3_fwd_valid (ord_fwd_valid[3]),
-    .ord3_fwd_line  (ord_fwd_line[3]),
     .ord3_free_valid(ord_free_valid[3]),
     .ord3_free_line (ord_free_line[3]),
     .mdat_valid     (mdat_valid),
@@ -128,7 +118,7 @@ module ha_order_tb;
   int           t_mem_time [MAX_TXN][2];
   int           t_fwd_time [MAX_TXN][2];
   int           t_mem_event [MAX_TXN];
-  int           t_fwd_event [MAX_TXN];
+  int           t_fwd_offer [MAX_TXN];
   int           t_rel_due [MAX_TXN];
   int           t_rel_time [MAX_TXN];
   int           t_rsp_beats [MAX_TXN];
@@ -192,7 +182,7 @@ module ha_order_tb;
   int           n_lines;
   int           n_nodata;
   int           n_mem_events;
-  int           n_fwd_events;
+  int           n_early_releases;
   int           n_frees;
   int           rsp_transfers;
   int           latency_probe;
@@ -200,8 +190,8 @@ module ha_order_tb;
 
   function automatic string describe(int t);
     if (t < 0) return "no transaction";
-    return $sformatf("txn %0d slice %0d line %0d kind %0d memory beats at %0d/%0d arrival %0d forward beats at %0d/%0d arrival %0d release %0d response beats %0d free %0d",
-      t, t_slice[t], t_line[t], t_kind[t], t_mem_time[t][0], t_mem_time[t][1], t_mem_event[t], t_fwd_time[t][0], t_fwd_time[t][1], t_fwd_event[t], t_rel_time[t], t_rsp_beats[t], t_free_time[t]);
+    return $sformatf("txn %0d slice %0d line %0d kind %0d memory beats at %0d/%0d arrival %0d forward beats at %0d/%0d release %0d response beats %0d free %0d",
+      t, t_slice[t], t_line[t], t_kind[t], t_mem_time[t][0], t_mem_time[t][1], t_mem_event[t], t_fwd_time[t][0], t_fwd_time[t][1], t_rel_time[t], t_rsp_beats[t], t_free_time[t]);
   endfunction
 
   function automatic void fail(string message);
@@ -222,7 +212,7 @@ module ha_order_tb;
   endfunction
 
   // a slice allocates a line, or makes a nodata release
-  function automatic int allocate(int slice, int kind);
+  function automatic int allocate(int slice, int kind, int line = -1);
     int t;
     int free_lines [$];
     t = next_txn;
@@ -244,7 +234,7 @@ module ha_order_tb;
       t_fwd_time[t][b] = -1;
     end
     t_mem_event[t] = -1;
-    t_fwd_event[t] = -1;
+    t_fwd_offer[t] = -1;
     t_rel_time[t] = -1;
     t_rsp_beats[t] = 0;
     t_rsp_time[t] = -1;
@@ -257,7 +247,7 @@ module ha_order_tb;
       release_wait[slice].push_back(t);
       return t;
     end
-    t_line[t] = free_lines[random_range(0, 2) == 0 ? 0 : random_range(0, free_lines.size() - 1)];
+    t_line[t] = line >= 0 ? line : free_lines[random_range(0, 2) == 0 ? 0 : random_range(0, free_lines.size() - 1)];
     owner[slice][t_line[t]] = t;
     if (kind == K_FORWARD && hold_mem_for_forward) held_mem.push_back(t);
     else begin
@@ -321,6 +311,7 @@ module ha_order_tb;
       if (rel_valid[s] && rel_ready[s]) begin
         t = rel_cur[s];
         t_rel_time[t] = cycle;
+        if (t_kind[t] == K_FORWARD && (t_fwd_time[t][1] < 0 || t_fwd_time[t][1] == cycle)) n_early_releases++;
         expect_q[s].push_back(t);
         rel_busy[s] = 1'b0;
       end
@@ -333,18 +324,6 @@ module ha_order_tb;
         else if (t_mem_time[t][0] < 0 || t_mem_time[t][1] < 0) fail($sformatf("ord%0d_mem_valid for line %0d before both memory beats, %s, last %s", s, l, describe(t), describe(last_owner[s][l])));
         t_mem_event[t] = cycle;
         n_mem_events++;
-        n_checked++;
-      end
-
-      if (ord_fwd_valid[s]) begin
-        l = int'(ord_fwd_line[s]);
-        t = owner[s][l];
-        if (t < 0) fail($sformatf("ord%0d_fwd_valid for free line %0d", s, l));
-        if (t_kind[t] != K_FORWARD) fail($sformatf("ord%0d_fwd_valid for line %0d without forward data", s, l));
-        if (t_fwd_event[t] >= 0) fail($sformatf("second ord%0d_fwd_valid for line %0d", s, l));
-        if (t_fwd_time[t][0] < 0 || t_fwd_time[t][1] < 0) fail($sformatf("ord%0d_fwd_valid for line %0d before both forward beats", s, l));
-        t_fwd_event[t] = cycle;
-        n_fwd_events++;
         n_checked++;
       end
 
@@ -409,7 +388,7 @@ module ha_order_tb;
 
   function automatic void check_reset_outputs();
     for (int s = 0; s < slice_slots; s++) begin
-      if (fwd_ready[s] || rel_ready[s] || ord_mem_valid[s] || ord_fwd_valid[s] || ord_free_valid[s]) fail($sformatf("slice %0d ready or event high in reset", s));
+      if (fwd_ready[s] || rel_ready[s] || ord_mem_valid[s] || ord_free_valid[s]) fail($sformatf("slice %0d ready or event high in reset", s));
     end
     if (rsp_valid) fail("rsp_valid high in reset");
   endfunction
@@ -478,6 +457,7 @@ module ha_order_tb;
       end
       if (fwd_busy[s]) begin
         t = fwd_cur[s].txn;
+        if (fwd_cur[s].beat && t_fwd_offer[t] < 0) t_fwd_offer[t] = cycle;
         fwd_valid[s] <= 1'b1;
         fwd_line[s] <= 5'(t_line[t]);
         fwd_beat[s] <= fwd_cur[s].beat;
@@ -489,11 +469,12 @@ module ha_order_tb;
         fwd_data[s] <= random_data();
       end
 
-      // releases once the named data is in
+      // releases once the memory data is in, or once the forward's beat 1 is on offer, which is
+      // as early as a slice sends them
       if (!rel_busy[s] && !hold_release) begin
         foreach (release_wait[s][i]) begin
           t = release_wait[s][i];
-          if (t_rel_due[t] <= cycle && (t_kind[t] == K_NODATA || (t_kind[t] == K_FORWARD ? t_fwd_event[t] >= 0 : t_mem_event[t] >= 0))) begin
+          if (t_rel_due[t] <= cycle && (t_kind[t] == K_NODATA || (t_kind[t] == K_FORWARD ? t_fwd_offer[t] >= 0 : t_mem_event[t] >= 0))) begin
             rel_cur[s] = t;
             rel_busy[s] = 1'b1;
             release_wait[s].delete(i);
@@ -564,8 +545,7 @@ module ha_order_tb;
       @(posedge clk);
       if (cycle - start > limit) begin
         for (int t = 0; t < next_txn; t++) begin
-          if (t_live[t]) $display("txn %0d slice %0d line %0d kind %0d mem %0d/%0d ev %0d fwd %0d/%0d ev %0d rel %0d rsp %0d free %0d", t, t_slice[t], t_line[t], t_kind[t],
-            t_mem_time[t][0], t_mem_time[t][1], t_mem_event[t], t_fwd_time[t][0], t_fwd_time[t][1], t_fwd_event[t], t_rel_time[t], t_rsp_beats[t], t_free_time[t]);
+          if (t_live[t]) $display("%s", describe(t));
         end
         fail($sformatf("traffic not drained after %0d cycles", limit));
       end
@@ -618,6 +598,12 @@ module ha_order_tb;
   // tests
   task automatic test_memory();
     calm();
+
+    // each line alone in its slice, so that no other line's return frees it
+    for (int l = 0; l < 32; l++) begin
+      for (int s = 0; s < 4; s++) void'(allocate(s, K_MEMORY, l));
+      drain();
+    end
     nodata_pct = 0;
     forward_pct = 0;
     run_traffic(1500);
@@ -625,7 +611,6 @@ module ha_order_tb;
     mem_delay_max = 60;
     live_limit = 20;
     run_traffic(1500);
-    if (n_fwd_events != 0) fail("forward arrival reported without forward data");
   endtask
 
   task automatic test_forward();
@@ -673,8 +658,8 @@ module ha_order_tb;
       foreach (fwd_beats[1 + rep % 3][i]) fwd_beats[1 + rep % 3][i].due = cycle + 4 + rep;
       t_rel_due[probe] = cycle;
       drain();
-      if (t_fwd_event[probe] < 0) fail("no forward arrival");
     end
+    if (n_early_releases == 0) fail("no release of a forward arrived with or ahead of its beat 1");
   endtask
 
   task automatic test_order();
@@ -839,7 +824,7 @@ module ha_order_tb;
     endcase
 
     drain();
-    $display("lines %0d nodata %0d memory arrivals %0d forward arrivals %0d frees %0d", n_lines, n_nodata, n_mem_events, n_fwd_events, n_frees);
+    $display("lines %0d nodata %0d memory arrivals %0d frees %0d releases with or ahead of forward beat 1 %0d", n_lines, n_nodata, n_mem_events, n_frees, n_early_releases);
     $display("FIGURE cycles %0d", cycle);
     if (n_checked == 0 || n_lines == 0) fail("no transaction checked");
     if (!failed) $display("BENCH PASS");

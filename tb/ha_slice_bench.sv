@@ -35,8 +35,6 @@ module ha_slice_bench #(
   input  logic [34:0]  rel_hdr,
   output logic         ord_mem_valid,
   output logic [4:0]   ord_mem_line,
-  output logic         ord_fwd_valid,
-  output logic [4:0]   ord_fwd_line,
   output logic         ord_free_valid,
   output logic [4:0]   ord_free_line,
   output logic         cfg_park_en,
@@ -148,7 +146,6 @@ module ha_slice_bench #(
   snoop_t      deferred_q [$];
   beat_t       fwd_expect_q [$];
   event_t      mem_q [$];
-  event_t      fwd_event_q [$];
   event_t      free_q [$];
   int          held_mem [$];
   int          held_free [$];
@@ -168,7 +165,6 @@ module ha_slice_bench #(
   bit          hold_mem_for_forward;
   bit          hold_free;
   int          mem_delay_max;
-  int          fwd_delay_max;
   int          free_delay_max;
   int          dec_ready_pct;
   int          mrq_ready_pct;
@@ -193,7 +189,6 @@ module ha_slice_bench #(
   bit          snp_second;
   snoop_t      snp_cur;
   int          mem_cur;
-  int          fwd_event_cur;
   int          free_cur;
   int          reset_count;
   bit          reset_started;
@@ -610,7 +605,6 @@ module ha_slice_bench #(
     deferred_q.delete();
     fwd_expect_q.delete();
     mem_q.delete();
-    fwd_event_q.delete();
     free_q.delete();
     held_mem.delete();
     held_free.delete();
@@ -654,6 +648,7 @@ module ha_slice_bench #(
           if (snp_cur.forward && is_data(t)) begin
             fwd_expect_q.push_back('{t, 5'(t_line[t]), 1'b1, snp_cur.beat1});
             t_fwd[t] = 1'b1;
+            t_fwd_time[t] = cycle;
           end
           t_acks_sent[t]++;
           t_last_ack[t] = cycle;
@@ -700,7 +695,6 @@ module ha_slice_bench #(
         if (fwd_line !== expected.line || fwd_beat !== expected.beat || fwd_data !== expected.data) fail($sformatf("forward beat line %0d beat %0d, expected line %0d beat %0d (txn %0d)%s", fwd_line, fwd_beat, expected.line, expected.beat, expected.txn, fwd_data !== expected.data ? " with other data" : ""));
         n_fwd_beats++;
         n_checked++;
-        if (expected.beat) fwd_event_q.push_back('{expected.txn, int'(expected.line), cycle + random_range(1, fwd_delay_max)});
         fwd_seen = 1'b0;
       end
     end else if (fwd_seen) fail("fwd_valid fell before fwd_ready");
@@ -712,6 +706,12 @@ module ha_slice_bench #(
         rel_hold = {rel_line, rel_hdr};
       end else if ({rel_line, rel_hdr} !== rel_hold) fail("rel payload changed while rel_valid waited");
       if (rel_ready) begin
+        // the beats of the forward that a release names stay on offer until they are taken
+        if (rel_hdr[33] && !rel_hdr[34] && !fwd_valid) begin
+          foreach (fwd_expect_q[i]) begin
+            if (fwd_expect_q[i].txn == int'(rel_hdr[32:17])) fail($sformatf("release of txn %0d while its forward beat %0d is not offered on fwd", fwd_expect_q[i].txn, fwd_expect_q[i].beat));
+          end
+        end
         release_entry(rel_line, rel_hdr, rel_rise);
         rel_seen = 1'b0;
       end
@@ -722,10 +722,6 @@ module ha_slice_bench #(
       t_mem_time[mem_cur] = cycle;
       update_done(mem_cur);
       if (t_state[mem_cur] == S_DONE) schedule_free(mem_cur);
-    end
-    if (ord_fwd_valid) begin
-      t_fwd_time[fwd_event_cur] = cycle;
-      update_done(fwd_event_cur);
     end
     if (ord_free_valid) begin
       if (l_owner[ord_free_line] != free_cur) fail("bench freed a line it does not own");
@@ -752,7 +748,6 @@ module ha_slice_bench #(
       req_valid <= 1'b0;
       snp_valid <= 1'b0;
       ord_mem_valid <= 1'b0;
-      ord_fwd_valid <= 1'b0;
       ord_free_valid <= 1'b0;
       dec_ready <= 1'b0;
       mrq_ready <= 1'b0;
@@ -813,13 +808,6 @@ module ha_slice_bench #(
       ord_mem_line <= 5'(mem_q[index].line);
       mem_q.delete(index);
     end else ord_mem_line <= 5'($urandom);
-    index = pick_event(fwd_event_q);
-    ord_fwd_valid <= index >= 0;
-    if (index >= 0) begin
-      fwd_event_cur = fwd_event_q[index].txn;
-      ord_fwd_line <= 5'(fwd_event_q[index].line);
-      fwd_event_q.delete(index);
-    end else ord_fwd_line <= 5'($urandom);
     index = pick_event(free_q);
     ord_free_valid <= index >= 0;
     if (index >= 0) begin
@@ -892,7 +880,7 @@ module ha_slice_bench #(
   function automatic bit quiet();
     return decided() && early_q.size() == 0 && accept_data_q.size() == 0 && mrq_q.size() == 0 && snoop_q.size() == 0
       && deferred_q.size() == 0 && !snp_busy && fwd_expect_q.size() == 0 && mem_q.size() == 0
-      && fwd_event_q.size() == 0 && free_q.size() == 0 && held_mem.size() == 0 && held_free.size() == 0
+      && free_q.size() == 0 && held_mem.size() == 0 && held_free.size() == 0
       && busy_entries() == 0 && owned_lines() == 0 && !mrq_seen && !fwd_seen && !rel_seen;
   endfunction
 
@@ -964,7 +952,6 @@ module ha_slice_bench #(
     req_gap_pct = 0;
     ack_delay_max = 3;
     mem_delay_max = 3;
-    fwd_delay_max = 3;
     free_delay_max = 3;
     fwd_pct = 0;
   endtask
@@ -1155,7 +1142,6 @@ module ha_slice_bench #(
     req_gap_pct = random_range(0, 40);
     ack_delay_max = random_range(0, 30);
     mem_delay_max = random_range(1, 40);
-    fwd_delay_max = random_range(1, 10);
     free_delay_max = random_range(1, 30);
     fwd_pct = random_range(0, 60);
     hot_count = random_range(2, 32);
@@ -1213,6 +1199,10 @@ module ha_slice_bench #(
     int bad_probe;
     int conflict_probe;
     int nodes_probe;
+    int lists [$];
+    int fresh;
+    int parker;
+    int woken;
 
     discover(accepted);
 
@@ -1250,6 +1240,46 @@ module ha_slice_bench #(
     ack_delay_max = 6;
     drain();
     if (n_woken != parks) fail($sformatf("%0d woken heads, expected %0d", n_woken, parks));
+
+    // Eight lists take every node, 248 of them with parked requests, while most entries are free.
+    // A new line then has no node for its empty tail and is refused. A woken head frees a node for
+    // the next new line, and a request parked on that line writes its tail without touching
+    // another list.
+    calm();
+    auto_ack = 0;
+    lists.delete();
+    for (int i = 0; i < 8; i++) lists.push_back(new_request(random_addr(), random_range(0, 2), 1, 0));
+    settle();
+    foreach (lists[i]) expect_decision(lists[i], K_ACCEPT, 0);
+    first = next_txn;
+    for (int i = 0; i < NODES - 8; i++) void'(new_request(t_addr[lists[i % 8]], random_range(0, 2), random_range(1, 2), 0));
+    settle();
+    for (int t = first; t < next_txn; t++) expect_decision(t, K_PARK, 0);
+    check_status(8, NODES);
+    tracker_probe = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+    data_probe = new_request(random_addr(), OP_READ_SHARED, 1, 0);
+    settle();
+    expect_decision(tracker_probe, K_NACK, C_NODES_FULL);
+    expect_decision(data_probe, K_NACK, C_NODES_FULL);
+    check_status(8, NODES);
+    woken = n_woken;
+    release_acks_of(lists[0]);
+    wait_state(first, S_ACTIVE);
+    check_status(8, NODES - 1);
+    fresh = new_request(random_addr(), OP_READ_SHARED, 1, 0);
+    settle();
+    expect_decision(fresh, K_ACCEPT, 0);
+    check_status(9, NODES);
+    release_acks_of(first);
+    wait_state(first + 8, S_ACTIVE);
+    parker = new_request(t_addr[fresh], OP_READ_UNIQUE, 1, 0);
+    settle();
+    expect_decision(parker, K_PARK, 0);
+    check_status(9, NODES);
+    drain();
+    for (int t = first; t < first + NODES - 8; t++) if (t_state[t] != S_DONE) fail($sformatf("parked txn %0d lost", t));
+    if (t_state[parker] != S_DONE) fail("request parked on the new line lost");
+    if (n_woken - woken != NODES - 8 + 1) fail($sformatf("%0d woken heads, expected %0d", n_woken - woken, NODES - 8 + 1));
 
     // malformed request with free resources
     bad_probe = new_request(random_addr(), OP_READ_SHARED, 0, 1);
@@ -1450,6 +1480,14 @@ module ha_slice_bench #(
     if (cause_count[C_WQ_BUSY] == 0) fail("no WQ_BUSY decision seen");
   endtask
 
+  // a request decided after its entry's release is accepted as new, and one decided before it is
+  // parked, or refused when a wake read takes the wait queue in that cycle
+  task automatic check_late(int late, int holder);
+    if (t_rise[late] >= t_rel_rise[holder]) expect_decision(late, K_ACCEPT, 0);
+    else if (t_kind[late] == K_NACK) expect_decision(late, K_NACK, C_WQ_BUSY);
+    else expect_decision(late, K_PARK, 0);
+  endtask
+
   task automatic test_race();
     int accepted [$];
     int first [$];
@@ -1459,6 +1497,10 @@ module ha_slice_bench #(
     int chain [$];
     int measured;
     bit swept [2][9];
+    int owner;
+    int head;
+    int held_hits;
+    int woken_hits;
 
     discover(accepted);
     drain();
@@ -1549,6 +1591,61 @@ module ha_slice_bench #(
     for (int list = 0; list < 2; list++) begin
       for (int i = 0; i < 9; i++) if (!swept[list][i]) fail($sformatf("offset %0d from the last ack not reached with list %0d", i - 4, list));
     end
+
+    // a same-line request waits in the decision stage while the entry it matched is freed, held
+    // first by memory request back-pressure and then by a woken head of another entry. It is
+    // decided against the entries in use in its decision cycle, so it is parked while the entry is
+    // active and accepted as a new request once the entry is releasing with an empty list or free.
+    held_hits = 0;
+    for (int offset = 0; offset <= 12; offset++) begin
+      calm();
+      auto_ack = 0;
+      holder = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+      settle();
+      mrq_stop = 1;
+      for (int i = 0; i < 2; i++) void'(new_request(random_addr(), OP_READ_SHARED, 1, 0));
+      late = new_request(t_addr[holder], random_range(0, 2), 1, 0);
+      while (t_state[late] != S_FLIGHT) @(posedge clk);
+      wait_cycles(4);
+      release_acks_of(holder);
+      wait_cycles(offset);
+      mrq_stop = 0;
+      settle();
+      check_late(late, holder);
+      if (t_rise[late] - t_intake[late] > decision_cycles && t_intake[late] + 2 <= t_rel_rise[holder] && t_rise[late] >= t_rel_rise[holder]) held_hits++;
+      drain();
+    end
+    woken_hits = 0;
+    for (int lead = 0; lead <= 8; lead++) begin
+      for (int gap = -3; gap <= 5; gap++) begin
+        calm();
+        auto_ack = 0;
+        owner = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+        holder = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+        settle();
+        head = new_request(t_addr[owner], OP_CLEAN_UNIQUE, 0, 0);
+        settle();
+        expect_decision(head, K_PARK, 0);
+        release_acks_of(owner);
+        wait_cycles(lead);
+        if (gap < 0) begin
+          release_acks_of(holder);
+          wait_cycles(-gap);
+          late = new_request(t_addr[holder], random_range(0, 2), 1, 0);
+        end else begin
+          late = new_request(t_addr[holder], random_range(0, 2), 1, 0);
+          wait_cycles(gap);
+          release_acks_of(holder);
+        end
+        settle();
+        check_late(late, holder);
+        if (t_rise[late] - t_intake[late] > decision_cycles && t_dec_time[head] == t_rise[late] - 1
+            && t_intake[late] + 2 <= t_rel_rise[holder] && t_rise[late] >= t_rel_rise[holder]) woken_hits++;
+        drain();
+      end
+    end
+    $display("entry freed while the request waited: %0d times behind back-pressure, %0d times behind a woken head", held_hits, woken_hits);
+    if (held_hits == 0 || woken_hits == 0) fail("no same-line request waited in the decision stage while its entry was freed");
     check_pools();
   endtask
 
@@ -1643,6 +1740,22 @@ module ha_slice_bench #(
     wait_state(holder, S_DONE);
     holder = new_request(t_addr[holder], OP_READ_SHARED, 2, 0);
     settle();
+    drain();
+
+    // a forward as the last ack releases as soon as a plain ack, with the memory data held
+    measure_release();
+    drain();
+    calm();
+    auto_ack = 0;
+    hold_mem = 1;
+    fwd_pct = 100;
+    holder = new_request(random_addr(), OP_READ_SHARED, 1, 0);
+    settle();
+    release_acks_of(holder);
+    wait_state(holder, S_DONE);
+    if (!t_fwd[holder]) fail("the ack of the probe was not a forward");
+    if (t_rel_rise[holder] - t_last_ack[holder] > release_cycles) fail($sformatf("forward to release in %0d cycles, plain ack in %0d", t_rel_rise[holder] - t_last_ack[holder], release_cycles));
+    hold_mem = 0;
     drain();
   endtask
 
@@ -1792,8 +1905,6 @@ module ha_slice_bench #(
     rel_ready = 0;
     ord_mem_valid = 0;
     ord_mem_line = '0;
-    ord_fwd_valid = 0;
-    ord_fwd_line = '0;
     ord_free_valid = 0;
     ord_free_line = '0;
     reset_count = 6;

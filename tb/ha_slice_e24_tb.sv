@@ -34,8 +34,6 @@ module ha_slice_e24_tb;
   logic [34:0]    rel_hdr;
   logic           ord_mem_valid;
   logic [4:0]     ord_mem_line;
-  logic           ord_fwd_valid;
-  logic [4:0]     ord_fwd_line;
   logic           ord_free_valid;
   logic [4:0]     ord_free_line;
   logic           cfg_park_en;

@@ -68,14 +68,14 @@ module ha_top_tb;
   logic [111:0] mesh_req_data = '0;
   logic         mesh_snp_valid = 1'b0;
   wire          mesh_snp_ready;
-  logic [9:0]   mesh_snp_hdr = '0;
+  logic [10:0]  mesh_snp_hdr = '0;
   logic [255:0] mesh_snp_data = '0;
   wire          mesh_rsp_valid;
   logic         mesh_rsp_ready = 1'b0;
-  wire  [39:0]  mesh_rsp_hdr;
+  wire  [40:0]  mesh_rsp_hdr;
   wire          mesh_dat_valid;
   logic         mesh_dat_ready = 1'b0;
-  wire  [37:0]  mesh_dat_hdr;
+  wire  [38:0]  mesh_dat_hdr;
   wire  [255:0] mesh_dat_data;
   wire          mem_req_valid;
   logic         mem_req_ready = 1'b0;
@@ -260,7 +260,7 @@ module ha_top_tb;
 
   typedef struct {
     int           txn;
-    logic [9:0]   hdr;
+    logic [10:0]  hdr;
     logic [255:0] data;
     int           not_before;
   } snp_t;
@@ -314,6 +314,7 @@ module ha_top_tb;
   int  epoch_current = -1;
   int  epoch_before = -1;
   int  drops_expected = 0;
+  int  old_snoops = 0;
   int  nacks_seen = 0;
   int  first_req_after_reset = -1;
   int  first_ar_after_reset = -1;
@@ -326,7 +327,6 @@ module ha_top_tb;
   int  window_lines = 0;
   int  decision_max = -1;
   int  ack_to_data_max = -1;
-  int  forward_to_data_max = -1;
   int  last_progress = 0;
   int  wq_busy_seen = 0;
   int  cause_seen [8];
@@ -591,14 +591,14 @@ module ha_top_tb;
       if (ack == txn[id].fwd_at) begin
         txn[id].fwd_beat0 = random_data();
         txn[id].fwd_beat1 = random_data();
-        message.hdr = {1'b0, 1'b1, txn[id].slice, txn[id].entry};
+        message.hdr = {1'b0, 1'b1, epoch_current[0], txn[id].slice, txn[id].entry};
         message.data = txn[id].fwd_beat0;
         snp_queue.push_back(message);
-        message.hdr = {1'b1, 1'b1, txn[id].slice, txn[id].entry};
+        message.hdr = {1'b1, 1'b1, epoch_current[0], txn[id].slice, txn[id].entry};
         message.data = txn[id].fwd_beat1;
         snp_queue.push_back(message);
       end else begin
-        message.hdr = {1'b0, 1'b0, txn[id].slice, txn[id].entry};
+        message.hdr = {1'b0, 1'b0, epoch_current[0], txn[id].slice, txn[id].entry};
         message.data = random_data();
         snp_queue.push_back(message);
       end
@@ -618,12 +618,40 @@ module ha_top_tb;
     message.txn = -1;
     message.not_before = not_before;
     message.data = random_data();
-    message.hdr = {1'b0, forward, tid};
+    message.hdr = {1'b0, forward, epoch_current[0], tid};
     snp_queue.push_back(message);
     if (forward) begin
-      message.hdr = {1'b1, 1'b1, tid};
+      message.hdr = {1'b1, 1'b1, epoch_current[0], tid};
       snp_queue.push_back(message);
     end
+  endfunction
+
+  // an ack or forward of a transaction accepted before the last reset, still in the mesh
+  function automatic void stale_ack(logic [7:0] tid, bit forward);
+    snp_t message;
+    message.txn = -1;
+    message.not_before = cycle + 1;
+    message.data = random_data();
+    message.hdr = {1'b0, forward, epoch_before[0], tid};
+    snp_queue.push_back(message);
+    if (forward) begin
+      message.hdr = {1'b1, 1'b1, epoch_before[0], tid};
+      snp_queue.push_back(message);
+    end
+  endfunction
+
+  // the epoch of tracker ids and memory tags is learned from the first of them after each reset
+  function automatic void see_epoch(bit value, string where);
+    if (epoch_current < 0) begin
+      check(epoch_before < 0 || value != epoch_before[0], $sformatf("%s epoch %0d did not change at reset", where, value));
+      epoch_current = value;
+    end else begin
+      check(value == epoch_current[0], $sformatf("%s epoch %0d, current %0d", where, value, epoch_current));
+    end
+  endfunction
+
+  function automatic bit old_epoch(bit value);
+    return epoch_current >= 0 ? value != epoch_current[0] : epoch_before >= 0 && value == epoch_before[0];
   endfunction
 
   function automatic void assign_read(int id, int read);
@@ -633,7 +661,7 @@ module ha_top_tb;
   endfunction
 
   // mesh_rsp decisions
-  function automatic void on_header(logic [39:0] hdr);
+  function automatic void on_header(logic [40:0] hdr);
     logic [1:0]  kind;
     logic [2:0]  cause;
     logic [7:0]  tid;
@@ -644,11 +672,12 @@ module ha_top_tb;
     kind = hdr[1:0];
     cause = hdr[4:2];
     tid = hdr[12:5];
-    if (!key_txn.exists(key_of(hdr[23:13], hdr[39:24]))) begin
+    if (!key_txn.exists(key_of(hdr[24:14], hdr[40:25]))) begin
       fail($sformatf("header %h names no request", hdr));
       return;
     end
-    id = key_txn[key_of(hdr[23:13], hdr[39:24])];
+    id = key_txn[key_of(hdr[24:14], hdr[40:25])];
+    see_epoch(hdr[13], $sformatf("request %0d header", id));
     kind_seen[kind]++;
     check(kind != 2'd3, $sformatf("reserved header kind, request %0d", id));
     check(tid[7:6] == txn[id].slice, $sformatf("request %0d header slice %0d, address hashes to %0d", id, tid[7:6], txn[id].slice));
@@ -779,20 +808,21 @@ module ha_top_tb;
   bit         line_open = 1'b0;
   int         line_txn = -1;
 
-  function automatic void on_data(logic [37:0] hdr, logic [255:0] data);
+  function automatic void on_data(logic [38:0] hdr, logic [255:0] data);
     int         id;
     logic [7:0] tid;
     bit         beat;
     bit         nodata;
     logic [255:0] expected;
     tid = hdr[7:0];
-    beat = hdr[36];
-    nodata = hdr[37];
-    if (!key_txn.exists(key_of(hdr[18:8], hdr[34:19]))) begin
+    beat = hdr[37];
+    nodata = hdr[38];
+    if (!key_txn.exists(key_of(hdr[19:9], hdr[35:20]))) begin
       fail($sformatf("data header %h names no request", hdr));
       return;
     end
-    id = key_txn[key_of(hdr[18:8], hdr[34:19])];
+    id = key_txn[key_of(hdr[19:9], hdr[35:20])];
+    see_epoch(hdr[8], $sformatf("request %0d data header", id));
     if (line_open) begin
       check(id == line_txn && beat == 1'b1 && !nodata, $sformatf("data beat of request %0d between the beats of request %0d", id, line_txn));
     end else begin
@@ -828,17 +858,13 @@ module ha_top_tb;
         end
       end
       if (txn[id].dat_first_valid >= 0 && txn[id].measure && txn[id].last_ack_edge >= 0) begin
-        if (txn[id].fwd_seen && txn[id].data_op) begin
-          if (txn[id].dat_first_valid - txn[id].last_ack_edge > forward_to_data_max) forward_to_data_max = txn[id].dat_first_valid - txn[id].last_ack_edge;
-        end else begin
-          if (txn[id].dat_first_valid - txn[id].last_ack_edge > ack_to_data_max) ack_to_data_max = txn[id].dat_first_valid - txn[id].last_ack_edge;
-        end
+        if (txn[id].dat_first_valid - txn[id].last_ack_edge > ack_to_data_max) ack_to_data_max = txn[id].dat_first_valid - txn[id].last_ack_edge;
       end
     end
     if (nodata) begin
       check(data == '0, $sformatf("request %0d nodata response carries data", id));
     end else begin
-      check(hdr[35] == txn[id].fwd_seen, $sformatf("request %0d source bit %0d, forward %0d", id, hdr[35], txn[id].fwd_seen));
+      check(hdr[36] == txn[id].fwd_seen, $sformatf("request %0d source bit %0d, forward %0d", id, hdr[36], txn[id].fwd_seen));
       if (txn[id].fwd_seen) begin
         expected = beat ? txn[id].fwd_beat1 : txn[id].fwd_beat0;
       end else if (txn[id].read >= 0) begin
@@ -890,12 +916,7 @@ module ha_top_tb;
     mem_reads[read].due1 = mem_in_order ? mem_reads[read].due0 + 1 : cycle + random_range(mem_latency_min, mem_latency_max);
     mem_reads[read].hold = mem_hold_slices[slice_of(addr)];
     check(tag[6:5] == slice_of(addr), $sformatf("memory tag %h for an address of slice %0d", tag, slice_of(addr)));
-    if (epoch_current < 0) begin
-      check(epoch_before < 0 || tag[7] != epoch_before[0], $sformatf("memory tag epoch %0d did not change at reset", tag[7]));
-      epoch_current = tag[7];
-    end else begin
-      check(tag[7] == epoch_current[0], $sformatf("memory tag epoch %0d, current %0d", tag[7], epoch_current));
-    end
+    see_epoch(tag[7], "memory tag");
     if (tag_read[tag[6:0]] >= 0) begin
       fail($sformatf("memory read on line %h before both beats of its last read came back", tag[6:0]));
     end
@@ -925,14 +946,14 @@ module ha_top_tb;
     int id;
     id = message.txn;
     if (id < 0) return;
-    if (message.hdr[8] == 1'b0) begin
+    if (message.hdr[9] == 1'b0) begin
       txn[id].acks_done++;
-    end else if (message.hdr[9] == 1'b1) begin
+    end else if (message.hdr[10] == 1'b1) begin
       txn[id].acks_done++;
       txn[id].fwd_seen = 1'b1;
       txn[id].fwd_done = 1'b1;
     end
-    if (txn[id].acks_done == txn[id].ack_count && !(message.hdr[8] && !message.hdr[9])) begin
+    if (txn[id].acks_done == txn[id].ack_count && !(message.hdr[9] && !message.hdr[10])) begin
       txn[id].last_ack_edge = cycle;
     end
   endfunction
@@ -969,6 +990,7 @@ module ha_top_tb;
     line_open = 1'b0;
     order_known = 1'b0;
     if (epoch_current >= 0) epoch_before = epoch_current;
+    else if (epoch_before >= 0) epoch_before = 1 - epoch_before;
     epoch_current = -1;
     drops_expected = 0;
     nacks_seen = 0;
@@ -985,9 +1007,9 @@ module ha_top_tb;
   bit   clear_drivers = 1'b0;
   int   wake_seen [4];
   bit           rsp_wait = 1'b0;
-  logic [39:0]  rsp_last;
+  logic [40:0]  rsp_last;
   bit           dat_wait = 1'b0;
-  logic [293:0] dat_last;
+  logic [294:0] dat_last;
   bit           mrq_wait = 1'b0;
   logic [69:0]  mrq_last;
   bit           b_wait = 1'b0;
@@ -1137,10 +1159,10 @@ module ha_top_tb;
 
       // data channel
       if (mesh_dat_valid && !dat_wait_prev) begin
-        if (key_txn.exists(key_of(mesh_dat_hdr[18:8], mesh_dat_hdr[34:19]))) begin
+        if (key_txn.exists(key_of(mesh_dat_hdr[19:9], mesh_dat_hdr[35:20]))) begin
           int id;
-          id = key_txn[key_of(mesh_dat_hdr[18:8], mesh_dat_hdr[34:19])];
-          if (!mesh_dat_hdr[36] && txn[id].dat_first_valid < 0) txn[id].dat_first_valid = cycle;
+          id = key_txn[key_of(mesh_dat_hdr[19:9], mesh_dat_hdr[35:20])];
+          if (!mesh_dat_hdr[37] && txn[id].dat_first_valid < 0) txn[id].dat_first_valid = cycle;
         end
       end
       if (mesh_dat_valid && mesh_dat_ready) begin
@@ -1151,9 +1173,9 @@ module ha_top_tb;
 
       // response headers
       if (mesh_rsp_valid && !rsp_wait_prev) begin
-        if (key_txn.exists(key_of(mesh_rsp_hdr[23:13], mesh_rsp_hdr[39:24]))) begin
+        if (key_txn.exists(key_of(mesh_rsp_hdr[24:14], mesh_rsp_hdr[40:25]))) begin
           int id;
-          id = key_txn[key_of(mesh_rsp_hdr[23:13], mesh_rsp_hdr[39:24])];
+          id = key_txn[key_of(mesh_rsp_hdr[24:14], mesh_rsp_hdr[40:25])];
           if (txn[id].state == S_SENT && txn[id].rsp_first_valid < 0) txn[id].rsp_first_valid = cycle;
         end
       end
@@ -1198,6 +1220,10 @@ module ha_top_tb;
     if (mesh_snp_valid && mesh_snp_ready) begin
       check(!in_reset, "snoop taken in reset");
       if (log_on) $display("LOG %0d SNP %h %h", cycle, mesh_snp_hdr, mesh_snp_data);
+      if (old_epoch(mesh_snp_hdr[8])) begin
+        drops_expected++;
+        old_snoops++;
+      end
       on_snoop_transfer(snp_current);
       snp_have = 1'b0;
       last_progress = cycle;
@@ -1499,11 +1525,36 @@ module ha_top_tb;
     tick(8);
   endtask
 
+  // The epoch has one bit, so memory and mesh must deliver or discard every beat and snoop transfer
+  // of the period before the last reset before the next reset. A test that breaks this on purpose
+  // sets reset_rule_expected.
+  int reset_rule_breaks = 0;
+  bit reset_rule_expected = 1'b0;
+
+  function automatic void check_reset_rule();
+    int reads;
+    int snoops;
+    reads = 0;
+    snoops = 0;
+    foreach (beat_queue[index]) if (mem_reads[beat_queue[index] / 2].stale) reads++;
+    foreach (extra_beats[index]) if (extra_beats[index].read >= 0 && mem_reads[extra_beats[index].read].stale) reads++;
+    foreach (snp_queue[index]) if (old_epoch(snp_queue[index].hdr[8])) snoops++;
+    if (reads + snoops == 0) return;
+    reset_rule_breaks++;
+    if (reset_rule_expected) begin
+      $display("reset asserted with %0d memory beats and %0d snoop transfers of the period before the last reset outstanding, as the test intends",
+               reads, snoops);
+    end else begin
+      fail($sformatf("reset asserted with %0d memory beats and %0d snoop transfers of the period before the last reset outstanding", reads, snoops));
+    end
+  endfunction
+
   // reset, released in a cycle whose csr_phase equals phase
   task automatic do_reset(int cycles, bit phase, bit access_at_end);
     tick();
     clear_drivers = 1'b1;
     tick();
+    check_reset_rule();
     rst_n = 1'b0;
     in_reset = 1'b1;
     clear_drivers = 1'b1;
@@ -1578,6 +1629,9 @@ module ha_top_tb;
     check(window_lines > 0, "workload moved no lines");
   endtask
 
+  // the latency limit covers memory data whose last beat is on mem_dat this many cycles before the last ack
+  localparam int MEMORY_LEAD = 3;
+
   task automatic run_latency();
     int id;
     mem_latency_min = 2;
@@ -1585,11 +1639,15 @@ module ha_top_tb;
     for (int round = 0; round < 24; round++) begin
       int acks;
       int op;
-      bit forward;
+      int forward_at;
       acks = 1 + round % 3;
       op = (round % 6 == 5) ? OP_CLEAN_UNIQUE : round % 2;
-      forward = (round % 4 == 3);
-      id = new_req(op, addr_for_slice(round % 4), acks, forward ? acks - 1 : -1, 1'b1, 0, 0);
+
+      // the forward is the last ack, or its beat 1 is followed by the last ack in the next cycle
+      forward_at = -1;
+      if (round % 4 == 3) forward_at = acks - 1;
+      if (round % 4 == 1 && acks > 1) forward_at = acks - 2;
+      id = new_req(op, addr_for_slice(round % 4), acks, forward_at, 1'b1, 0, 0);
       txn[id].measure = 1'b1;
       wait_decided(id);
       check(txn[id].state == S_ACCEPTED, $sformatf("uncontested request %0d not accepted", id));
@@ -1603,11 +1661,35 @@ module ha_top_tb;
       txn[id].measure = 1'b1;
       tick(4);
     end
+
+    // memory data just early enough for the limit
+    for (int round = 0; round < 4; round++) begin
+      int read;
+      mem_hold_slices = 4'b1111;
+      id = new_req(round % 2, addr_for_slice(round), 1, -1, 1'b1, 0, 0);
+      txn[id].measure = 1'b1;
+      wait_state(id, S_ACCEPTED);
+      while (txn[id].read < 0) tick();
+      mem_hold_slices = 4'b0000;
+      read = txn[id].read;
+      mem_reads[read].due0 = cycle + 4;
+      mem_reads[read].due1 = cycle + 5;
+      mem_reads[read].hold = 1'b0;
+
+      // an ack queued here is transferred at the second edge after it
+      while (cycle < mem_reads[read].due1 + MEMORY_LEAD - 2) tick();
+      release_acks(id);
+      wait_state(id, S_DONE);
+      check(txn[id].last_ack_edge - mem_reads[read].delivered1 == MEMORY_LEAD,
+            $sformatf("last memory beat at %0d and last ack at %0d, expected %0d cycles apart", mem_reads[read].delivered1, txn[id].last_ack_edge, MEMORY_LEAD));
+      tick(4);
+    end
     wait_settled();
     $display("FIGURE decision_cycles %0d", decision_max);
     $display("FIGURE ack_to_data_cycles %0d", ack_to_data_max);
-    $display("FIGURE fwd_to_data_cycles %0d", forward_to_data_max);
     check(decision_max > 0 && ack_to_data_max > 0, "latency not measured");
+    check(decision_max <= 7, $sformatf("request to decision in %0d cycles, limit 7", decision_max));
+    check(ack_to_data_max <= 9, $sformatf("last ack to first data beat in %0d cycles, limit 9", ack_to_data_max));
   endtask
 
   // owner with parked requests behind it; data must leave in ACCEPT order
@@ -1661,7 +1743,7 @@ module ha_top_tb;
       if (offset % 2 == 0) void'(new_req(OP_READ_SHARED, addr, 0, -1, 1'b0, 0, 0));
       wait_quiet();
       start = cycle + 4;
-      snp_queue.push_back('{txn: owner, hdr: {1'b0, 1'b0, txn[owner].slice, txn[owner].entry}, data: '0, not_before: start});
+      snp_queue.push_back('{txn: owner, hdr: {1'b0, 1'b0, epoch_current[0], txn[owner].slice, txn[owner].entry}, data: '0, not_before: start});
       txn[owner].acks_queued = 1;
       txn[owner].hold = 1'b0;
       void'(new_req(OP_READ_SHARED, addr, 0, -1, 1'b0, 0, start + offset));
@@ -1689,6 +1771,29 @@ module ha_top_tb;
       end
       release_acks(id);
     end
+    wait_settled();
+
+    // a forward serves a line whose memory read is slow. The line is read out, and the next data
+    // request of the slice must take another line, because the late beats are still due to it.
+    tick(LINE_RETURN);
+    mem_hold_slices = 4'b0010;
+    id = new_req(OP_READ_SHARED, addr_for_slice(1), 1, 0, 1'b0, 0, 0);
+    wait_state(id, S_DONE);
+    while (txn[id].read < 0) tick();
+    tick(LINE_RETURN);
+    other = new_req(OP_READ_UNIQUE, addr_for_slice(1), 0, -1, 1'b0, 0, 0);
+    wait_state(other, S_ACCEPTED);
+    while (txn[other].read < 0) tick();
+    check(mem_reads[txn[other].read].tag[4:0] != mem_reads[txn[id].read].tag[4:0],
+          $sformatf("line %0d taken again with its memory read outstanding", mem_reads[txn[id].read].tag[4:0]));
+    mem_hold_slices = 4'b0000;
+    for (int read = 0; read < read_count; read++) mem_reads[read].hold = 1'b0;
+    wait_settled();
+    tick(LINE_RETURN);
+    one_request(OP_READ_SHARED, addr_for_slice(1), 0, -1, 1'b0, 0, other);
+    while (txn[other].read < 0) tick();
+    check(mem_reads[txn[other].read].tag[4:0] == mem_reads[txn[id].read].tag[4:0],
+          $sformatf("line %0d not back in its pool after its memory beats", mem_reads[txn[id].read].tag[4:0]));
     wait_settled();
 
     // forward for a request without a line, extra and stray acks
@@ -2005,6 +2110,7 @@ module ha_top_tb;
 
   task automatic run_reset();
     int          id;
+    int          owner;
     logic [31:0] value;
     int          stale_reads;
     for (int round = 0; round < 4; round++) begin
@@ -2028,7 +2134,7 @@ module ha_top_tb;
         for (int index = 0; index < 4 * HELD_LINES; index++) halves.push_back(new_req(OP_READ_SHARED, addr_for_slice(index % 4), 1, 0, 1'b1, 0, 0));
         foreach (halves[index]) wait_state(halves[index], S_ACCEPTED);
         foreach (halves[index]) begin
-          snp_queue.push_back('{txn: -1, hdr: {1'b0, 1'b1, txn[halves[index]].slice, txn[halves[index]].entry}, data: random_data(), not_before: 0});
+          snp_queue.push_back('{txn: -1, hdr: {1'b0, 1'b1, epoch_current[0], txn[halves[index]].slice, txn[halves[index]].entry}, data: random_data(), not_before: 0});
         end
         while (snp_queue.size() > 0 || snp_have) tick();
 
@@ -2130,6 +2236,45 @@ module ha_top_tb;
     check(value == drops_expected, $sformatf("DROP_COUNT %0d, expected %0d", value, drops_expected));
     axi_fetch(CSR_NACKS, value);
     check(value == nacks_seen, $sformatf("NACK_COUNT %0d, headers seen %0d", value, nacks_seen));
+
+    // an ack and a forward from before a reset reach the new transaction on their entry ahead of
+    // its own, with its memory data in, and must be dropped
+    owner = new_req(OP_READ_SHARED, addr_for_slice(0), 3, 2, 1'b1, 0, 0);
+    wait_state(owner, S_ACCEPTED);
+    do_reset(10, 1'b0, 1'b0);
+    id = new_req(OP_READ_SHARED, addr_for_slice(0), 2, 1, 1'b1, 0, 0);
+    wait_state(id, S_ACCEPTED);
+    check(txn[id].entry == txn[owner].entry, $sformatf("new transaction on entry %0d, the old acks name entry %0d", txn[id].entry, txn[owner].entry));
+    while (!mem_in(id)) tick();
+    old_snoops = 0;
+    stale_ack({2'd0, txn[owner].entry}, 1'b0);
+    stale_ack({2'd0, txn[owner].entry}, 1'b1);
+    while (snp_queue.size() > 0 || snp_have) tick();
+    tick(40);
+    check(txn[id].state == S_ACCEPTED, "new transaction released by acks from before the reset");
+    check(old_snoops == 3, $sformatf("%0d old snoop transfers taken, expected 3", old_snoops));
+    release_acks(id);
+    wait_state(id, S_DONE);
+    wait_settled();
+    axi_fetch(CSR_DROPS, value);
+    check(value == drops_expected, $sformatf("DROP_COUNT %0d after old snoop transfers, expected %0d", value, drops_expected));
+
+    // a second reset with a read and an ack of the first period outstanding breaks the rule, and the
+    // check must fire. Memory and mesh then discard them.
+    mem_hold_slices = 4'b0001;
+    id = new_req(OP_READ_SHARED, addr_for_slice(0), 1, -1, 1'b1, 0, 0);
+    while (txn[id].read < 0) tick();
+    do_reset(10, 1'b1, 1'b0);
+    snp_queue.push_back('{txn: -1, hdr: {1'b0, 1'b0, epoch_before[0], 2'd0, txn[id].entry}, data: '0, not_before: cycle + 1000});
+    reset_rule_breaks = 0;
+    reset_rule_expected = 1'b1;
+    do_reset(10, 1'b0, 1'b0);
+    reset_rule_expected = 1'b0;
+    check(reset_rule_breaks == 1, "reset with the previous period's read and ack outstanding not caught");
+    mem_hold_slices = 4'b0000;
+    for (int index = beat_queue.size() - 1; index >= 0; index--) begin
+      if (beat_queue[index] / 2 == txn[id].read) beat_queue.delete(index);
+    end
   endtask
 
   task automatic run_csr();

@@ -31,14 +31,14 @@ module ha_top_fourstate_tb;
   logic [111:0] mesh_req_data = 'x;
   logic         mesh_snp_valid = 1'b0;
   wire          mesh_snp_ready;
-  logic [9:0]   mesh_snp_hdr = 'x;
+  logic [10:0]  mesh_snp_hdr = 'x;
   logic [255:0] mesh_snp_data = 'x;
   wire          mesh_rsp_valid;
   logic         mesh_rsp_ready = 1'b0;
-  wire  [39:0]  mesh_rsp_hdr;
+  wire  [40:0]  mesh_rsp_hdr;
   wire          mesh_dat_valid;
   logic         mesh_dat_ready = 1'b0;
-  wire  [37:0]  mesh_dat_hdr;
+  wire  [38:0]  mesh_dat_hdr;
   wire  [255:0] mesh_dat_data;
   wire          mem_req_valid;
   logic         mem_req_ready = 1'b0;
@@ -270,7 +270,7 @@ module ha_top_fourstate_tb;
   end
 
   // snoop driver, a forward is two consecutive beats
-  logic [9:0]   snoop_hdr_queue  [$];
+  logic [10:0]  snoop_hdr_queue  [$];
   logic [255:0] snoop_data_queue [$];
   int           snoops_sent = 0;
 
@@ -303,13 +303,13 @@ module ha_top_fourstate_tb;
 
   always @(posedge clk) begin
     logic [1:0]  kind;
-    logic [7:0]  tid;
+    logic [8:0]  tid;
     logic [15:0] txn;
     if (mesh_rsp_valid === 1'b1 && mesh_rsp_ready) begin
       headers++;
       kind = mesh_rsp_hdr[1:0];
-      tid  = mesh_rsp_hdr[12:5];
-      txn  = mesh_rsp_hdr[39:24];
+      tid  = mesh_rsp_hdr[13:5];
+      txn  = mesh_rsp_hdr[40:25];
       if ($isunknown(mesh_rsp_hdr) || txn >= REQUESTS) begin
         error($sformatf("decision header %h names no request", mesh_rsp_hdr));
       end else if (kind == 2'd0) begin
@@ -345,12 +345,12 @@ module ha_top_fourstate_tb;
     logic [15:0] txn;
     if (mesh_dat_valid === 1'b1 && mesh_dat_ready) begin
       data_transfers++;
-      txn = mesh_dat_hdr[34:19];
+      txn = mesh_dat_hdr[35:20];
       if ($isunknown(mesh_dat_hdr) || txn >= REQUESTS) begin
         error($sformatf("data header %h names no request", mesh_dat_hdr));
       end else begin
         beats[txn]++;
-        if (mesh_dat_hdr[37] || beats[txn] == 2) begin
+        if (mesh_dat_hdr[38] || beats[txn] == 2) begin
           state[txn] = DONE;
         end
       end
