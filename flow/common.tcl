@@ -55,14 +55,22 @@ proc read_physical_views {} {
 }
 
 # Scan is held off in the functional SDC. The flow leaves scan_en free so that
-# the shift paths get their hold repair along with the functional ones. Its
+# the shift paths get their hold repair along with the functional ones. Their
 # setup is dropped here only: scan_en is constant in functional mode, and the
-# shift mode's own SDC times its tree at the shift clock.
+# shift mode's own SDC times scan_en and the scan inputs at the shift clock.
 proc read_flow_constraints {} {
   global project level
   read_sdc $project/constraints/${level}_func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to [get_pins -quiet -hierarchical */SI]
+
+  # With several corners loaded, the divided CSR clock takes the slow corner's
+  # latency up to its gate at the fast corner too, and hold repair would pad
+  # every path into the CSR block. Sign-off times it one corner at a time.
+  if {[llength [get_clocks -quiet clk_csr]]} {
+    set_false_path -hold -to [get_clocks clk_csr]
+  }
 }
 
 proc set_parasitic_estimates {} {

@@ -7,18 +7,33 @@ set_parasitic_estimates
 set_backend_dont_use
 set block [ord::get_db_block]
 
-# The tree builder puts SRAMs on a macro tree of their own, which clocks them
-# well ahead of the flops and costs hold buffers on every SRAM input. Their
-# clock pins leave the clock net for the build and join the register tree after.
+# The tree builder puts SRAMs, hardened partitions and clock gates on a macro
+# tree of its own, which clocks them apart from the flops and costs hold
+# buffers on every macro input. SRAM and spare clock gate pins leave the clock
+# net for the build and join the register tree after. A partition's pin leaves
+# too, and joins the tree where its arrival plus the partition's own insertion
+# delay meets the flops' mean arrival.
 set sram_clocks {}
+set partition_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[string match spare_*_clock_gate [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend sram_clocks $iterm
+    $iterm disconnect
+    continue
+  }
+  if {![$master isBlock]} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if {[get_property $pin is_clock]} {
       set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-      lappend sram_clocks $iterm
+      if {[$master getName] in $blocks} {
+        lappend partition_clocks $iterm
+      } else {
+        lappend sram_clocks $iterm
+      }
       $iterm disconnect
     }
   }
@@ -31,8 +46,9 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# Each SRAM clock pin joins the leaf net of the nearest flop that no clock
-# gate drives, so that it keeps the flops' insertion delay and runs free.
+# Each SRAM and spare clock gate pin joins the leaf net of the nearest flop
+# that no clock gate drives, so that it keeps the flops' insertion delay and
+# runs free.
 proc free_running {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
@@ -79,6 +95,123 @@ foreach iterm $sram_clocks {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
 }
 
+# Each partition's clock pin gets a chain of its own from a trunk buffer at
+# the clock port, along the band and channels in front of it, so that its
+# arrival plus the partition's insertion delay from its slow view meets the
+# flops' mean arrival. The chains are padded at the pin one buffer at a time,
+# once all of them load the trunk.
+proc add_clock_buffer {name location input} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+proc partition_chain {iterm trunk root_x band} {
+  global block
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  # In front of the pin, then along that channel to the gap beside the
+  # partition that faces the port, then up that gap to the north band.
+  set front [expr {$pin_y + 3 * $dbu}]
+  set points [list [list $pin_x $front]]
+  if {$front < $band - 20 * $dbu} {
+    if {$root_x > $pin_x} {
+      set gap [expr {[$box xMax] + 6 * $dbu}]
+    } else {
+      set gap [expr {[$box xMin] - 6 * $dbu}]
+    }
+    lappend points [list $gap $front] [list $gap $band]
+  } else {
+    lappend points [list $pin_x $band]
+  }
+
+  # buffers spread evenly along the path from the port, at most 80 um apart
+  set path [linsert [lreverse $points] 0 [list $root_x $band]]
+  set length 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set count [expr {max(1, int(ceil($length / (80.0 * $dbu))))}]
+  set net $trunk
+  for {set step 1} {$step <= $count} {incr step} {
+    set remaining [expr {$length * $step / $count}]
+    set last [expr {[llength $path] - 2}]
+    for {set index 0} {$index <= $last} {incr index} {
+      lassign [lindex $path $index] from_x from_y
+      lassign [lindex $path $index+1] to_x to_y
+      set piece [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+      if {$remaining <= $piece || $index == $last} {
+        set share [expr {$piece > 0 ? min(1.0, $remaining / $piece) : 1.0}]
+        set location [list [expr {round($from_x + ($to_x - $from_x) * $share)}] [expr {round($from_y + ($to_y - $from_y) * $share)}]]
+        break
+      }
+      set remaining [expr {$remaining - $piece}]
+    }
+    set net [add_clock_buffer clk_[$inst getName]_$step $location $net]
+  }
+  $iterm connect $net
+  return [list $pin_x $front]
+}
+
+if {[llength $partition_clocks]} {
+  read_clocked_constraints
+  estimate_parasitics -placement
+
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set root_net [[$block findBTerm clk] getNet]
+  lassign [[lindex [$root_net getBTerms] 0] getFirstPinLocation] found root_x root_y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set band [expr {([[$block getDieArea] yMax] + [[$block getCoreArea] yMax]) / 2 - 8 * $dbu}]
+  set trunk [add_clock_buffer clk_partitions [list $root_x $band] $root_net]
+
+  set fronts {}
+  set targets {}
+  foreach iterm $partition_clocks {
+    set inst [$iterm getInst]
+    set view [open [file dirname $build]/views/[[$inst getMaster] getName]_slow.lib]
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion
+    close $view
+    dict set targets $iterm [expr {$flop_mean - $insertion}]
+    dict set fronts $iterm [partition_chain $iterm $trunk $root_x $band]
+  }
+
+  # pad at each pin until its arrival reaches the target
+  estimate_parasitics -placement
+  foreach iterm $partition_clocks {
+    set name [[$iterm getInst] getName]
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set target [dict get $targets $iterm]
+    set pads 0
+    while {[get_property $pin arrival_max_rise] < $target - 10.0} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      incr pads
+      $iterm connect [add_clock_buffer clk_${name}_pad$pads [dict get $fronts $iterm] $net]
+      estimate_parasitics -placement
+      if {$pads > 20} {
+        error "$name clock chain does not reach $target ps"
+      }
+    }
+    puts [format "%s clock: flops %.1f, pin target %.1f, %d pad buffers" $name $flop_mean $target $pads]
+  }
+}
+
 # tree buffers legalized
 detailed_placement
 
@@ -86,6 +219,10 @@ detailed_placement
 # constraints are read again with the tree before any repair.
 read_clocked_constraints
 estimate_parasitics -placement
+foreach iterm $partition_clocks {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "%s arrival %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
 
 # Setup, then hold with a margin for the flat timing of the whole agent. Hold
 # repair keeps 20 ps of setup, since its delay cells on port paths lost that
