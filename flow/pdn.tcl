@@ -23,11 +23,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM pins on M4 join the M5 straps that cross them
+# SRAM pins on M4 join M5 straps of their own, five times as dense as the
+# core's, since the one core strap that crossed the payload macro dropped 2%
+# of the supply at its current.
 if {[llength $macros]} {
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros \
     -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 }
 
 # The top's mesh on M8 and M9 carries the power over the partitions. Narrow

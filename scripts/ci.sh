@@ -26,7 +26,7 @@ step() {
 # function checks of every level
 step lock signoff lock
 for level in ha_slice ha_order ha_top; do
-  step "function-$level" signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,mutants --out "build/ci/$level.function"
+  step "function-$level" signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,coverage,mutants --out "build/ci/$level.function"
 done
 step model-check python3 scripts/model_check.py
 step entries make entries
