@@ -324,7 +324,7 @@ the partition chains into its eight (see CEYHAN-HA integration notes, Scan).
 Floorplan
 =========
 
-The outline is 408.4 by 205 um, about 2 to 1, with the long side north. A
+The outline is 430 by 205 um, about 2 to 1, with the long side north. A
 5 um margin on every edge holds the pins and the core boundary, and the core
 of 398.4 by 195 um is filled by the bands, partitions and channels.
 
@@ -335,12 +335,12 @@ of 398.4 by 195 um is filled by the bands, partitions and channels.
    |    | north band, 25 um                                             |
    | w  +-----------------+----+---------------+----+-------------------+
    | e  | u_slice0 (R0)   |    |               |    | u_slice2 (MY)     |
-   | s  | 131.4 x 74 um   | 12 | u_order (R0)  | 12 | 131.4 x 74 um     |
-   | t  +-----------------+ um | 99.6 x 160 um | um +-------------------+
+   | s  | 138 x 74 um     | 12 | u_order (R0)  | 12 | 138 x 74 um       |
+   | t  +-----------------+ um | 108 x 160 um  | um +-------------------+
    |    | channel 12 um   |    |               |    | channel 12 um     |
    | b  +-----------------+    |               |    +-------------------+
    | a  | u_slice1 (R0)   |    |               |    | u_slice3 (MY)     |
-   | n  | 131.4 x 74 um   |    |               |    | 131.4 x 74 um     |
+   | n  | 138 x 74 um     |    |               |    | 138 x 74 um       |
    | d  +-----------------+----+---------------+----+-------------------+
    |    | south band, 10 um                                             |
    +----+---------------------------------------------------------------+
@@ -515,7 +515,7 @@ them.
 The planned outlines therefore hold the estimated cells at 52% when the
 average cell takes 0.140 um2 in a slice and 0.156 um2 in ``u_order``. After
 the first synthesis each partition is resized so that its placed cells, taps
-and macros fill 52% of its core. From synthesis to placement the cell area
+and macros fill 52% of its core once routed. From synthesis to placement the cell area
 grows by the scan flops, tie cells, spares and repair buffers, by 15% in the
 slice and 19% in ``u_order``. The slice height stays at half of the
 ``u_order`` height less the 12 um channel, and is chosen so that the top
@@ -557,6 +557,10 @@ comes out near 2 to 1.
      - 52%
      - 51.8%
      - 
+   * - utilization routed (run R2), slice and ``u_order``
+     - 52%
+     - 55.7% and 57.3% (global route)
+     - 138 x 74 um and 108 x 160 um
    * - top cells of its own
      - 10,000
      - 14,779
@@ -578,11 +582,11 @@ Outline
 -------
 
 The core width is the west band, two slices, ``u_order`` and two channels,
-12 + 131.4 + 12 + 99.6 + 12 + 131.4 = 398.4 um. The core height is the south
+12 + 138 + 12 + 108 + 12 + 138 = 420 um. The core height is the south
 band, two slices, one channel and the north band,
 10 + 74 + 12 + 74 + 25 = 195 um, and ``u_order`` fills 74 + 12 + 74 = 160 um
-of it. With the 5 um margin the outline is 408.4 by 205 um (83,722 um2), 1.99
-to 1. The bands and channels have 77,688 − 4 x 9,724 − 15,936 = 22,856 um2,
+of it. With the 5 um margin the outline is 430 by 205 um (88,150 um2), 2.10
+to 1. The bands and channels have 81,900 − 4 x 10,212 − 17,280 = 23,772 um2,
 against 1,941 um2 for the top's own cells at synthesis. The partitions are
 placed on their pin grid, which can narrow a channel by up to 0.05 um but
 never widens it.
@@ -623,11 +627,11 @@ the 25 um band carries its nets with 26% of the usable tracks to spare.
 M7
 --
 
-About 6,381 M7 tracks cross the outline at 0.064 um pitch, and 2,127 of
-them are blocked. Over one slice, 131.4 um wide, 2,053 tracks cross and 1,369
+About 6,719 M7 tracks cross the outline at 0.064 um pitch, and 2,240 of
+them are blocked. Over one slice, 138 um wide, 2,156 tracks cross and 1,437
 are free. The feeds of ``u_slice1`` over ``u_slice0`` are its north-edge
 ports, 105 request, 266 snoop, 40 decision, 19 status and configuration and
-11 clock, reset and scan nets, 441 in all, which take 32% of the free tracks.
+11 clock, reset and scan nets, 441 in all, which take 31% of the free tracks.
 The 69 memory read nets of ``u_slice0`` over ``u_slice1`` take 5%.
 
 Port budgets
