@@ -56,11 +56,12 @@ set_input_delay {*}$outside -min 0 [get_ports {csr_phase scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# Scan data between the partitions and out of the top leaves each chain's last
+# Scan data between the partitions, into them and out of the top leaves a
 # lockup latch on the falling edge. In functional mode scan_en holds every scan
 # flop on its D input, so the setup of these hops is timed in shift mode only.
 # Hold stays.
 set_false_path -setup -through [get_pins {u_slice*/scan_out[*] u_order/scan_out[*]}]
+set_false_path -setup -to [get_pins {u_slice*/scan_in[*] u_order/scan_in[*]}]
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer.
 # Its delay is bounded to one core period, and its hold check is dropped because

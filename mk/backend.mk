@@ -66,3 +66,8 @@ $(FLOW_BUILD)/views/%_slow.lib: $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_fi
 	$(call openroad_stage,$*,views,CORNERS=typical,_typical)
 	$(call openroad_stage,$*,views,CORNERS=slow,_slow)
 	cp $(FLOW_BUILD)/$*/6_final.gds $(FLOW_BUILD)/views/$*.gds
+
+# picture of the routed level, from its GDS
+.PHONY: $(addprefix picture-,$(BACKEND_LEVELS))
+$(addprefix picture-,$(BACKEND_LEVELS)): picture-%: $(FLOW_BUILD)/%/6_final.gds
+	$(PYTHON_EXE) scripts/gds_image.py $< $(FLOW_BUILD)/$*/$*_routed.png --width 900

@@ -239,12 +239,15 @@ class Checker:
         others = []
         instances = 0
         for inst in self.block.getInsts():
+            # fill and taps are not instances of the netlist
+            if inst.getMaster().getName().startswith(("FILLER", "TAPCELL")):
+                continue
             instances += 1
             match = re.match(r"spare_\d+_(\w+)$", inst.getName())
             x, y = (self.um(value) for value in inst.getLocation())
             if match and match.group(1) in sites:
                 sites[match.group(1)].append((x, y))
-            elif not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("TAPCELL"):
+            elif not inst.getMaster().isBlock():
                 others.append((x, y))
         spare_count = sum(len(found) for found in sites.values())
         self.expect(100.0 * spare_count / instances >= SPARE_SHARE_PCT,
