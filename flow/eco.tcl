@@ -6,15 +6,9 @@ read_clocked_constraints
 set_backend_dont_use
 set block [ord::get_db_block]
 
-# Slew on the extracted wires, for the report. The resizer takes no
-# extracted parasitics, so it works on global-route estimates of the same
-# layer adjustments as the route, with a wider slew margin.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set report $build/5_3_eco.rpt
-set channel [open $report w]
-close $channel
-report_check_types -max_slew -max_capacitance -violators >> $report
-
+# The resizer takes no extracted parasitics, so it works on global-route
+# estimates of the same layer adjustments as the route, with a wider slew
+# margin. Extraction would also drop the router's patches before the route.
 set_parasitic_estimates
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
@@ -28,8 +22,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Slew and hold misses left by detailed routing, repaired on its extracted
-# wires. Only cells that change, and their nets, are routed again.
+# Slew and hold misses left by detailed routing. Only cells that change, and
+# their nets, are routed again.
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 2
@@ -66,6 +60,4 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_check_types -max_slew -max_capacitance -violators >> $report
 write_db $build/5_3_eco.odb
