@@ -65,7 +65,7 @@ named by its plusargs.
      - At 65 by 132 um the eight macros take 2,247 of 8,580 um2 of ``u_order``, which leaves too little area at 52% for 19,000 cells with their hold buffers and flops.
      - serious
      - ``u_order`` is planned at 76 by 132 um and the outline at 362 by 177 um, both set again after the first synthesis.
-     - placed utilization of ``u_order`` by ``scripts/check_floorplan.py``: 51.8% at 99.6 by 160 um in run P2, after the first synthesis gave 35,964 cells.
+     - utilization of ``u_order`` by ``scripts/check_floorplan.py``: 51.8% placed at 99.6 by 160 um in run P2, after the first synthesis gave 35,964 cells, and 57.3% routed in run R2, after which the outline was widened to 108 by 160 um.
    * - DR-9
      - A cut of a 15 um north band over ``u_order`` carries about 468 nets against about 410 usable M4 and M6 tracks.
      - serious

@@ -32,7 +32,7 @@ A1.
      - A0, A1
      - A0
      - A0, A1
-   * - Liberty, slow and fast corners
+   * - Liberty, slow, typical and fast corners
      - A0, A1
      - A0
      - A0, A1

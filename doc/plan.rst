@@ -309,6 +309,22 @@ domain before it leaves the block, so both partitions see only ``clk``.
 Status from the core is registered on ``clk`` and its events are held for two
 core cycles or counted, so every CSR edge sees each.
 
+Clock tree
+----------
+
+Each level's tree is built of ``BUFx12`` buffers over M5. The SRAM clock pins
+and the spare clock gates leave the clock net while the tree is built and
+then join the leaf net of the nearest free-running flop, so that the SRAMs
+are clocked with the flops and not on a macro tree of their own. At the top,
+each partition's clock pin is fed by a chain of its own from a trunk buffer
+beside the clock port, along the north band and the channel in front of the
+pin, with buffers at most 80 um apart. The chain is padded at the pin until
+the pin's arrival plus the partition's insertion delay, read from its slow
+timing view, meets the mean arrival at the top's flops, so the flops on both
+sides of every partition port are clocked together. In run R2 the top's
+flops had a mean arrival of 517 ps at SS, and the partitions' pins arrived 15
+to 32 ps ahead of their targets once the buffers were legalized.
+
 ``rst_n`` is the only reset and the only asynchronous input. The top
 synchronizes it with two flops and one distribution register, and every flop
 resets synchronously because ASAP7 scan flops have no asynchronous reset.

@@ -6,3 +6,6 @@ r1,405fcb1,ha_slice,routed and signoff run,-52.2,-379.1,11.1,0,0,5120.5,55.0,r1-
 p2,0a0a937,ha_slice,placed,40.0,0,,,,,52.1,p2-resized-placement.rst
 p2,0a0a937,ha_order,placed,6.1,0,,,,,51.8,p2-resized-placement.rst
 p2,0a0a937,ha_top,placed,-17.7,-66.8,,,,,70.0,p2-resized-placement.rst
+r2,fba6b6e,ha_slice,routed and signoff run,17.9,0,10.4,0,0,4328.9,55.7,r2-first-full-pass.rst
+r2,fba6b6e,ha_order,routed and signoff run,-22.9,-146.6,5.5,0,0,6472.1,57.3,r2-first-full-pass.rst
+r2,fba6b6e,ha_top,clock tree,,,,,,,,r2-first-full-pass.rst

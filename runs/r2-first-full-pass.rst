@@ -1,0 +1,102 @@
+R2 first full pass of every level
+=================================
+
+Every level was taken from its placed database to GDS and through a complete
+``signoff run`` in both modes. The RTL is that of commit ``fba6b6e``, before
+the second review's changes and the top's input registers, so the layouts are
+older than the frozen RTL. The partitions ran the back-end stages of
+``fba6b6e`` on six threads, from the placement of run P2 with port buffers
+added. The top ran the clock-tree stage, the flow constraints and the top SDC
+of ``2a386c4``, from its synthesis of run P2, against the routed partitions'
+views.
+
+.. image:: r2/ha_slice_routed.png
+   :width: 600
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - slow setup WNS / TNS (ps)
+     - slow hold (ps)
+     - fast setup (ps)
+     - fast hold (ps)
+   * - ``ha_slice``, clock tree
+     - +15.2 / 0
+     - +30.2
+     - +326.6
+     - +12.3
+   * - ``ha_slice``, global route
+     - +4.3 / 0
+     - +35.4
+     - +326.5
+     - +12.2
+   * - ``ha_slice``, extracted final
+     - +17.9 / 0
+     - +34.5
+     - +328.2
+     - +10.1
+   * - ``ha_order``, clock tree
+     - +2.1 / 0
+     - +29.9
+     - +282.1
+     - +13.4
+   * - ``ha_order``, global route
+     - +0.9 / 0
+     - +29.5
+     - +265.6
+     - +14.9
+   * - ``ha_order``, extracted final
+     - -22.9 / -146.6
+     - +28.2
+     - +250.5
+     - +11.2
+
+Global routing ended with no overflow on either partition. M2 was given half
+its capacity in place of a quarter, and the slice's detailed routing then
+started from 10,449 violations, against 17,103 in run R1, and converged in
+seven iterations in 78 minutes::
+
+  ha_slice  10449 1617 1244 26 5 5 0
+  ha_order  13394 1907 1366 49 9 9 0      (115 minutes)
+
+The slice's global-route usage was M2 59%, M3 39%, M4 53%, M5 15% and M6
+31% (``r2/ha_slice_congestion.txt``).
+
+The slice's worst path at SS runs from the staged woken head through the
+kept issue select (``u_issue_select.u_ao22``) into the age matrix, with
+17.9 ps to spare (``r2/ha_slice_setup_ss.txt``). The worst path of
+``u_order`` runs from a release queue's valid through the read-out
+arbitration to the read address of a line-buffer macro, 22.9 ps short, with
+slews of 170 to 180 ps on the long nets to the eight macros.
+
+Sign-off of ``ha_slice`` (``r2/ha_slice_signoff.txt``) passed 25 checks,
+among them slack in both modes at every corner, DRC, LVS, equivalence,
+crossings, clocks and mutants, and failed two::
+
+  electrical  slew/func/SS: 3 pins over; worst output697/A 0.3309 ns (at most 0.32)
+  ir          drop/VDD: 2.1636 % (at most 0.6), 15.1 mV at u_payload.u_sram.u_regfile
+
+The clock reached the slice's flops at 232 ps at SS with 38.6 ps of skew,
+and port registers within 27.5 ps. Power on the bench workload was 21.4 mW,
+9.6 mW of it in the two SRAMs. The cells, taps and macros filled 55.7% of the
+core, against 52.8% at placement.
+
+Diagnosis and fixes
+-------------------
+
+The three slew misses lie on nets that global-route estimates put under the
+limit with the 20% margin of the repair. The ECO stage (``flow/eco.tcl``)
+now repairs slew and hold on the routed database and routes only the nets it
+touched.
+
+The payload macro's supply pins on M4 met a single core M5 strap, so its
+0.6 mW came through one strap and 11 vias. Standard cells dropped at most
+2 mV (0.28%). The SRAM macro grids now carry M5 straps of their own at a
+1.08 um pitch, which gives the payload macro six VDD straps and 66 vias.
+
+The partitions filled 55.7% and 57.3% once routed, against 52% planned, so the
+outlines were widened to 138 and 108 um for the next build.

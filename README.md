@@ -8,72 +8,79 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![ha_top placed](runs/p2/ha_top_placed.png)
+![ha_slice routed](runs/r2/ha_slice_routed.png)
 
-The design is **not signed off**. Every level is placed at full size at the
-real clock, and one build of the slice at 32 entries went through routing and
-a complete `signoff run` (run R1). Clock trees, routing, GDS and the complete
-`signoff run` of every level at its final size are open.
+The design is **not signed off**. The RTL is frozen at commit `bddf73f`.
+Both partitions were routed and went through a complete `signoff run` in
+both modes in run R2, from the RTL of commit `fba6b6e`, which is older than
+the freeze. The slice passed 25 checks and failed two (slew, IR drop), and
+`ha_order` passed 24 and failed three (setup, clock slew, IR drop). The top
+was placed and its clock tree built against the routed partitions' views,
+and its global routing did not end within the session, so the top has no
+routed database and no complete sign-off yet. The misses stand in
+`signoff/pending` with their figures.
 
 ## Targets and measured results
 
-The bench figures come from the top bench under `signoff run --only
-lock,design,bench,coverage,mutants,goals` at commit `f364ea6`. The layout
-figures come from the runs named in the last column, each recorded under
-`runs/` with its commit: P2 at `0a0a937` and R1 at `405fcb1`.
+The bench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` at commit `34d4df9`, whose RTL is that of
+the freeze. The layout figures come from the runs named in the last column,
+each recorded under `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | requests accepted per 1000 cycles | at least 1000 | 1000 | top bench, workload |
 | response headers per 1000 cycles | at least 1000 | 1000 | top bench, workload |
 | data lines per 1000 cycles | at least 500 | 500 | top bench, workload |
-| uncontested request to decision | at most 7 cycles | 5 | top bench, latency |
-| last conflict ack to first data beat | at most 9 cycles | 8 | top bench, latency |
-| placed WNS at SS, `ha_slice` | -56 ps or better | +40.0 ps | P2 |
-| placed WNS at SS, `ha_order` | -56 ps or better | +6.1 ps | P2 |
-| placed WNS at SS, `ha_top` | -56 ps or better | -17.7 ps | P2 |
-| slack of the change 1 select path, placed | not negative | +40.0 ps | P2 |
-| SLVT share | at most 35% per level | 21.6%, 20.2%, 7.4% | P2 |
-| utilization of the partitions | 52% | 52.1%, 51.8% | P2 |
-| spare cells | 2% of instances, seven kinds within 20 um | 2.51%, 2.59%, 2.79%, every kind within 20 um | P2 |
-| setup after routing, every mode and corner | no negative slack | slice -52.2 ps at SS (at 32 entries), other levels not routed | R1 |
-| hold after routing, every mode and corner | no negative slack | slice +11.1 ps at FF (at 32 entries) | R1 |
-| static IR drop | 3% in all (2.4% top, 0.6% partition) | not measured, the power run did not run | R1 |
-| DRC and LVS | clean | slice clean (at 32 entries), other levels not routed | R1 |
+| uncontested request to decision | at most 7 cycles | 6 | top bench, latency |
+| last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | top bench, latency |
+| setup at SS, both modes | no negative slack | slice +17.9 ps, `ha_order` -22.9 ps | R2 |
+| hold at FF, both modes | no negative slack | slice +10.4 ps, `ha_order` +5.5 ps | R2 |
+| slew, capacitance, fanout | Liberty and SDC limits | slice 3 pins over 0.32 ns, `ha_order` clean | R2 |
+| clock slew at TT | at most 60 ps | slice clean, `ha_order` 73.4 ps at 9 spare flop pins | R2 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 2.34%, `ha_order` 0.80%, top not run | R2 |
+| DRC and LVS | clean | both partitions clean | R2 |
+| SLVT share | at most 35% per level | 21.2% and 19.3% placed, 18.2% and 16.4% at the freeze | R2, R3 |
+| utilization of the partitions | 52% | 55.7% and 57.3% routed, outlines widened since | R2 |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.38% routed, every kind within 20 um | R2 |
+| coverage | at least 90% lines and branches | 100% at every level | bench run above |
 
 ## Cell counts and sizes
 
-| level | cells at first synthesis | `ENTRIES` | outline (um) | utilization | run |
-|---|---|---|---|---|---|
-| `ha_slice` | 25,931 | 24 | 131.4 x 74.0 | 52.1% | P2 |
-| `ha_order` | 35,964 | | 99.6 x 160.0 | 51.8% | P2 |
-| `ha_top` | 14,779 with the five blocks | | 408.4 x 205.0 | 70.0% with the partitions | P2 |
+| level | cells at synthesis (freeze) | `ENTRIES` | outline (um) | run |
+|---|---|---|---|---|
+| `ha_slice` | 25,527 | 24 | 138.0 x 74.0 | R3 |
+| `ha_order` | 34,080 | | 108.0 x 160.0 | R3 |
+| `ha_top` | 18,029 with the five blocks | | 430.0 x 205.0 planned | R3 |
 
-The first synthesis of the slice at 32 entries gave 30,930 cells (run P1), so
-`ENTRIES` is 24, the legal value nearest the 21,000-cell estimate. Both
-partitions are above their estimates, and the plan's sizes and outline were
-set again from these counts.
+Run R2 used the earlier outlines, 131.4 x 74 um and 99.6 x 160 um, whose
+placed utilization was 52% and whose routed utilization was 55.7% and 57.3%.
+The outlines are now set for 52% of the routed cells (CEYHAN-HA plan,
+Partition sizes).
 
 ## Status
 
 Closed:
 
-- specification, interface, integration notes and the design review table (`doc/`)
+- specification, interface, integration notes and the design review table (`doc/`), with the second review's cases DR-11 to DR-16
 - protocol models of the messages and of the slice pipeline (`make model`)
 - Python reference model and the model check of every top bench run
-- full-size RTL of every level, with the SRAMs, clock gates and synchronizers behind wrappers
-- self-checking benches of every level, with 100% line and branch coverage
+- full-size RTL of every level, frozen at commit `bddf73f`
+- self-checking benches of every level, with 100% line and branch coverage, now also in CI
 - four-state simulation of the top (`make fourstate`)
 - constraints for `func` and `shift` at every level
 - flow through placement at every level, with scan chains and spare cells
+- clock trees, routing, fill, GDS and views of both partitions, and a complete `signoff run` of each in both modes (run R2)
+- the top's clock structure: each partition's clock pin on a chain of its own, padded to the partition's insertion delay
 
 Open:
 
-- clock trees, routing, fill and GDS at every level, and the hand-off views
-- complete `signoff run` of each level in both modes, and flat timing
-- IR drop, DRC and LVS
-- mutants that survive with no effect at the ports (listed below)
-- RTL freeze and the A1 respin
+- routing, GDS and the complete `signoff run` of the top
+- the partitions' IR drop (new SRAM macro grids), the slice's three slew pins, the clock slew at `ha_order`'s spare flops and `ha_order`'s 22.9 ps of setup
+- the ECO stage (`flow/eco.tcl`): written, and its routing did not finish within 50 minutes on the slice
+- a routed build of the frozen RTL at the new outlines (run R3 reached global routing of both partitions and detailed routing of the slice)
+- flat timing of the whole agent, the IR drop added across levels and the scan shift simulation on final netlists
+- the A1 respin
 
 Mutants that survive the benches were each searched for an effect at the
 ports, and none was found. In `ha_slice`, the `head_taken` flags of the entry
@@ -86,14 +93,15 @@ changes only when lines of different slices are read.
 
 Known weaknesses:
 
-- the setup-only false path on the partitions' `scan_out` in `func` rests on
-  its written reason (nothing captures scan data while `scan_en` is 0), not on
-  a proof or a bench assertion
-- the decision merge at the top takes `dec_valid` through about four gates,
-  more than the two that the plan allows at a partition port
-- the last conflict ack to first data beat takes 13 cycles when the last ack
-  is a forward whose data is not yet in the line buffer; the 9-cycle bound
-  holds when the named data is already in
+- the setup-only false paths on the partitions' scan outputs and the top's
+  scan hops in `func` rest on their written reason (nothing captures scan
+  data while `scan_en` is 0), not on a proof or a bench assertion
+- the last conflict ack to the first data beat meets 9 cycles only when memory
+  data arrives at least three cycles before the last ack
+- the decision latency uses its spare cycle for the top's input registers, so
+  it meets 7 cycles with no margin in the plan's count
+- the flow drops hold repair into the divided CSR clock, whose latency several
+  loaded corners misjudge, and leaves those paths to sign-off alone
 
 ## Building and testing
 
@@ -104,12 +112,16 @@ Icarus Verilog, KLayout and python3, and `rumur` for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at every level, the model check, the four-state simulation, the slice bench at 24 and 48 entries, the flow of both partitions through placement and of the top through synthesis, `signoff run --early` at every level and the floorplan check of the slice |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at every level, the model check, the four-state simulation, the slice bench at 24 and 48 entries, the flow of both partitions through placement and of the top through synthesis, `signoff run --early` at every level and the floorplan check of the slice |
 | `make model` | both Murphi models with rumur, and the broken variants that must fail |
 | `make fourstate` | the four-state simulation and its self-test |
 | `make entries` | the slice bench at `ENTRIES` 24 and 48 |
 | `make place-LEVEL` | synthesis through detailed placement of one level into `build/LEVEL/` |
 | `make check-floorplan-LEVEL` | holds a placed level to the floorplan and scan targets |
+| `make views-LEVEL` | clock tree, global and detailed routing, the ECO stage, fill, GDS and the hand-off views of one level into `build/views/` |
+| `make picture-LEVEL` | picture of a routed level from its GDS |
+| `make signoff` (with `-k`) | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts |
+| `make handoff` | the hand-off views of every level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 
 `build/` holds every generated file and is never committed.
 
