@@ -18,7 +18,7 @@ STREAM_EMPTY := fake.*
 stream_blocks = $(if $(filter ha_top,$(1)),$(foreach block,ha_slice ha_order,\
 	--lef $(FLOW_BUILD)/views/$(block).lef --gds $(FLOW_BUILD)/views/$(block).gds))
 
-.PRECIOUS: $(FLOW_BUILD)/%/4_1_cts.odb $(FLOW_BUILD)/%/5_1_grt.odb $(FLOW_BUILD)/%/5_2_route.odb $(FLOW_BUILD)/%/5_3_eco.odb \
+.PRECIOUS: $(FLOW_BUILD)/%/4_1_cts.odb $(FLOW_BUILD)/%/5_1_grt.odb $(FLOW_BUILD)/%/5_2_route.odb \
 	$(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.gds
 
 .PHONY: $(addprefix cts-,$(BACKEND_LEVELS)) $(addprefix groute-,$(BACKEND_LEVELS)) \
@@ -43,12 +43,8 @@ $(FLOW_BUILD)/%/5_1_grt.odb: $(FLOW_BUILD)/%/4_1_cts.odb flow/route.tcl $(BACKEN
 $(FLOW_BUILD)/%/5_2_route.odb: $(FLOW_BUILD)/%/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)
 	$(call openroad_stage,$*,route,ROUTE_STEP=detail,_detail)
 
-# repair of the slew and hold misses left on the routed wires
-$(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_2_route.odb flow/eco.tcl $(BACKEND_COMMON)
-	$(call openroad_stage,$*,eco)
-
 # fill, final database, DEF and parasitics
-$(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_3_eco.odb flow/finish.tcl $(BACKEND_COMMON)
+$(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON)
 	$(call openroad_stage,$*,finish)
 
 $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/6_final.odb scripts/stream_gds.py

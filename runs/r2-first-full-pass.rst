@@ -85,13 +85,46 @@ and port registers within 27.5 ps. Power on the bench workload was 21.4 mW,
 9.6 mW of it in the two SRAMs. The cells, taps and macros filled 55.7% of the
 core, against 52.8% at placement.
 
+Top
+---
+
+The top was floorplanned from the routed partitions' abstracts and placed
+with 14.35 ps of setup to spare at SS. Its clock tree gave each partition a
+chain of its own (see the plan, Clock tree). The first tries on the placed
+abstracts showed why: with the partitions on the tree builder's macro tree,
+their pins were clocked at 670 to 780 ps, 250 to 350 ps after the top's own
+flops once their insertion delay was added, and hold missed by 560 ps. The
+spare clock gates also sat on that macro tree and spread it over the whole
+outline, and the divided CSR clock read 836 ps of latency at the fast corner
+with both corners loaded. After the tree::
+
+  4_1_cts slow setup wns -62.8     scan_lockup_3_out to u_slice1/scan_in[2]
+  4_1_cts slow hold wns 37.5
+  4_1_cts fast hold wns 14.4
+  u_order  flops 516.6 ps, pin target 158.3 ps, arrival 140.6 ps
+  u_slice0 flops 516.6 ps, pin target 295.5 ps, arrival 264.0 ps
+
+The setup miss is a scan hop into a partition, which ``func`` now excludes
+from setup as it does the hops out of the partitions.
+
+Global routing of the top ran for over 80 minutes in its extra iterations to
+remove overflow and had not ended when the session closed, so the top has no
+routed database and no sign-off run in R2.
+
 Diagnosis and fixes
 -------------------
 
 The three slew misses lie on nets that global-route estimates put under the
-limit with the 20% margin of the repair. The ECO stage (``flow/eco.tcl``)
-now repairs slew and hold on the routed database and routes only the nets it
-touched.
+limit with the 20% margin of the repair. An ECO stage was tried on a copy of
+the routed slice: it repaired slew on global-route estimates (54 to 66 pins,
+about 100 buffers), destroyed the wires of the 287 to 299 nets it touched and
+routed again. Its first version extracted parasitics first, which drops the
+router's patches, and detailed routing then crashed (signal 11). Without the
+extraction, the global route that it rebuilt for the resizer's estimates gave
+every net new guides, so detailed routing began again over the whole design,
+and it stopped at a pin without an access point (DRT-1231). The stage was
+taken out of the flow. The next attempt keeps the router's guides and
+repairs the few pins by placing buffers directly.
 
 The payload macro's supply pins on M4 met a single core M5 strap, so its
 0.6 mW came through one strap and 11 vias. Standard cells dropped at most

@@ -77,7 +77,7 @@ Open:
 
 - routing, GDS and the complete `signoff run` of the top
 - the partitions' IR drop (new SRAM macro grids), the slice's three slew pins, the clock slew at `ha_order`'s spare flops and `ha_order`'s 22.9 ps of setup
-- the ECO stage (`flow/eco.tcl`): written, and its routing did not finish within 50 minutes on the slice
+- an ECO stage on the routed database for the last slew and hold misses: the first attempt rebuilt the global route, which sent every net back through detailed routing, and stopped on a pin without an access point (DRT-1231), so it was taken out of the flow
 - a routed build of the frozen RTL at the new outlines (run R3 reached global routing of both partitions and detailed routing of the slice)
 - flat timing of the whole agent, the IR drop added across levels and the scan shift simulation on final netlists
 - the A1 respin
@@ -118,7 +118,7 @@ Icarus Verilog, KLayout and python3, and `rumur` for the protocol models.
 | `make entries` | the slice bench at `ENTRIES` 24 and 48 |
 | `make place-LEVEL` | synthesis through detailed placement of one level into `build/LEVEL/` |
 | `make check-floorplan-LEVEL` | holds a placed level to the floorplan and scan targets |
-| `make views-LEVEL` | clock tree, global and detailed routing, the ECO stage, fill, GDS and the hand-off views of one level into `build/views/` |
+| `make views-LEVEL` | clock tree, global and detailed routing, fill, GDS and the hand-off views of one level into `build/views/` |
 | `make picture-LEVEL` | picture of a routed level from its GDS |
 | `make signoff` (with `-k`) | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts |
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
