@@ -107,9 +107,31 @@ with both corners loaded. After the tree::
 The setup miss is a scan hop into a partition, which ``func`` now excludes
 from setup as it does the hops out of the partitions.
 
-Global routing of the top ran for over 80 minutes in its extra iterations to
-remove overflow and had not ended when the session closed, so the top has no
-routed database and no sign-off run in R2.
+Global routing of the top ran for over 90 minutes in its extra iterations to
+remove overflow and was stopped, so the top has no routed database and no
+sign-off run in R2. A second global route of the same database, with ten
+extra iterations and the overflow allowed, ended with 21,110 overflowing
+tracks (M2 12,221, M4 4,406, M3 3,306) at 23% mean usage, and wrote the
+congestion report that the table below sums by region::
+
+  region              direction    overflow   of which where no track exists
+  over u_order        horizontal      9,132      9,087
+  over a slice        vertical        2,836      2,813
+  over a slice        horizontal        877        830
+  channel at u_order  vertical          765          0
+  slice channel       horizontal        644          0
+  over u_order        vertical          511        499
+  north band          both               33          0
+
+The north band, which the design review widened to 25 um (DR-9), has 33
+overflowing tracks. Most of the rest are about 130 nets that cross
+``u_order`` from one side channel to the other, where the partition leaves
+no horizontal track. They join top cells that placement put in the middle of
+both side channels, for example ``_15785_`` at (131, 92) and ``_15786_`` at
+(262, 86) on one net, and repeaters at x = 159 and x = 261 on others. The
+placer sees no cost in that crossing. The fix is to keep the top's logic in
+its bands, with placement blockages over the side channels except for their
+repeaters, and to repair long nets only along the bands.
 
 Diagnosis and fixes
 -------------------

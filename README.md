@@ -16,8 +16,9 @@ both modes in run R2, from the RTL of commit `fba6b6e`, which is older than
 the freeze. The slice passed 25 checks and failed two (slew, IR drop), and
 `ha_order` passed 24 and failed three (setup, clock slew, IR drop). The top
 was placed and its clock tree built against the routed partitions' views,
-and its global routing did not end within the session, so the top has no
-routed database and no complete sign-off yet. The misses stand in
+and its global routing overflowed where top cells placed in the side
+channels are joined across `u_order`, so the top has no routed database and
+no complete sign-off yet. The misses stand in
 `signoff/pending` with their figures.
 
 ## Targets and measured results
