@@ -123,8 +123,15 @@ congestion report that the table below sums by region::
   over u_order        vertical          511        499
   north band          both               33          0
 
-The north band, which the design review widened to 25 um (DR-9), has 33
-overflowing tracks. Most of the rest are about 130 nets that cross
+.. image:: r2/ha_top_congestion.png
+   :width: 600
+
+The picture shows the placed top with its overflowing global-route cells in
+red (``scripts/layout_image.py`` with ``--congestion``). The north band, which
+the design review widened to 25 um (DR-9), has 33 overflowing tracks. The
+vertical stripes over ``u_slice0`` are ``u_slice1``'s north-edge feeds on M7,
+whose pins are bunched into too narrow a span of the edge for the free M7
+tracks above them. Most of the rest are about 130 nets that cross
 ``u_order`` from one side channel to the other, where the partition leaves
 no horizontal track. They join top cells that placement put in the middle of
 both side channels, for example ``_15785_`` at (131, 92) and ``_15786_`` at

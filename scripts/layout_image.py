@@ -1,4 +1,5 @@
 import argparse
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -12,11 +13,13 @@ COLORS = {
     "spare": 0xe02020,
     "macro": 0x606060,
     "pin": 0xc000c0,
+    "overflow": 0xff0000,
 }
 
 parser = argparse.ArgumentParser()
 parser.add_argument("boxes")
 parser.add_argument("image")
+parser.add_argument("--congestion", help="global route congestion report, drawn over the cells")
 arguments = parser.parse_args()
 
 layout = db.Layout()
@@ -34,6 +37,14 @@ with open(arguments.boxes) as handle:
         else:
             top.shapes(layers[kind]).insert(box)
 
+# overflowing global-route cells, from the report's boxes in um
+if arguments.congestion:
+    with open(arguments.congestion) as handle:
+        report = handle.read()
+    pattern = r"overflow:(\d+)\n\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+    for overflow, *corners in re.findall(pattern, report):
+        top.shapes(layers["overflow"]).insert(db.Box(*(round(float(value) / layout.dbu) for value in corners)))
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -45,7 +56,7 @@ for kind, color in COLORS.items():
     properties.source = f"{list(COLORS).index(kind)}/0@{index + 1}"
     properties.fill_color = color
     properties.frame_color = color
-    properties.dither_pattern = 0 if kind in ("spare", "pin", "macro", "die") else 1
+    properties.dither_pattern = 0 if kind in ("spare", "pin", "macro", "die", "overflow") else 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
