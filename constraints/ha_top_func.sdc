@@ -61,7 +61,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # flop on its D input, so the setup of these hops is timed in shift mode only.
 # Hold stays.
 set_false_path -setup -through [get_pins {u_slice*/scan_out[*] u_order/scan_out[*]}]
-set_false_path -setup -to [get_pins {u_slice*/scan_in[*] u_order/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_slice*/scan_in[*] u_order/scan_in[*]}]
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer.
 # Its delay is bounded to one core period, and its hold check is dropped because

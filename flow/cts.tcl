@@ -102,7 +102,7 @@ foreach iterm $sram_clocks {
 # once all of them load the trunk.
 proc add_clock_buffer {name location input} {
   global block
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] ${name}_buffer]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
