@@ -162,3 +162,44 @@ The payload macro's supply pins on M4 met a single core M5 strap, so its
 
 The partitions filled 55.7% and 57.3% once routed, against 52% planned, so the
 outlines were widened to 138 and 108 um for the next build.
+
+Project's own checks
+--------------------
+
+The project's own scripts ran on the final databases of both partitions of
+this run, and on the top's clock-tree database, whose figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``ha_slice``
+     - ``ha_order``
+     - ``ha_top`` (clock tree)
+   * - SLVT share (``check_vt.py``)
+     - 20.9% of 30,025 cells
+     - 18.5% of 46,649 cells
+     - 9.0% of 20,610 cells
+   * - scan shift through every chain (``scan_shift.py``, Icarus)
+     - 4 chains of 1,171 flops
+     - 4 chains of 1,783 flops
+     - 8 of 8 chains through the partitions
+   * - register clock arrival at SS, mean and spread (``clock_report.tcl``)
+     - 249.7 and 37.7 ps
+     - 390.9 and 93.4 ps
+     - 238 to 661 ps
+   * - IR drop against the 0.6% share (``ir_total.py``)
+     - fails, 2.34%
+     - fails, 0.80%
+     - not run
+
+Each script was also run once on a bad input (``make own-cases``,
+``tests/cases/own_cases.rst``) and failed as it must, except flat timing,
+whose case needs a routed top. A flat timing trial on the top's clock-tree
+database, with no parasitics on the top's own nets, missed setup by 90.2 ps
+from a scan lockup latch into a CSR flop and hold by 229.8 ps from the core
+clock into the CSR clock at the fast corner. The second follows from the
+flow leaving hold into the divided CSR clock to sign-off (see the plan,
+Clock tree), and from the CSR branch of the top's tree arriving late. The
+top's netlist from that database also named its clock chain buffers like
+their nets, which Icarus refused. The buffers now carry names of their own.

@@ -54,7 +54,54 @@ cells.
 The detailed routing of ``u_order`` was stopped 28 minutes in by the
 machine's out-of-memory handler, which took its 13 GB process while the
 slice, the top and a simulation ran beside it. It was not started again,
-because it would not have ended within the session. The slice's detailed
-routing went on::
+because it would not have ended within the session.
 
-  ha_slice  9994 1681 1317 ...
+The slice's detailed routing converged in nine iterations and 73 minutes::
+
+  ha_slice  9994 1681 1317 57 12 6 5 5 0
+
+.. image:: r3/ha_slice_routed.png
+   :width: 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ha_slice``
+     - run R2 (131.4 um, ``fba6b6e``)
+     - run R3 (138 um, frozen RTL)
+   * - setup at SS
+     - +17.9 ps
+     - +16.8 ps
+   * - hold, worst corner
+     - +10.4 ps
+     - +5.3 ps
+   * - pins over the slew limit
+     - 3
+     - 0
+   * - IR drop, worst rail
+     - 2.34%
+     - 0.55%
+   * - utilization, routed
+     - 55.7%
+     - 52.0%
+   * - clock latency and skew at SS
+     - 232 and 38.6 ps
+     - 205 and 38.1 ps
+   * - clock pins over 60 ps of slew at TT
+     - 0
+     - 7, worst 78.5 ps
+   * - power on the bench workload
+     - 21.4 mW
+     - 20.9 mW
+   * - DRC, LVS, equivalence, mutants
+     - pass
+     - pass
+
+The sign-off run of the slice (``r3/ha_slice_signoff.txt``) failed on clock
+slew and on two pending rows that R2 had needed and that nothing failed
+under any more. The seven slow clock pins are on leaf nets that also took
+the payload macro's two clock pins and a spare clock gate after the tree was
+built, for example ``clknet_leaf_270_clk`` with 14 flops, ``rclk``, ``wclk``
+and ``spare_96_clock_gate``. Those pins need a leaf of their own, or a
+repair of the leaf after they join. The pending rows follow this run, and it
+was run again with ``--record`` for ``runs/signoff.csv``.

@@ -9,3 +9,5 @@ p2,0a0a937,ha_top,placed,-17.7,-66.8,,,,,70.0,p2-resized-placement.rst
 r2,fba6b6e,ha_slice,routed and signoff run,17.9,0,10.4,0,0,4328.9,55.7,r2-first-full-pass.rst
 r2,fba6b6e,ha_order,routed and signoff run,-22.9,-146.6,5.5,0,0,6472.1,57.3,r2-first-full-pass.rst
 r2,fba6b6e,ha_top,clock tree,,,,,,,,r2-first-full-pass.rst
+r3,f937c4e,ha_slice,routed and signoff run,16.8,0,5.3,0,0,4239.0,52.0,r3-frozen-rtl.rst
+r3,f937c4e,ha_order,global route,0.5,0,15.0,0,,,,r3-frozen-rtl.rst
