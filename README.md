@@ -79,7 +79,7 @@ Closed:
 
 Open:
 
-- routing, GDS and the complete `signoff run` of the top
+- routing, GDS and the complete `signoff run` of the top, which first needs its logic kept to the bands, with placement blockages over the side channels except for repeaters, and `u_slice1`'s north-edge pins spread along more of the edge (R2 congestion map)
 - the clock slew at leaf nets that take SRAM and spare clock gate pins after the tree is built, and `ha_order`'s 22.9 ps of setup in run R2
 - an ECO stage on the routed database for the last slew and hold misses: the first attempt rebuilt the global route, which sent every net back through detailed routing, and stopped on a pin without an access point (DRT-1231), so it was taken out of the flow
 - a routed build of `ha_order` from the frozen RTL at its new outline (its detailed routing in run R3 was stopped by the machine's memory limit)
@@ -105,7 +105,9 @@ Known weaknesses:
 - the decision latency uses its spare cycle for the top's input registers, so
   it meets 7 cycles with no margin in the plan's count
 - the flow drops hold repair into the divided CSR clock, whose latency several
-  loaded corners misjudge, and leaves those paths to sign-off alone
+  loaded corners misjudge, and leaves those paths to sign-off alone; a flat
+  trial on the top's clock-tree database missed hold there by 229.8 ps, and
+  the top's registers spread from 238 to 661 ps of clock arrival
 
 ## Building and testing
 
