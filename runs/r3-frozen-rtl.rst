@@ -97,11 +97,17 @@ The slice's detailed routing converged in nine iterations and 73 minutes::
      - pass
      - pass
 
-The sign-off run of the slice (``r3/ha_slice_signoff.txt``) failed on clock
-slew and on two pending rows that R2 had needed and that nothing failed
-under any more. The seven slow clock pins are on leaf nets that also took
+The first sign-off run of the slice failed on clock slew and on two pending
+rows that R2 had needed and that nothing failed under any more. With the
+pending rows set to this run, the run with ``--record``
+(``r3/ha_slice_signoff.txt``) ended::
+
+  SIGNOFF OPEN ha_slice (not signed off): 26 passed; open: clocks
+
+Its worst setup path at SS (``r3/ha_slice_setup_ss.txt``) again runs through
+the kept issue select into the age matrix. The seven slow clock pins are on leaf nets that also took
 the payload macro's two clock pins and a spare clock gate after the tree was
 built, for example ``clknet_leaf_270_clk`` with 14 flops, ``rclk``, ``wclk``
 and ``spare_96_clock_gate``. Those pins need a leaf of their own, or a
 repair of the leaf after they join. The pending rows follow this run, and it
-was run again with ``--record`` for ``runs/signoff.csv``.
+gave ``runs/signoff.csv`` its slice figures.

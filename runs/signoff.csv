@@ -14,19 +14,19 @@ ha_order,setup_slack_ns,-0.022899
 ha_order,synth_cells,35956
 ha_order,timed_endpoints,30266
 ha_order,wire_length_um,441467
-ha_slice,bench_cycles,1667
+ha_slice,bench_cycles,3423
 ha_slice,bench_slice_ack_to_release_cycles,3
 ha_slice,bench_slice_decision_cycles,3
 ha_slice,bench_slice_entries,24
-ha_slice,cell_area_um2,4328.86
-ha_slice,core_area_um2,9280.72
-ha_slice,die_area_um2,9723.6
+ha_slice,cell_area_um2,4238.96
+ha_slice,core_area_um2,9753.87
+ha_slice,die_area_um2,10212
 ha_slice,excepted_endpoints,4
 ha_slice,exceptions,3
-ha_slice,hold_slack_ns,0.010362
+ha_slice,hold_slack_ns,0.005267
 ha_slice,period_ns,1.111
-ha_slice,power_mw,21.4236
-ha_slice,setup_slack_ns,0.017869
-ha_slice,synth_cells,25929
-ha_slice,timed_endpoints,19666
-ha_slice,wire_length_um,240096
+ha_slice,power_mw,20.8581
+ha_slice,setup_slack_ns,0.016812
+ha_slice,synth_cells,25525
+ha_slice,timed_endpoints,19546
+ha_slice,wire_length_um,240673

@@ -16,8 +16,8 @@ both modes in run R2, from the RTL of commit `fba6b6e`, which is older than
 the freeze: the slice passed 25 checks and failed two (slew, IR drop), and
 `ha_order` passed 24 and failed three (setup, clock slew, IR drop). In run
 R3 the slice was built again from the frozen RTL at its new outline, and its
-complete `signoff run` failed only on clock slew at seven pins; `ha_order`
-reached global routing. The top was placed and its clock tree built against
+complete `signoff run` ended OPEN, with 26 checks passed and only clock slew
+at seven pins open; `ha_order` reached global routing. The top was placed and its clock tree built against
 the routed partitions' views of R2, and its global routing overflowed where
 top cells placed in the side channels are joined across `u_order`, so the top
 has no routed database and no complete sign-off yet. The misses stand in
