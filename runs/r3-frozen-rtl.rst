@@ -105,7 +105,7 @@ pending rows set to this run, the run with ``--record``
   SIGNOFF OPEN ha_slice (not signed off): 26 passed; open: clocks
 
 Its worst setup path at SS (``r3/ha_slice_setup_ss.txt``) again runs through
-the kept issue select into the age matrix. The seven slow clock pins are on leaf nets that also took
+the kept issue select into the entry address registers. The seven slow clock pins are on leaf nets that also took
 the payload macro's two clock pins and a spare clock gate after the tree was
 built, for example ``clknet_leaf_270_clk`` with 14 flops, ``rclk``, ``wclk``
 and ``spare_96_clock_gate``. Those pins need a leaf of their own, or a
