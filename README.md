@@ -84,6 +84,7 @@ Open:
 - an ECO stage on the routed database for the last slew and hold misses: the first attempt rebuilt the global route, which sent every net back through detailed routing, and stopped on a pin without an access point (DRT-1231), so it was taken out of the flow
 - a routed build of `ha_order` from the frozen RTL at its new outline (its detailed routing in run R3 was stopped by the machine's memory limit)
 - flat timing of the whole agent and the IR drop added across levels, which need a routed top (the scripts exist and have been seen to fail on bad inputs; the scan shift simulation passed on both partitions' final netlists and on the top's clock-tree netlist)
+- the top's IR feed points under the SoC bumps (`signoff/ha_top_bumps.toml`), taken from the placed top at its earlier outline, to be made again by `make bumps` from the routed top
 - the A1 respin
 
 Mutants that survive the benches were each searched for an effect at the
