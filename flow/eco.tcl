@@ -6,8 +6,184 @@ set step $env(ECO_STEP)
 # routed nets, since extraction drops the router's patches from the database
 # that it runs on. The second reads those parasitics and swaps the Vt of cells
 # on failing setup paths. A swap keeps each cell's footprint and pins, so no
-# cell moves; only the nets of the swapped cells are routed again. Cells are
-# neither resized nor buffered here.
+# cell moves; only the nets of the swapped cells are routed again. Where a
+# level asks for it, the SRAM clock buffers first move under a strap pair (IR
+# drop). Cells are neither resized nor buffered here.
+# Centre x, in database units, of each pair of core straps on M5 (a VDD strap
+# beside a VSS one) that crosses height y.
+proc strap_pairs_at {block y} {
+  set centres {}
+  foreach net_name {VDD VSS} {
+    set xs {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        if {[$box yMin] <= $y && [$box yMax] >= $y} {
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    dict set centres $net_name [lsort -integer -unique $xs]
+  }
+  set pairs {}
+  foreach vdd [dict get $centres VDD] {
+    foreach vss [dict get $centres VSS] {
+      if {abs($vdd - $vss) < 500} {
+        lappend pairs [expr {($vdd + $vss) / 2}]
+      }
+    }
+  }
+  return $pairs
+}
+
+# Moves each buffer that drives an SRAM's clock pin (the tree's clk_macro_N
+# buffers whose net reaches a macro) so that its centre stands under the
+# nearest strap pair on its own row. Cells within 10 um along the row and one
+# row either side may make room; every other cell is locked. Returns the
+# cells that moved.
+proc move_macro_clock_buffers_to_straps {block report} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match clk_macro_*_buffer [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
+            lappend buffers $inst
+            break
+          }
+        }
+      }
+    }
+  }
+  set buffers [lsort -unique $buffers]
+
+  set before {}
+  set status {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+    dict set status [$inst getName] [$inst getPlacementStatus]
+  }
+
+  # cells that no legalisation moves (tap cells), and the buffers' targets
+  set fixed_boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED COVER} && [[$inst getMaster] getType] ne "BLOCK"} {
+      set other [$inst getBBox]
+      lappend fixed_boxes [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+    }
+  }
+
+  set channel [open $report a]
+  set targets {}
+  foreach inst $buffers {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set y_mid [expr {([$box yMin] + [$box yMax]) / 2}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row ""
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[$row_box yMin] <= $y_mid && [$row_box yMax] >= $y_mid
+          && [$row_box xMin] <= $centre && [$row_box xMax] >= $centre} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} {
+      error "ECO: no row under [$inst getName]"
+    }
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set best ""
+    foreach pair [strap_pairs_at $block $y_mid] {
+      set x [expr {[$row_box xMin] + round(($pair - $width / 2.0 - [$row_box xMin]) / double($site)) * $site}]
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        continue
+      }
+      set blocked 0
+      foreach fixed $fixed_boxes {
+        if {[lindex $fixed 0] < $x + $width && [lindex $fixed 2] > $x
+            && [lindex $fixed 1] < [$box yMax] && [lindex $fixed 3] > [$box yMin]} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      if {$best eq "" || abs($x + $width / 2 - $centre) < abs($best + $width / 2 - $centre)} {
+        set best $x
+      }
+    }
+    if {$best eq ""} {
+      error "ECO: no strap pair over the row of [$inst getName]"
+    }
+    lappend targets [list $inst $best [$box yMin] [$row_box yMin] [$row_box yMax]]
+    lappend fixed_boxes [list $best [$box yMin] [expr {$best + $width}] [$box yMax]]
+    puts $channel [format "strap move: %s from x %.3f to %.3f, y %.3f" [$inst getName] \
+      [expr {[$box xMin] / 1000.0}] [expr {$best / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  }
+  close $channel
+
+  # every cell outside the windows is locked; the buffers stand fixed
+  set free {}
+  foreach target $targets {
+    lassign $target inst x y row_low row_high
+    set height [expr {$row_high - $row_low}]
+    lassign [list [expr {$x - 10000}] [expr {$row_low - $height}] \
+      [expr {$x + 10000}] [expr {$row_high + $height}]] x_low y_low x_high y_high
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] > $x_low && [$other_box xMin] < $x_high
+          && [$other_box yMax] > $y_low && [$other_box yMin] < $y_high} {
+        dict set free [$other getName] 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus [expr {[dict exists $free [$inst getName]] ? "PLACED" : "LOCKED"}]
+    }
+  }
+  foreach target $targets {
+    lassign $target inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
+  }
+
+  # the moved cells' nets lose their wires, and are routed again
+  set moved {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[$inst getLocation] ne [dict get $before [$inst getName]]} {
+      lappend moved $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set channel [open $report a]
+  puts $channel "strap move: [llength $moved] cells moved, [dict size $nets] nets to route again"
+  close $channel
+  return $moved
+}
+
 if {$step eq "extract"} {
   read_db $build/5_2_route.odb
   read_clocked_constraints
@@ -33,6 +209,29 @@ if {$step eq "extract"} {
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
   close $channel
 
+  # The global router's callbacks must be set up before any cell moves or
+  # changes its master; they mark the cells' nets for routing again.
+  set ::incremental 0
+  proc start_incremental {} {
+    if {!$::incremental} {
+      global_route -start_incremental
+      set ::incremental 1
+    }
+  }
+
+  # IR drop: the buffers that drive SRAM clock pins switch the macros' clock
+  # load, the largest current of any cell. In u_order's run R4 one of them sat
+  # 3 um from the only core strap that fed its row's rails (the next one falls
+  # in the macro's halo) and dropped 0.64% against 0.6%. With eco_strap_buffers
+  # set in a level's settings, each such buffer moves along its row until it
+  # stands under the nearest strap pair, and its neighbours make room. Only the
+  # cells that moved have their nets routed again.
+  set moved {}
+  if {[info exists eco_strap_buffers] && $eco_strap_buffers} {
+    start_incremental
+    set moved [move_macro_clock_buffers_to_straps $block $report]
+  }
+
   # The global router's database callbacks, which every swap calls, need the
   # router set up, and they drop the wires of the swapped cells' nets, which
   # are routed again below (52 nets were left open on u_order without that).
@@ -48,7 +247,7 @@ if {$step eq "extract"} {
         lappend held $inst
       }
     }
-    global_route -start_incremental
+    start_incremental
     repair_timing -setup -sequence "vt_swap" -max_passes 50 -setup_margin 5
     foreach inst $held {
       $inst setDoNotTouch 0
@@ -78,7 +277,7 @@ if {$step eq "extract"} {
     set swapped {}
   }
 
-  if {$repaired} {
+  if {$::incremental} {
     global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
     set_routing_layers -signal M2-$top_layer
     detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1

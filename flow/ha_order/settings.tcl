@@ -22,3 +22,7 @@ set routing_layers M1-M6
 # setup margin of the repair at global route, in ps: the SRAM write paths
 # lost 30 ps between global and detailed routing in run R4
 set route_setup_margin 15.0
+
+# The ECO moves the SRAM clock buffers under a core strap pair: in run R4 one
+# fed from a single strap 3 um away dropped 0.64% against 0.6%.
+set eco_strap_buffers 1
