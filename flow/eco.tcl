@@ -4,11 +4,12 @@ set step $env(ECO_STEP)
 
 # ECO on the routed database, before fill. The first session extracts the
 # routed nets, since extraction drops the router's patches from the database
-# that it runs on. The second reads those parasitics and swaps the Vt of cells
-# on failing setup paths. A swap keeps each cell's footprint and pins, so no
-# cell moves; only the nets of the swapped cells are routed again. Where a
-# level asks for it, the SRAM clock buffers first move under a strap pair (IR
-# drop). Cells are neither resized nor buffered here.
+# that it runs on. The second reads those parasitics and chooses Vt swaps of
+# cells on failing setup paths; where a level asks for it, the SRAM clock
+# buffers first move under a strap pair (IR drop), and the moved cells' and
+# swapped cells' nets are routed again there. The third makes swaps alone on
+# the routed database: a swap keeps each cell's footprint and pins, so every
+# wire stays. Cells are neither resized nor buffered here.
 # Centre x, in database units, of each pair of core straps on M5 (a VDD strap
 # beside a VSS one) that crosses height y.
 proc strap_pairs_at {block y} {
@@ -189,7 +190,37 @@ if {$step eq "extract"} {
   read_clocked_constraints
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/5_3_eco.spef
+} elseif {$step eq "apply"} {
+  # Swaps alone: the repair session only chose them, since the router's
+  # callbacks there drop the swapped cells' wires. Here they are made on the
+  # routed database itself, with no router loaded, so every wire stays: a Vt
+  # swap keeps the footprint and the pins. After the repair session has
+  # routed moved cells again, it has written the database itself.
+  if {![file exists $build/5_3_eco.odb]} {
+    read_db $build/5_2_route.odb
+    set channel [open $build/5_3_eco_swaps.txt]
+    set count 0
+    foreach line [split [string trim [read $channel]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line name master
+      set inst [[ord::get_db_block] findInst $name]
+      set new [[ord::get_db] findMaster $master]
+      if {$inst eq "NULL" || $new eq "NULL"} {
+        error "ECO: cannot swap $name to $master"
+      }
+      $inst swapMaster $new
+      incr count
+    }
+    close $channel
+    set channel [open $build/5_3_eco.rpt a]
+    puts $channel "applied: $count swaps on the routed database, every wire kept"
+    close $channel
+    write_db $build/5_3_eco.odb
+  }
 } else {
+  file delete -force $build/5_3_eco.odb
   read_db $build/5_2_route.odb
   read_clocked_constraints
   set_parasitic_estimates
@@ -277,7 +308,19 @@ if {$step eq "extract"} {
     set swapped {}
   }
 
-  if {$::incremental} {
+  # the swaps, for the apply session
+  set channel [open $build/5_3_eco_swaps.txt w]
+  foreach swap $swapped {
+    lassign $swap inst before after
+    puts $channel [list [$inst getName] $after]
+  }
+  close $channel
+
+  # Moved cells are routed again here, and every swapped cell's nets with
+  # them. Swaps alone are made by the apply session: the top's routing again
+  # after 19 swaps had 469 markers after its first pass and stopped with
+  # DRT-1231 on a swapped flop's scan enable pin (run R5).
+  if {[llength $moved]} {
     global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
     set_routing_layers -signal M2-$top_layer
     detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
@@ -294,5 +337,7 @@ if {$step eq "extract"} {
     puts $channel "[$inst getName] $before -> $after"
   }
   close $channel
-  write_db $build/5_3_eco.odb
+  if {[llength $moved]} {
+    write_db $build/5_3_eco.odb
+  }
 }

@@ -49,10 +49,12 @@ $(FLOW_BUILD)/%/5_2_route.odb: $(FLOW_BUILD)/%/5_1_grt.odb flow/route.tcl $(BACK
 	|| grep -q "route stage: 5_2_route.odb written" $(call flow_dir,$*)/route_detail.log
 
 # ECO on the routed database: its parasitics in a session of their own, then
-# Vt swaps on failing setup paths, which move no wire
+# the choice of Vt swaps on failing setup paths (and the moves that a level
+# asks for, routed again there), then swaps alone made on the routed database
 $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_2_route.odb flow/eco.tcl $(BACKEND_COMMON)
 	$(call openroad_stage,$*,eco,ECO_STEP=extract,_extract)
 	$(call openroad_stage,$*,eco,ECO_STEP=repair,_repair)
+	$(call openroad_stage,$*,eco,ECO_STEP=apply,_apply)
 
 # fill, final database, DEF and parasitics
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_3_eco.odb flow/finish.tcl $(BACKEND_COMMON)
