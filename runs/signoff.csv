@@ -7,13 +7,13 @@ ha_order,core_area_um2,16688.9
 ha_order,die_area_um2,17280
 ha_order,excepted_endpoints,4
 ha_order,exceptions,3
-ha_order,hold_slack_ns,0.009727
+ha_order,hold_slack_ns,0.00492
 ha_order,period_ns,1.111
-ha_order,power_mw,72.8469
-ha_order,setup_slack_ns,0.005292
+ha_order,power_mw,72.8545
+ha_order,setup_slack_ns,0.006176
 ha_order,synth_cells,34072
 ha_order,timed_endpoints,29590
-ha_order,wire_length_um,431840
+ha_order,wire_length_um,431880
 ha_slice,bench_cycles,3423
 ha_slice,bench_slice_ack_to_release_cycles,3
 ha_slice,bench_slice_decision_cycles,3
