@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -16,16 +17,23 @@ arguments = parser.parse_args()
 
 # The technology's LEF paths count from the DEF's folder, and a GDS streamed
 # from elsewhere silently loses its vias, so every LEF is named here in full.
+# A LEF named by a relative path is looked for from the DEF's folder too: the
+# partitions' abstracts were not found, the reader made size-less dummies of
+# them, and the mirrored slices landed one slice width west, over u_order
+# (run R5). Every path is made absolute.
 technology = db.Technology()
 technology.load(arguments.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = arguments.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False
 
 layout = db.Layout()
 layout.read(arguments.def_file, options)
+for path in options.lefdef_config.lef_files:
+    if not os.path.isfile(path):
+        sys.exit(f"no LEF {path}")
 top = layout.cell(arguments.top)
 if top is None:
     sys.exit(f"no cell {arguments.top} in {arguments.def_file}")

@@ -56,3 +56,17 @@ lib = { slow = "build/views/ha_order_slow.lib", typical = "build/views/ha_order_
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain's lockup latches, where a chain changes clock root and before it leaves the level, as in the plan's scan section"
+
+# AXI4-Lite bits that the CSR map leaves unused (the interface's CSR section):
+# address bits 1:0 are ignored, no field lies in write data bits 31:9 or 7:4,
+# and only the strobes of bytes 0 and 1 reach a field (CTRL and STICKY)
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the CSR map's fields lie in write data bits 8 and 3:0 of byte lanes 0 and 1, and addresses are word-aligned with bits 1:0 ignored, as the interface's CSR section states"
+
+# The CSR block responds OKAY (0) or SLVERR (2), so bit 0 of each response is 0.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the interface's CSR section has only OKAY (0) and SLVERR (2) responses, whose bit 0 is 0"
