@@ -70,7 +70,7 @@ named by its plusargs.
      - A cut of a 15 um north band over ``u_order`` carries about 468 nets against about 410 usable M4 and M6 tracks.
      - serious
      - The north band is 25 um high.
-     - global route congestion of the top, summed by region from the congestion report of run R2: 33 overflowing tracks in the north band, against 21,110 in all, most of them nets that cross ``u_order`` between top cells placed in the side channels. In run R4, with the channels blocked during placement and the router's M7 capacity over the partitions restored, the top's global route ended with no overflow anywhere, the north band included.
+     - global route congestion of the top, summed by region from the congestion report of run R2: 33 overflowing tracks in the north band, against 21,110 in all, most of them nets that cross ``u_order`` between top cells placed in the side channels. In run R4, with the channels blocked during placement and the router's M7 capacity over the partitions restored, the top's global route ended with no overflow anywhere, the north band included. That route's detailed routing ended with no DRC marker left after six passes (recorded with run R5).
    * - DR-10
      - A wait-queue node has 56 bits besides its pointer, and a request had 66 besides its address.
      - moderate

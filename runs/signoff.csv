@@ -30,3 +30,21 @@ ha_slice,setup_slack_ns,0.02429
 ha_slice,synth_cells,25525
 ha_slice,timed_endpoints,19546
 ha_slice,wire_length_um,240980
+ha_top,bench_ack_to_data_cycles,9
+ha_top,bench_decision_cycles,6
+ha_top,bench_hdr_per_kcycle,1000
+ha_top,bench_line_per_kcycle,500
+ha_top,bench_req_per_kcycle,1000
+ha_top,cell_area_um2,3651.3
+ha_top,core_area_um2,86742.6
+ha_top,die_area_um2,88150
+ha_top,excepted_endpoints,44
+ha_top,exceptions,10
+ha_top,hold_slack_ns,-0.005937
+ha_top,max_delays_ns,11.111
+ha_top,period_ns,1.111
+ha_top,power_mw,176.783
+ha_top,setup_slack_ns,0.008323
+ha_top,synth_cells,18024
+ha_top,timed_endpoints,23180
+ha_top,wire_length_um,558878

@@ -8,19 +8,21 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![ha_slice routed](runs/r4/ha_slice_routed.png)
+![the top, routed](runs/r5/ha_top_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `bddf73f`.
-In run R4 every level was built from the frozen RTL on this machine. The
-slice's complete `signoff run` in both modes ended **SIGNOFF PASS** (27
-checks). `ha_order`'s first run failed setup by 14.3 ps on its SRAM write
-data; the new ECO stage swapped the Vt of 16 cells on those paths and routed
-their nets again, and its complete `signoff run` then ended **SIGNOFF OPEN**
-with 26 checks passed and only IR drop open (0.64% against 0.6%). The top
-was placed, its clock tree built and globally routed with no overflow
-(setup -0.3 ps, hold +15.0 ps at global route); its detailed routing had not
-ended when the session stopped, so the top has no routed database and no
-sign-off run. The misses stand in
+Every level was built from the frozen RTL on this machine (runs R4 and R5).
+The slice's complete `signoff run` in both modes ended **SIGNOFF PASS** (27
+checks, run R4). `ha_order`'s ended **SIGNOFF PASS** (27 checks, run R5)
+after the ECO stage moved its SRAM clock buffers under the core straps (IR
+drop 0.64% in R4, 0.45% now) and swapped the Vt of 16 cells on its SRAM
+write paths. The top was routed with no DRC marker left, taken through the
+same ECO stage (19 Vt swaps, every wire kept) and through its first complete
+`signoff run` in both modes (run R5): LVS clean and setup met, but its IR
+drop (9.17% against 2.4%), slew and capacitance limits, clock slew, hold on
+seven CSR paths and the comparison of eight rewired scan inputs with the RTL
+fail (`SIGNOFF FAIL`, 23 checks passed, DRC among them). Flat timing of the whole agent misses setup by 239 ps
+at a slice input behind the top's snoop data. The misses stand in
 `signoff/pending` with their figures.
 
 ## Targets and measured results
@@ -28,7 +30,10 @@ sign-off run. The misses stand in
 The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at commit `34d4df9`, whose RTL is that of
 the freeze. The layout figures come from the runs named in the last column,
-each recorded under `runs/` (R4: `runs/r4-routed-agent.rst`).
+each recorded under `runs/` (R4: `runs/r4-routed-agent.rst`, R5:
+`runs/r5-agent-signoff.rst`); "top" means the top's own `signoff run`, which
+times the partitions by their timing views, and "flat" the project's flat
+timing of the whole agent (`make flat-timing`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,15 +42,15 @@ each recorded under `runs/` (R4: `runs/r4-routed-agent.rst`).
 | data lines per 1000 cycles | at least 500 | 500 | top bench, workload |
 | uncontested request to decision | at most 7 cycles | 6 | top bench, latency |
 | last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +5.3 ps after the ECO (-14.3 ps before it); top -0.3 ps at global route | R4 |
-| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +9.7 ps | R4 |
-| slew, capacitance, fanout | Liberty and SDC limits | both partitions clean | R4 |
-| clock slew at TT | at most 60 ps | both partitions met | R4 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.64%; top not run | R4 |
-| DRC and LVS | clean | both partitions clean | R4 |
-| SLVT share | at most 35% per level | slice 17.9% routed; `ha_order` 16.4% placed (R3) | R4, R3 |
+| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +6.2 ps; top +8.3 ps; **flat -239.0 ps** on 174 endpoints (worst from the top's snoop data register into `u_slice3`) | R4, R5 |
+| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; **top -5.9 ps** at FF on 7 CSR endpoints; **flat -5.9 ps** (func, 52 endpoints) and -5.4 ps (shift, 43) | R4, R5 |
+| slew, capacitance, fanout | Liberty and SDC limits | both partitions clean; **top: 58 pins over the slew limit at SS** (worst 418 ps against 320) and one over the capacitance limit (47.3 fF against 46.1) | R4, R5 |
+| clock slew at TT | at most 60 ps | both partitions met; **top 107.8 ps** at 26 of 4,103 clock pins | R4, R5 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; **top 9.17%** (VDD) and 8.19% (VSS) at `u_order` | R4, R5 |
+| DRC and LVS | clean | both partitions clean; top clean (DRC on 181 of its 903 windows, as the command draws them) | R4, R5 |
+| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 6.0%, routed | R4, R5 |
 | utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | R4 |
-| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, routed, every kind within 20 um of every cell | R4 |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, routed, every kind within 20 um of every cell (R4; R5's ECO moved 19 cells of `ha_order` by up to 10 um and was not measured again) | R4 |
 | coverage | at least 90% lines and branches | 100% at every level | bench run above |
 
 ## Cell counts and sizes
@@ -71,13 +76,22 @@ Closed:
 - `ha_slice`: routed, GDS, views and a complete `signoff run` in both modes that passes (run R4)
 - the partitions' clock slew, with each SRAM's and spare clock gate's clock pins on a buffer of their own (run R4)
 - the partitions' utilization at 52% once routed (run R4)
-- the top's placement in its bands (channels blocked during global placement), its clock tree in band segments, and a global route with no overflow (run R4)
-- an ECO stage on the routed database (`make eco-LEVEL`): Vt swaps on failing setup paths, with the swapped cells' nets routed again; it closed `ha_order`'s setup (run R4)
+- the top's placement in its bands (channels blocked during global placement), its clock tree in band segments, and a global route with no overflow (run R4); its detailed route with no DRC marker left (R4's run, ended after its record)
+- an ECO stage on the routed database (`make eco-LEVEL`): Vt swaps on failing setup paths, made on the routed database with every wire kept, and, where a level asks for it, its SRAM clock buffers moved under the core straps with the moved cells' nets routed again (runs R4, R5)
+- `ha_order`: routed, GDS, views and a complete `signoff run` in both modes that passes (run R5)
+- the top's GDS with the partitions' layouts in their places (the mirrored slices were misplaced until run R5)
+- scan shift through every chain of every level's final netlist, the top's eight through the partitions' own (run R5)
+- the top's complete `signoff run` in both modes, and flat timing of the whole agent in both modes at SS and FF (run R5), each with the misses below
 
-Open:
+Open (each miss stands in `signoff/pending` with its figure):
 
-- `ha_order`'s IR drop: 0.64% on VDD and 0.62% on VSS against 0.6%, at an SRAM clock buffer beside a mirrored line-buffer macro (its complete `signoff run` in R4 is otherwise clean)
-- the top's detailed routing, GDS and complete `signoff run`, then flat timing of the whole agent, the IR drop added across levels, the scan shift simulation of the top's final netlist, and the IR feed points under the SoC bumps made again from the routed top by `make bumps`
+- the top's IR drop: 9.17% on VDD and 8.19% on VSS against 2.4%, at `u_order`; the top's grid joins the partitions' M6 pins through M7 straps 32 nm wide (beside the SoC ring's reserved M7 tracks) under M8 and M9 straps 25 um apart, which is the first place to look
+- the top's electrical limits: 58 pins over the 320 ps slew limit at SS (worst 418 ps at `_16794_/Y`) and one over the capacitance limit (47.3 fF against 46.1); nothing repaired the top after its detailed route
+- setup in flat timing: -239.0 ps on 174 endpoints; the worst runs from the top's snoop data register through a 125.9 fF net whose slew reaches 1306 ps at a hold buffer inside `u_slice3`, which the top's own run, timing the slice by its view, does not see
+- hold at FF: -5.9 ps on 7 CSR endpoints on `clk_csr` at the top (the flow leaves hold repair into that clock to sign-off), and in flat timing -5.9 ps (func, 52 endpoints) and -5.4 ps (shift, 43)
+- the top's clock slew at TT: 107.8 ps against 60 ps at 26 of 4,103 clock pins (worst at `g_partition_input[0].u_memory_request.spare_valid`)
+- equivalence and RTL comparison at the top: the top's scan stitching puts its own 512 flops of a chain ahead of the slices' first and third chains, so 8 slice scan inputs that the RTL ties to scan ports are driven otherwise; the stitch should put the top's segment after the partitions
+- the IR drop added across levels (`make ir-total`): 9.72% on VDD and 8.70% on VSS against 3%, almost all of it the top's share
 - the A1 respin
 
 Mutants that survive the benches were each searched for an effect at the
@@ -99,14 +113,23 @@ Known weaknesses:
 - the decision latency uses its spare cycle for the top's input registers, so
   it meets 7 cycles with no margin in the plan's count
 - the flow drops hold repair into the divided CSR clock, whose latency several
-  loaded corners misjudge, and leaves those paths to sign-off alone
-- at the top, the memory data clock gate's registers are clocked about 60 ps
-  after the other registers (560 to 584 ps against 481 to 521 ps at the clock
-  tree stage), since the segments were padded before the gated tree was
-  measured; the next top build should give each clock gate a chain of its own
+  loaded corners misjudge, and leaves those paths to sign-off alone; at the
+  top that left 7 hold misses (run R5)
+- at the top, the memory data clock gate's registers are clocked last (592.8
+  ps at SS against a mean of 510.7 ps in the final database), since the
+  segments were padded before the gated tree was measured; the next top build
+  should give each clock gate a chain of its own
 - `u_order`'s SRAM write data paths carry up to three hold buffers each for
   the SRAM's 50 ps hold time, behind the write data select, and lost 30 ps
-  between global and detailed routing in both passes of run R4
+  between global and detailed routing in both passes of run R4; its hold
+  margin fell from 9.7 to 4.9 ps with the SRAM clock buffers' move in R5,
+  close to the 4 to 6 ps by which flat timing can read worse
+- the ECO stage's routing again of swapped cells' nets stopped on the top
+  with DRT-1231 (run R5); swaps alone are now made without routing, and
+  moves still route, which has run only on `ha_order`
+- `make` decides by dates: a stage whose script or settings were edited for
+  another level runs again. In R5 two such reruns gave the same instances and
+  locations as the databases that they would have replaced
 - the top's global route allows overflow in up to ten rounds and would hand
   any that is left to the detailed router; run R4's ended with none
 - OpenROAD left the detailed routing stage with status 1 after writing its
@@ -128,7 +151,7 @@ Icarus Verilog, KLayout and python3, and `rumur` for the protocol models.
 | `make entries` | the slice bench at `ENTRIES` 24 and 48 |
 | `make place-LEVEL` | synthesis through detailed placement of one level into `build/LEVEL/` |
 | `make check-floorplan-LEVEL` | holds a placed level to the floorplan and scan targets |
-| `make views-LEVEL` | clock tree, global and detailed routing, fill, GDS and the hand-off views of one level into `build/views/` |
+| `make views-LEVEL` | clock tree, global and detailed routing, the ECO stage, fill, GDS and the hand-off views of one level into `build/views/` |
 | `make picture-LEVEL` | picture of a routed level from its GDS |
 | `make signoff` (with `-k`) | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts |
 | `make own` | the project's own checks on every routed level: SLVT share, clock report, scan shift, flat timing and IR drop added across levels; `make own-cases` runs each once on a bad input |
