@@ -31,7 +31,7 @@ The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at commit `34d4df9`, whose RTL is that of
 the freeze. The layout figures come from the runs named in the last column,
 each recorded under `runs/` (R4: `runs/r4-routed-agent.rst`, R5:
-`runs/r5-agent-signoff.rst`); "top" means the top's own `signoff run`, which
+`runs/r5-agent-signoff.rst`, whose `ha_order` figures come from the flow at commit `9534407` and the top's from commit `6006259`); "top" means the top's own `signoff run`, which
 times the partitions by their timing views, and "flat" the project's flat
 timing of the whole agent (`make flat-timing`).
 
