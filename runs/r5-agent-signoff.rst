@@ -42,7 +42,8 @@ The ECO stage now moves, where a level's settings ask for it (only
 ``ha_order``), each buffer that drives an SRAM clock pin along its row until
 its centre stands under the nearest strap pair, with the cells within 10 um
 free to make room and every other cell locked; the moved cells' nets are
-routed again. Eight buffers moved, 19 cells in all, 53 nets routed again,
+routed again. Six of the eight buffers moved (two already stood under a
+pair), 19 cells in all, 53 nets routed again,
 with the 16 Vt swaps of R4's ECO (setup -14.3 ps to +6.4 ps on the extracted
 parasitics). Detailed routing ended with no marker.
 
