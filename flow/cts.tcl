@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 # tree of its own, which clocks them apart from the flops and costs hold
 # buffers on every macro input. SRAM and spare clock gate pins leave the clock
 # net for the build and join the register tree after. A partition's pin leaves
-# too, and joins the tree where its arrival plus the partition's own insertion
-# delay meets the flops' mean arrival.
+# too, and joins the tree where its arrival plus the mean arrival of the
+# partition's registers meets the flops' mean arrival.
 set sram_clocks {}
 set partition_clocks {}
 set gate_clocks {}
@@ -448,9 +448,11 @@ dict for {key pins} $groups {
 
 # Each partition's clock pin gets a chain of its own from a trunk buffer at
 # the clock port, along the band and channels in front of it, so that its
-# arrival plus the partition's insertion delay from its slow view meets the
-# flops' mean arrival. The chains are padded at the pin one buffer at a time,
-# once all of them load the trunk.
+# arrival plus the mean arrival of the partition's registers at its slow view
+# meets the top's flops' mean arrival. (Run R6 took the view's clock tree
+# path, the latest register's: the partitions' registers were then clocked
+# 16 to 42 ps before the top's at SS in flat timing.) The chains are padded
+# at the pin one buffer at a time, once all of them load the trunk.
 
 proc partition_chain {iterm trunk root_x band} {
   global block
@@ -524,9 +526,12 @@ if {[llength $partition_clocks]} {
   set targets {}
   foreach iterm $partition_clocks {
     set inst [$iterm getInst]
-    set view [open [file dirname $build]/views/[[$inst getMaster] getName]_slow.lib]
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion
+    set view [open [file dirname $build]/views/[[$inst getMaster] getName]_slow.clock]
+    set insertion [string trim [read $view]]
     close $view
+    if {![string is double -strict $insertion]} {
+      error "[$inst getName]: no mean clock arrival in its slow view"
+    }
     dict set targets $iterm [expr {$flop_mean - $insertion}]
     dict set fronts $iterm [partition_chain $iterm $trunk $root_x $band]
   }

@@ -21,6 +21,14 @@ set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
+# The mean clock arrival of the level's registers from its clock port, at this
+# corner: the parent's tree aims each partition's clock pin at its own
+# registers' mean less this (the model's clock tree path is the latest
+# register's, up to 49 ps later than the mean in run R6).
+set channel [open $views/${level}_$corner.clock w]
+puts $channel [format "%.1f" [mean_clock_arrival clk]]
+close $channel
+
 # corner-free views once
 if {$corner eq "slow"} {
   write_sdc $views/$level.sdc

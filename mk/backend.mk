@@ -33,7 +33,8 @@ $(addprefix views-,$(BACKEND_LEVELS)): views-%: $(FLOW_BUILD)/views/%_slow.lib
 
 stage.cts.output = $(FLOW_BUILD)/$(1)/4_1_cts.odb
 stage.cts.needs = $(FLOW_BUILD)/$(1)/3_5_place_dp.odb $(call block_views,$(1))
-stage.cts.inputs = flow/cts.tcl flow/backend.tcl $(if $(filter ha_top,$(1)),flow/hold_fast.tcl) $(call openroad_inputs,$(1))
+stage.cts.inputs = flow/cts.tcl flow/backend.tcl $(if $(filter ha_top,$(1)),flow/hold_fast.tcl \
+	$(foreach block,$(FLOW_BLOCKS),$(FLOW_BUILD)/views/$(block)_slow.clock)) $(call openroad_inputs,$(1))
 stage.cts.after = detail_place
 
 stage.route_global.output = $(FLOW_BUILD)/$(1)/5_1_grt.odb
@@ -65,7 +66,7 @@ stage.gds.vars = --var 'STREAM_EMPTY=$(STREAM_EMPTY)' --var PLATFORM_DIR=$(PLATF
 	--tool "$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'"
 stage.gds.after = finish
 
-stage.views.output = $(foreach corner,slow typical fast,$(FLOW_BUILD)/views/$(1)_$(corner).lib) \
+stage.views.output = $(foreach corner,slow typical fast,$(FLOW_BUILD)/views/$(1)_$(corner).lib $(FLOW_BUILD)/views/$(1)_$(corner).clock) \
 	$(foreach view,lef gds v sdc spef,$(FLOW_BUILD)/views/$(1).$(view))
 stage.views.needs = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds $(call block_views,$(1))
 stage.views.inputs = $(FLOW_BUILD)/$(1)/6_final.spef flow/views.tcl $(call openroad_inputs,$(1))

@@ -12,3 +12,65 @@ foreach track [[$block findTrackGrid $m7] getGridX] {
   }
   incr index
 }
+
+# A via from M7 down to M6 lands an M6 pad around it, so a via on an M7 track
+# over a partition, within reach of its east or west edge, puts that pad into
+# the partition's M6 obstruction. Run R6's detailed route ended on three such
+# shorts at u_slice0's east edge (x = 155.028 um), where its M4 pins face the
+# channel, and spent 40 passes on them. Every free M7 track from 0.5 um
+# inside to 0.1 um outside each partition's east and west edges is
+# obstructed, and so is V6 in a 0.5 um strip inside every partition edge.
+# The partitions' own M6 shapes, and so the grid's V6 vias onto them, end
+# 1.1 um inside their edges.
+set v6 [[ord::get_db_tech] findLayer V6]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set inside [expr {round(0.5 * $dbu)}]
+set outside [expr {round(0.1 * $dbu)}]
+set m7_spacing [$m7 getSpacing]
+set supply_boxes {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7"} {
+        lappend supply_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+proc supply_beside {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+set edge_tracks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" || ![string match u_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set index 0
+  foreach track [[$block findTrackGrid $m7] getGridX] {
+    set near_west [expr {$track >= $x0 - $outside && $track <= $x0 + $inside}]
+    set near_east [expr {$track >= $x1 - $inside && $track <= $x1 + $outside}]
+    if {$index % 3 != 0 && ($near_west || $near_east) && ![supply_beside $supply_boxes \
+        [expr {$track - $m7_width / 2 - $m7_spacing}] $y0 [expr {$track + $m7_width / 2 + $m7_spacing}] $y1]} {
+      odb::dbObstruction_create $block $m7 [expr {$track - $m7_width / 2}] $y0 \
+        [expr {$track + $m7_width / 2}] $y1
+      incr edge_tracks
+    }
+    incr index
+  }
+  odb::dbObstruction_create $block $v6 $x0 $y0 [expr {$x0 + $inside}] $y1
+  odb::dbObstruction_create $block $v6 [expr {$x1 - $inside}] $y0 $x1 $y1
+  odb::dbObstruction_create $block $v6 $x0 $y0 $x1 [expr {$y0 + $inside}]
+  odb::dbObstruction_create $block $v6 $x0 [expr {$y1 - $inside}] $x1 $y1
+}
+puts "M7 tracks obstructed at the partitions' east and west edges: $edge_tracks"
