@@ -211,6 +211,9 @@ if {$step eq "route"} {
         break
       }
     }
+    # The router extends the ends of a special wire of shape NONE by half its
+    # width, which hid the held wires' true corners (a 19.7 nm corner on M3
+    # read as an 18 nm side). Any other shape keeps the box as drawn.
     if {$inside} {
       set special [odb::dbSWire_create $net ROUTED]
       foreach item $shapes {
@@ -218,7 +221,7 @@ if {$step eq "route"} {
         if {$x ne ""} {
           odb::dbSBox_create $special $object $x $y NONE
         } else {
-          odb::dbSBox_create $special $object $x1 $y1 $x2 $y2 NONE
+          odb::dbSBox_create $special $object $x1 $y1 $x2 $y2 COREWIRE
         }
       }
       incr held
@@ -234,18 +237,6 @@ if {$step eq "route"} {
   # slice, so the passes are bounded; what the last pass leaves stands in the
   # DRC report and fails the stage.
   set route_iterations [expr {[info exists env(ROUTE_ITERATIONS)] ? $env(ROUTE_ITERATIONS) : 20}]
-
-  # The router keeps the corner spacing from regular wires only, and left a
-  # patch 19.7 nm from a held wire's corner on M3 (20 nm needed). A1_CLEARANCE
-  # (say "M2 0.02 M3 0.02") gives the changed nets that spacing as a rule of
-  # their own; on the slice it left 221 markers after six passes of six
-  # minutes, so it is not set by default.
-  if {[info exists env(A1_CLEARANCE)] && $env(A1_CLEARANCE) ne ""} {
-    create_ndr -name a1_clearance -spacing $env(A1_CLEARANCE)
-    foreach name $changed {
-      assign_ndr -ndr a1_clearance -net $name
-    }
-  }
 
   set_routing_layers -signal M2-$top_layer
   global_route -congestion_report_file $build/6_2_congestion.rpt
