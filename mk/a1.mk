@@ -73,6 +73,14 @@ $(A1_BUILD)/%/a0_netlist.v: $(A0_BUILD)/%/6_final.odb flow/a1_eco.tcl $$(call a1
 # held. A spare whose pin the router can't reach clean is given up, and the
 # patch is made again without it, up to three times.
 A1_ATTEMPTS ?= 3
+
+# The top's A0 layout hangs only the spare clusters next to the CSR block on
+# clk_csr, fewer flops than the CSR change adds, so a spare flop there may move
+# its clock pin onto the nearest clk_csr spare leaf. The CSR change maps onto
+# 58 gates, 23 of them inverters, and R6 has 10 spare inverters within 50 um
+# of the CSR block, so the top's spares are sought up to 100 um away. The CSR
+# block runs at half the core clock.
+a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100)
 $(A1_BUILD)/%/6_2_route.def: $(A1_BUILD)/%/a0_netlist.v $(A1_BUILD)/%/1_synth.v scripts/a1_patch.py flow/a1_eco.tcl $(A1_COMMON)
 	rm -f $(A1_BUILD)/$*/avoid_spares.txt
 	for attempt in $$(seq $(A1_ATTEMPTS)); do \
@@ -80,6 +88,7 @@ $(A1_BUILD)/%/6_2_route.def: $(A1_BUILD)/%/a0_netlist.v $(A1_BUILD)/%/1_synth.v 
 		python3 scripts/a1_patch.py --old $(A1_BUILD)/$*/a0_netlist.v --new $(A1_BUILD)/$*/1_synth.v \
 			--cells $(A1_BUILD)/$*/a0_cells.tsv --slack $(A1_BUILD)/$*/a0_slack.tsv \
 			$(addprefix --liberty ,$(A1_LIBERTY) $(call a1_block_liberty,$*)) --hold scan_en=0 --ignore-port 'scan_out*' \
+			$(call a1_patch_options,$*) \
 			$$(sed 's/^/--avoid /' $(A1_BUILD)/$*/avoid_spares.txt) \
 			--out $(A1_BUILD)/$* > $(A1_BUILD)/$*/patch.log 2>&1 || { tail -n 20 $(A1_BUILD)/$*/patch.log; exit 1; }; \
 		tail -n 1 $(A1_BUILD)/$*/patch.log; \

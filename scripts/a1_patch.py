@@ -488,6 +488,8 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=16, help="loads of a routed net above which a copy is sought")
     parser.add_argument("--avoid", action="append", default=[], help="spare cell not to take")
     parser.add_argument("--reach", type=float, default=40.0, help="farthest spare from its connections, um")
+    parser.add_argument("--move-clock", action="store_true",
+                        help="let a spare flop of another clock take a spare leaf of the register's clock")
     parser.add_argument("--delay", type=int, default=1111, help="ABC's delay target, ps")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -1018,13 +1020,16 @@ def main():
     # clock root; gates take spares of their kind near the pins they join.
     # Every net that the patch loads or drives is a routed net, a new net or a
     # spare flop's output.
+    # The A0 flow may have sized a spare flop up, which keeps its function.
     spares = defaultdict(list)
     for name, (master, x, y) in placed.items():
-        if name.startswith("spare_") and (master in SPARE_KINDS.values() or master == SPARE_FLOP):
+        if name.startswith("spare_") and master in SPARE_KINDS.values():
             spares[master].append((name, x, y))
+        elif name.startswith("spare_") and re.fullmatch(r"SDFHx\d_ASAP7_75t_R", master):
+            spares[SPARE_FLOP].append((name, x, y))
     taken = {name: "avoided" for name in arguments.avoid}
 
-    def nearest(master, x, y, clock=None):
+    def nearest(master, x, y, clock=None, required=True):
         best = None
         for name, spare_x, spare_y in spares[master]:
             if name in taken:
@@ -1034,6 +1039,8 @@ def main():
             distance = abs(spare_x - x) + abs(spare_y - y)
             if best is None or distance < best[0]:
                 best = (distance, name)
+        if (best is None or best[0] > arguments.reach) and not required:
+            return None
         if best is None or best[0] > arguments.reach:
             clocked = f" clocked from {'/'.join(clock)}" if clock else ""
             fail(f"no free {master}{clocked} within {arguments.reach} um of ({x:.1f}, {y:.1f})")
@@ -1043,6 +1050,24 @@ def main():
         """Where a routed net is driven, or None for a port."""
         source = old.driver.get(net)
         return location(source[0]) if source else None
+
+    # A spare flop of another clock takes the leaf of the nearest spare cell
+    # on the register's clock, a clock pin edit like any other.
+    clock_moves = {}
+
+    def moved_clock(x, y, clock):
+        leaves = []
+        for name, (master, spare_x, spare_y) in placed.items():
+            pin = old.cells.get(name, {}).get("pins", {}).get("CLK")
+            if name.startswith("spare_") and pin and clock_root(old, pin) == clock:
+                leaves.append((spare_x, spare_y, pin))
+        if not leaves:
+            fail(f"no spare cell hangs on {'/'.join(clock)}")
+        distance, spare = nearest(SPARE_FLOP, x, y)
+        spare_x, spare_y = placed[spare][1:]
+        leaf = min(leaves, key=lambda item: abs(item[0] - spare_x) + abs(item[1] - spare_y))
+        clock_moves[spare] = leaf[2]
+        return distance, spare
 
     flops = {}
     for name in added:
@@ -1054,10 +1079,12 @@ def main():
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
         clock = clock_root(new, new.cells[name]["pins"]["CLK"])
-        distance, spare = nearest(SPARE_FLOP, x, y, clock)
+        found = nearest(SPARE_FLOP, x, y, clock, required=not arguments.move_clock)
+        distance, spare = found if found else moved_clock(x, y, clock)
         taken[spare] = name
         flops[name] = spare
-        note(f"register {name} -> {spare} ({distance:.1f} um from the targets, clock from {'/'.join(clock)})")
+        moved = f", moved from {old.cells[spare]['pins']['CLK']} to {clock_moves[spare]}" if spare in clock_moves else ""
+        note(f"register {name} -> {spare} ({distance:.1f} um from the targets, clock from {'/'.join(clock)}{moved})")
 
     def point_of_input(net):
         item = cut.get(net)
@@ -1148,6 +1175,8 @@ def main():
         kind, name, pin = key
         instance = name if kind == "target" else flops[name]
         edits.append(("connect", instance, pin, routed_net(net)))
+    for spare, leaf in clock_moves.items():
+        edits.append(("connect", spare, "CLK", leaf))
 
     # check: the routed netlist with the connections, against the new one
     for kind, *rest in edits:
@@ -1159,6 +1188,8 @@ def main():
     check_stimulus = Stimulus(arguments.seed + 1, held)
     for name, spare in flops.items():
         check_stimulus.values[("state", spare)] = check_stimulus.value(("state", name))
+    for name, routed in renamed.items():
+        check_stimulus.values[("state", name)] = check_stimulus.value(("state", routed))
     check_new = new.simulate(check_stimulus)
     check_old = checked.simulate(check_stimulus)
     remaining = differences(checked, new, check_old, check_new, anchor_names, {})

@@ -47,18 +47,18 @@ stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
 
 # hardened partitions: the A1 slice and the A0 ordering partition, from the
-# views of their routed layouts
+# A1 views folder, where the A1 flow writes the slice's views and copies A0's
 [[macro]]
 name = "ha_slice"
-lef = "build/views/ha_slice_a1.lef"
-gds = "build/views/ha_slice_a1.gds"
-lib = { slow = "build/views/ha_slice_a1_slow.lib", typical = "build/views/ha_slice_a1_typical.lib", fast = "build/views/ha_slice_a1_fast.lib" }
+lef = "build/a1_flow/views/ha_slice.lef"
+gds = "build/a1_flow/views/ha_slice.gds"
+lib = { slow = "build/a1_flow/views/ha_slice_slow.lib", typical = "build/a1_flow/views/ha_slice_typical.lib", fast = "build/a1_flow/views/ha_slice_fast.lib" }
 
 [[macro]]
 name = "ha_order"
-lef = "build/views/ha_order.lef"
-gds = "build/views/ha_order.gds"
-lib = { slow = "build/views/ha_order_slow.lib", typical = "build/views/ha_order_typical.lib", fast = "build/views/ha_order_fast.lib" }
+lef = "build/a1_flow/views/ha_order.lef"
+gds = "build/a1_flow/views/ha_order.gds"
+lib = { slow = "build/a1_flow/views/ha_order_slow.lib", typical = "build/a1_flow/views/ha_order_typical.lib", fast = "build/a1_flow/views/ha_order_fast.lib" }
 
 # lockup latches of the scan chains
 [[allow]]
