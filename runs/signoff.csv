@@ -30,6 +30,22 @@ ha_slice,setup_slack_ns,0.02429
 ha_slice,synth_cells,25525
 ha_slice,timed_endpoints,19546
 ha_slice,wire_length_um,240980
+ha_slice_a1,bench_cycles,3423
+ha_slice_a1,bench_slice_ack_to_release_cycles,3
+ha_slice_a1,bench_slice_decision_cycles,3
+ha_slice_a1,bench_slice_entries,24
+ha_slice_a1,cell_area_um2,4264.64
+ha_slice_a1,core_area_um2,9753.87
+ha_slice_a1,die_area_um2,10212
+ha_slice_a1,excepted_endpoints,4
+ha_slice_a1,exceptions,3
+ha_slice_a1,hold_slack_ns,0.011923
+ha_slice_a1,period_ns,1.111
+ha_slice_a1,power_mw,21.5024
+ha_slice_a1,setup_slack_ns,0.004831
+ha_slice_a1,synth_cells,25242
+ha_slice_a1,timed_endpoints,19552
+ha_slice_a1,wire_length_um,241385
 ha_top,bench_ack_to_data_cycles,9
 ha_top,bench_decision_cycles,6
 ha_top,bench_hdr_per_kcycle,1000
