@@ -72,11 +72,74 @@ comes first. Figures from the flow's own timing on the extracted A1 database
      - ``spare_67_flop`` (``new_turn``)
      - +13.2 ps
 
-The final patch routed clean in its first try (window 2.7 to 113.2 by 6.3 to
-74.0 um, since the reset copy that it loads starts at the west edge), with
-666 um of wire on the 37 nets, cut nets included, as summed from the A1 DEF. Outside the 37 changed nets, the A1 DEF has the same
-components, special nets and net routes as A0's (20 A0 nets differ, all of
-them changed nets).
+The final patch routed clean by the router's count in its first try, and
+outside the 37 changed nets the A1 DEF has the same components, special nets
+and net routes as A0's (20 A0 nets differ, all of them changed nets).
+
+Corner spacing to the held wires
+--------------------------------
+
+The first complete sign-off of that database failed ``routing`` and ``drc``
+on corner spacing (20 nm, rule M3.S.6), each marker between a changed net and
+a held one::
+
+  fail rules/Corner_Spacing/M3: 8 ... _11094_ and _19599_ at 72.099 37.428 um ...
+  fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (92.04, 14.86), (94.28, 25.66), (72.10, 37.43)
+
+At (72.10, 37.43) the router's patch on the cut net ``_11094_`` (``RECT ( -9
+-22 9 -17 )`` at x = 72.081 um) stands 18 nm across and 8 nm up from the top
+of the held net ``_19599_``, whose M3 wire ends in a ``VIA23`` at (72.117,
+37.413) um, so the corners are 19.7 nm apart. The router had reported no
+marker. Two causes were tried in turn:
+
+- The held wiring lacked the router's patches (DEF ``RECT``), which the wire
+  path iterator leaves out. The stage now reads them from the DEF and holds
+  them too, but the markers stayed.
+- A non-default rule of 20 nm spacing on M2 and M3 for the changed nets
+  (``A1_CLEARANCE``) left 1,085, 426, 373, 275, 261 and 221 markers after six
+  passes of about six minutes, and was given up.
+
+The cause lies in how the router reads special wiring. Each held shape was a
+special wire box of shape ``NONE``, and the router takes such a box as a path
+along its long axis with the default extension of half the width at each
+end. The held M3 wire of ``_19599_`` therefore reached 9 nm past its true
+end, to 1 nm above the bottom of the new patch, and the router saw an 18 nm
+side-to-side spacing, which is legal, where the layout has a 19.7 nm corner.
+Sign-off's checker reads every net as regular wiring and sees the corner.
+
+The stage now writes the held boxes with shape ``COREWIRE``. The router
+truncates the ends of any shape other than ``NONE``, so each box is held as
+drawn. Vias are held as vias, as before. The run of the stage on the same
+patch (``make build/a1_flow/ha_slice/6_final.gds``, with the R4 copy as the A0
+database, three threads) held 24,410 nets in the window 2.7 to 113.2 by 6.3 to 74.0 um and
+routed the 37 changed nets in 17 minutes, the router's markers falling to
+226, 24, 11, 4, 4 and 0. The changed nets carry 669 um of wire, against 666
+um before. The A1 synthesis was taken from the earlier run, since the only
+change to its inputs since then is a comment in the functional SDC. The
+clearance option, unset in this run, was removed from the stage after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - held wire boxes
+     - router's markers by pass
+     - sign-off ``routing``
+     - sign-off ``drc``
+     - setup at SS (sign-off)
+   * - shape ``NONE``
+     - 24, 8, 3, 3, 0
+     - 8 corner spacings on M3, 1 on M2
+     - 3 of M3.S.6 on 36 of 112 windows
+     - +11.1 ps
+   * - shape ``COREWIRE``
+     - 226, 24, 11, 4, 4, 0
+     - 0 violations
+     - 0 judged markers on 36 of 112 windows
+     - +4.8 ps
+
+The worst setup path is still the turn flag (``spare_67_flop``, behind five
+spare gates, ``runs/a1/ha_slice_signoff_setup_ss.txt``). Its route now keeps
+its corner spacing and arrives 6 ps later.
 
 Checks
 ------
@@ -92,90 +155,42 @@ Checks
      - ``GDS XOR PASS 17 base layers, no difference``
    * - XOR's bad input (one ``NAND2x1`` moved by 0.216 um)
      - ``make a1-cases``
-     - ``GDS XOR FAIL 66 differences on 17 base layers``, as expected
+     - ``GDS XOR FAIL 66 differences on 17 base layers``, as expected (earlier database, not run again)
    * - scan shift through every chain of A1
      - ``make scan-shift-a1-ha_slice``
-     - ``SCAN PASS ha_slice 4 of 4 chains shift, 1244 cycles``
-   * - logic group of sign-off
-     - ``signoff run signoff/ha_slice_a1.toml --only logic``
-     - equiv, rtl, structure, crossings, size and frozen pass; frozen: 0 cells added, removed, resized or moved, 37 nets rerouted
+     - ``SCAN PASS ha_slice 4 of 4 chains shift, 1244 cycles`` on the earlier database (same spare flops and chains), not run again
+   * - sign-off's routing check
+     - ``signoff run signoff/ha_slice_a1.toml --only routing --out build/signoff/ha_slice_a1_routing``
+     - 6 of 7 items passed, the seventh being the ``routing`` row of ``signoff/pending`` with nothing left under it
 
 Sign-off
 --------
 
-The complete run of ``signoff run signoff/ha_slice_a1.toml`` on that
-database (``make signoff-a1-ha_slice``, three threads, 36 minutes) ended::
+The complete run of ``signoff run signoff/ha_slice_a1.toml -j 3 --record``
+(34 minutes, ``runs/a1/ha_slice_signoff.txt``) ended::
 
-  SIGNOFF FAIL ha_slice_a1 (not signed off): 27 passed; failed: routing, drc, record
+  FAIL  drc          3 of 4 items passed, 1969 s
+          fail pending/*: nothing fails under the pending row ha_slice_a1:drc: remove the row
+  SIGNOFF FAIL ha_slice_a1 (not signed off): 28 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults, record
 
-Bench, coverage, mutants, gate simulation, equivalence, RTL comparison,
-frozen, LVS, IR drop and every timing check passed. Setup is +11.1 ps at SS
-(``spare_67_flop``, the turn flag, behind five spare gates) against +24.3 ps
-for A0, and hold +11.9 ps at FF as in A0. The flow's own timing had read
-+23.2 ps on the same database. ``record`` fails because the run was not made
-with ``--record``.
-
-``routing`` and ``drc`` fail on corner spacing on M3 (20 nm, rule M3.S.6)::
-
-  fail rules/Corner_Spacing/M3: 8 ... _11094_ and _19599_ at 72.099 37.428 um ...
-  fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (92.04, 14.86), (94.28, 25.66), (72.10, 37.43)
-
-Each marker lies between a changed net and a held one. At (72.10, 37.43)
-the router's patch on the cut net ``_11094_`` (``RECT ( -9 -22 9 -17 )``)
-has its corner 18 nm across and 8 nm up from the end of the held net
-``_19599_`` on M3, 19.7 nm apart. The router had reported no marker, so it
-keeps corner spacing from regular wires only, not from the special wiring
-that holds the other nets. The held wiring also lacked the router's patches
-(DEF ``RECT``), which the wire path iterator leaves out.
-
-The fix holds the patches too, read from the DEF, and gives the changed nets
-a non-default rule whose spacing on M2 and M3 is the 20 nm corner spacing.
-With 48 nm on M4 to M6 as well, the first two passes left 1,514 and 914 markers and the run
-was stopped. With M2 and M3 alone (``A1_CLEARANCE="M2 0.02 M3 0.02"``)
-the six passes left 1,085, 426, 373, 275, 261 and 221 markers, each taking
-about six minutes, and the run was stopped there for lack of time. So no A1
-database of the slice is yet routed clean of corner spacing, and the misses
-stand in ``signoff/pending`` with the first run's figures. The stage sets
-no clearance rule unless ``A1_CLEARANCE`` is given, so that ``make`` remakes
-a database like the one signed off above; it holds the patches in every
-case. A last run of the stage as committed (``make
-build/a1_try/ha_slice/6_final.odb A1_BUILD=build/a1_try``, patches held, no
-clearance rule) made the same patch and routed it in 15 minutes, the router's
-markers falling to 24, 8, 3, 3 and 0, with setup +23.2 ps and hold +13.2 ps
-at FF in the flow's timing, as on the database signed off above. Sign-off's
-routing check on it (``--only routing``) still failed on corner spacing, 8 on
-M3 at the same places and 1 on M2 (``_13407_`` and ``a1_eco_5`` at 91.357
-15.183 um).
+Routing and DRC now pass, the DRC deck on 36 of the 112 windows as in every
+slice run. Bench, coverage, mutants, gate simulation, equivalence, frozen,
+LVS, IR drop and every timing check passed, with setup +4.8 ps at SS and hold
++11.9 ps at FF. ``record`` wrote the 16 figures of ``ha_slice_a1`` to
+``runs/signoff.csv``. Both pending rows of ``ha_slice_a1`` were then removed.
+A run without ``--record`` after the removal was not made yet.
 
 What failed or went unchecked
 -----------------------------
 
-- ``routing`` and ``drc`` of ``ha_slice_a1`` (above); the fix is not
-  proven.
-- ``record``: no run was made with ``--record``, so ``runs/signoff.csv`` has
-  no row for ``ha_slice_a1``.
 - The route of the changed nets was checked by the router, by sign-off's
-  routing check and by the comparison of the A1 and A0 DEFs, not by an own
-  check.
+  routing and DRC checks and by the comparison of the A1 and A0 DEFs, not by
+  an own check.
 - ABC maps the patch onto ``NAND2``, ``NOR2`` and ``INV`` spares only, so the
   turn flag's path runs through five spare gates in five clusters; a mapping
   that uses the ``AOI22`` and ``AO22`` spares, and spares placed by the
   path's arrival, were not tried on a routed database.
-- The top was not taken past the patch.
+- The DRC deck ran on 36 of 112 windows, as sign-off draws them; other seeds
+  were not run.
 
-Top
----
-
-Change 2's patch was tried on a copy of the top's R5 database with the A1
-top netlist. The simulation finds the four read data registers
-``u_csr.axi_rdata[7:4]`` as targets and eight added registers
-(``sticky_q[7:4]`` and ``w_data_upper_q[3:0]``); ``wq_full_nack`` is A0's
-kept ``wq_hold_q`` under another name. Each read data bit is mended at its
-routed net as ``routed | (sticky_q & seen)``, with ``seen`` the AND of three
-routed nets of the read decoder, 51 spare gates in all. The stage then stops::
-
-  A1 PATCH FAIL no free SDFHx1_ASAP7_75t_R clocked from u_csr.u_csr_gate.u_icg/GCLK within 40.0 um of (189.4, 178.7)
-
-All 100 spare flops of R5's top hang on ``clk``, while the CSR registers are
-clocked by the CSR clock gate. The top's A1 waits for an A0 top whose spare
-flops near ``u_csr`` hang on that gate's leaves.
+The top's A1 ECO is recorded in ``runs/a1-top-eco.rst``.
