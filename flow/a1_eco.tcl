@@ -243,7 +243,9 @@ if {$step eq "route"} {
   puts "A1 ECO: global route done at [clock format [clock seconds] -format %T]"
   detailed_route -output_drc $build/6_2_route_drc.rpt -verbose 1 -droute_end_iter $route_iterations
   puts "A1 ECO: detailed route done at [clock format [clock seconds] -format %T]"
-  write_def $build/6_2_route.def
+  # The routed DEF takes its final name only when the route is clean, so that
+  # make never splices a route that failed.
+  write_def $build/6_2_route_try.def
   foreach name $changed {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} {
@@ -285,6 +287,7 @@ if {$step eq "route"} {
     error "A1 ECO: [expr {[llength $markers] / 5}] DRC markers left after $route_iterations router passes,\
       spares given up: [dict keys $avoided]"
   }
+  file rename -force $build/6_2_route_try.def $build/6_2_route.def
 }
 
 # The A1 database from the spliced DEF, its parasitics and timing. A DEF
