@@ -158,7 +158,7 @@ Checks
      - ``GDS XOR FAIL 66 differences on 17 base layers``, as expected (earlier database, not run again)
    * - scan shift through every chain of A1
      - ``make scan-shift-a1-ha_slice``
-     - ``SCAN PASS ha_slice 4 of 4 chains shift, 1244 cycles`` on the earlier database (same spare flops and chains), not run again
+     - ``SCAN PASS ha_slice 4 of 4 chains shift, 1244 cycles``
    * - sign-off's routing check
      - ``signoff run signoff/ha_slice_a1.toml --only routing --out build/signoff/ha_slice_a1_routing``
      - 6 of 7 items passed, the seventh being the ``routing`` row of ``signoff/pending`` with nothing left under it
@@ -178,7 +178,14 @@ slice run. Bench, coverage, mutants, gate simulation, equivalence, frozen,
 LVS, IR drop and every timing check passed, with setup +4.8 ps at SS and hold
 +11.9 ps at FF. ``record`` wrote the 16 figures of ``ha_slice_a1`` to
 ``runs/signoff.csv``. Both pending rows of ``ha_slice_a1`` were then removed.
-A run without ``--record`` after the removal was not made yet.
+The run that followed, without ``--record`` (``signoff run
+signoff/ha_slice_a1.toml -j 3``, 37 minutes), ended::
+
+  SIGNOFF PASS ha_slice_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The route stage was changed after these runs to write its DEF under a
+temporary name until the route is clean; the slice's clean route is written
+the same way in both versions.
 
 What failed or went unchecked
 -----------------------------

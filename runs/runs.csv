@@ -23,3 +23,5 @@ r6,aa113d2,ha_top,global route,2.2,0,25.0,0,,,,r6-top-rebuild.rst
 r6,aa113d2,ha_top,detailed route and ECO (11 Vt swaps); IR and equivalence runs,9.6,0,2.1,0,3,,,r6-top-rebuild.rst
 r6,34f90f7,ha_slice,signoff run at this commit's benches,24.3,0,11.9,0,0,4264.6,52.3,r6-top-rebuild.rst
 r6,34f90f7,ha_order,signoff run at this commit's benches,6.2,0,4.9,0,0,6274.0,51.6,r6-top-rebuild.rst
+a1,458c9c5,ha_slice,A1 ECO with the held wires as COREWIRE and signoff run,4.8,0,11.9,0,0,4264.6,52.3,a1-slice-eco.rst
+a1,6e6ea4d,ha_top,A1 ECO on a copy of R6: patch and edit; route stopped with 26 markers,,,,,26,,,a1-top-eco.rst
