@@ -319,11 +319,13 @@ are clocked with the flops and not on a macro tree of their own. At the top,
 each partition's clock pin is fed by a chain of its own from a trunk buffer
 beside the clock port, along the north band and the channel in front of the
 pin, with buffers at most 80 um apart. The chain is padded at the pin until
-the pin's arrival plus the partition's insertion delay, read from its slow
-timing view, meets the mean arrival at the top's flops, so the flops on both
-sides of every partition port are clocked together. In run R2 the top's
-flops had a mean arrival of 517 ps at SS, and the partitions' pins arrived 15
-to 32 ps ahead of their targets once the buffers were legalized.
+the pin's arrival plus the mean arrival of the partition's registers at SS
+meets the mean arrival at the top's flops, so the flops on both sides of
+every partition port are clocked together. The views stage writes that mean
+for each corner beside the timing model. Run R6 aimed at the model's clock
+tree path instead, which is the latest register's (52 ps after the mean in
+``ha_order`` and 29 ps in the slice), and flat timing then found the
+partitions' registers 16 to 42 ps ahead of the top's at SS.
 
 At the top, the registers lie in the bands, which are cut into segments of
 at most 60 um, each with a tap at its registers' middle fed by a buffer chain
@@ -346,7 +348,11 @@ flow's two-corner sessions therefore leave hold into ``clk_csr`` alone, and
 right after the tree a session with the fast corner alone repairs every hold
 path of the functional constraints, with ``scan_en`` left free so that the
 shift paths are included, those into and out of ``clk_csr`` among them.
-Setup at the slow corner is repaired again at global route.
+The registers that capture an input port are repaired in that session with
+25 ps more hold uncertainty. Their launch counts from one register near the
+mean, mostly on another branch of the tree, and in run R6 routing took 25 ps
+of hold from them (``mem_dat_valid`` into the epoch filter). Setup at the
+slow corner is repaired again at global route.
 
 ``rst_n`` is the only reset and the only asynchronous input. The top
 synchronizes it with two flops and one distribution register, and every flop
