@@ -7,7 +7,7 @@ SIGNOFF_PARTITIONS := ha_slice ha_order
 # top's flow beside the partitions' sign-off runs.
 SIGNOFF_JOBS := 3
 
-.PHONY: signoff signoff-all handoff bumps $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix checks-,$(SIGNOFF_LEVELS)) \
+.PHONY: signoff signoff-all bumps $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix checks-,$(SIGNOFF_LEVELS)) \
 	$(addprefix own-built-,$(SIGNOFF_LEVELS))
 
 # Every level from its RTL to GDS, the partitions' views for the top, then the
@@ -48,9 +48,6 @@ $(FLOW_BUILD)/signoff/%/report.json: $(FLOW_BUILD)/%/stamps/signoff
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: $(FLOW_BUILD)/signoff/%/report.json
 	@tail -n 1 $(FLOW_BUILD)/signoff_$*.log
-
-# hand-off views of every level: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
-handoff: $(addprefix views-,$(SIGNOFF_LEVELS))
 
 # The top's IR feed points under the SoC bumps, from its final database. The
 # file is committed, since every sign-off run of the top includes it.
