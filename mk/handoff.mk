@@ -30,7 +30,8 @@ handoff_session = LEVEL=$(2) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(HANDOFF_THREADS)
 	scripts/$(3).tcl > $(call handoff_log,$(1),$(2),$(4)).out 2>&1 \
 	|| { grep -v STA-1 $(call handoff_log,$(1),$(2),$(4)).log | tail -n 20; exit 1; }
 
-# One level of one stepping: the flow's views copied; the one extraction of
+# One level of one stepping: the flow's views copied, the top's abstract with
+# the SoC ring's M7 tracks opened in its M7 obstruction; the one extraction of
 # the kit's single RC corner under each timing corner's name; for each mode
 # the constraints written out resolved on the final database, then read back
 # on the hand-off netlist alone; the pin order from the routed DEF, which must
@@ -43,11 +44,15 @@ $(call handoff_done,$(1),$(2)): $(addprefix $(call handoff_source,$(1),$(2))/vie
 	$(addprefix $(call handoff_source,$(1),$(2))/$(2)/6_final,.odb .def .spef) \
 	$(foreach mode,func shift,constraints/$(2)_$(mode).sdc) doc/pins/$(2).csv \
 	scripts/handoff_sdc.tcl scripts/handoff_sdc_read.tcl scripts/check_sdc.py scripts/pin_order.py \
+	scripts/ring_tracks_lef.py \
 	$(call handoff_blocks,$(1),$(2))
 	rm -f $$@
 	mkdir -p $(call handoff_views,$(1)) $(HANDOFF_BUILD)/$(1)/$(2)
-	cp $(addprefix $(call handoff_source,$(1),$(2))/views/$(2),.gds .lef .v _slow.lib _typical.lib _fast.lib) \
+	cp $(addprefix $(call handoff_source,$(1),$(2))/views/$(2),.gds .v _slow.lib _typical.lib _fast.lib) \
 		$(call handoff_views,$(1))/
+	$(if $(filter ha_top,$(2)),python3 scripts/ring_tracks_lef.py --lef $(call handoff_source,$(1),$(2))/views/$(2).lef \
+		--def $(call handoff_source,$(1),$(2))/$(2)/6_final.def --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--out $(call handoff_views,$(1))/$(2).lef,cp $(call handoff_source,$(1),$(2))/views/$(2).lef $(call handoff_views,$(1))/)
 	for corner in slow typical fast; do \
 		cp $(call handoff_source,$(1),$(2))/views/$(2).spef $(call handoff_views,$(1))/$(2)_$$$$corner.spef || exit 1; \
 	done
@@ -59,7 +64,8 @@ $(call handoff_done,$(1),$(2)): $(addprefix $(call handoff_source,$(1),$(2))/vie
 		$(call handoff_session,$(1),$(2),handoff_sdc_read,read_$$$$mode,BUILD_DIR=$(abspath $(HANDOFF_BUILD))/$(1)/$(2) \
 			CORNERS=slow HANDOFF_SDC=$(abspath $(call handoff_views,$(1)))/$(2)_$$$$mode.sdc); \
 		python3 scripts/check_sdc.py $(call handoff_views,$(1))/$(2)_$$$$mode.sdc \
-			--log $(call handoff_log,$(1),$(2),read_$$$$mode).log || exit 1; \
+			--log $(call handoff_log,$(1),$(2),read_$$$$mode).log \
+			--source-log $(call handoff_log,$(1),$(2),sdc_$$$$mode).log || exit 1; \
 	done
 	python3 scripts/pin_order.py --def $(call handoff_source,$(1),$(2))/$(2)/6_final.def --level $(2) \
 		--out $(call handoff_views,$(1))/$(2)_pins.csv --check doc/pins/$(2).csv
@@ -92,8 +98,9 @@ handoff-excerpts:
 		$(foreach level,$(A1_LEVELS),--xor $(level)=$(HANDOFF_BUILD)/excerpts/a1_$(level)_xor.log)
 
 # bad inputs: the project's own constraints, which source the sign-off
-# command's procedures; a written SDC with a kit path added; a pin order with
-# two pins swapped
+# command's procedures; an SDC with a kit path in a comment; an SDC that
+# leaves all but one of the slice's outputs unconstrained, read back on the
+# slice; a pin order with two pins swapped
 own-cases: handoff-cases
 handoff-cases:
 	mkdir -p $(OWN_BUILD)/cases
@@ -103,6 +110,14 @@ handoff-cases:
 		'set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs] ;# /usr/local/share/asap7' \
 		> $(OWN_BUILD)/cases/sdc_path.sdc
 	$(call expect_fail,python3 scripts/check_sdc.py $(OWN_BUILD)/cases/sdc_path.sdc,sdc_path,SDC STANDALONE FAIL)
+	printf '%s\n' 'create_clock -name clk -period 1111 [get_ports clk]' \
+		'set_input_delay 450 -clock clk [all_inputs -no_clocks]' 'set_output_delay 450 -clock clk [get_ports req_ready]' \
+		> $(OWN_BUILD)/cases/sdc_outputs.sdc
+	LEVEL=ha_slice PROJECT_ROOT=$(CURDIR) NUM_CORES=1 CORNERS=slow BUILD_DIR=$(abspath $(HANDOFF_A0))/ha_slice \
+		HANDOFF_SDC=$(abspath $(OWN_BUILD))/cases/sdc_outputs.sdc openroad -exit -no_init \
+		-log $(OWN_BUILD)/cases/sdc_outputs_read.log scripts/handoff_sdc_read.tcl > /dev/null
+	$(call expect_fail,python3 scripts/check_sdc.py $(OWN_BUILD)/cases/sdc_outputs.sdc \
+		--log $(OWN_BUILD)/cases/sdc_outputs_read.log,sdc_outputs,SDC STANDALONE FAIL)
 	awk -F, '$$1 == "north" && $$2 == 0 { first = $$0; next } $$1 == "north" && $$2 == 1 { print; print first; next } { print }' \
 		doc/pins/ha_slice.csv > $(OWN_BUILD)/cases/ha_slice_pins_swapped.csv
 	$(call expect_fail,python3 scripts/pin_order.py --def $(HANDOFF_A0)/ha_slice/6_final.def --level ha_slice \

@@ -33,12 +33,33 @@ def check_text(path):
     return problems, commands
 
 
-# warnings and errors that the reading session logged once it read the SDC,
-# the unconstrained endpoints among them
-def check_log(path):
+UNCONSTRAINED = re.compile(r"There are (\d+) unconstrained endpoints")
+
+
+# the unconstrained endpoints that a session counted between its two markers
+def unconstrained(path, start, end):
+    count = None
+    reading = False
+    with open(path) as channel:
+        for line in channel:
+            if line.startswith(start):
+                reading = True
+                count = 0
+            elif reading and line.startswith(end):
+                return count
+            elif reading and UNCONSTRAINED.search(line):
+                count = int(UNCONSTRAINED.search(line).group(1))
+    return None
+
+
+# Warnings and errors that the reading session logged once it read the SDC.
+# It may leave no more endpoints unconstrained than the project's own
+# constraints did on the final database.
+def check_log(path, source_log):
     problems = []
     reading = False
     clocks = None
+    finished = False
     with open(path) as channel:
         for line in channel:
             if line.startswith("handoff sdc read:"):
@@ -47,13 +68,25 @@ def check_log(path):
                 continue
             elif line.startswith("clocks:"):
                 clocks = line.split(":", 1)[1].strip()
+            elif line.startswith("handoff sdc done"):
+                finished = True
+                break
+            elif UNCONSTRAINED.search(line):
+                continue
             elif re.search(r"\[(WARNING|ERROR) |^(Warning|Error)\b", line):
                 problems.append(f"read back: {line.strip()[:120]}")
-            elif line.startswith("handoff sdc done"):
-                if not clocks:
-                    problems.append("read back: no clock defined")
-                return problems
-    problems.append("read back did not finish")
+    if not finished:
+        return problems + ["read back did not finish"]
+    if not clocks:
+        problems.append("read back: no clock defined")
+    read = unconstrained(path, "handoff sdc read:", "handoff sdc done")
+    source = unconstrained(source_log, "handoff sdc source:", "handoff sdc source done") if source_log else 0
+    if source is None:
+        problems.append(f"no count of unconstrained endpoints in {source_log}")
+    elif read > source:
+        problems.append(f"read back: {read} unconstrained endpoints, {source} with the project's constraints")
+    elif read:
+        print(f"  note: {read} unconstrained endpoints, as with the project's constraints on the final database")
     return problems
 
 
@@ -61,11 +94,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdc")
     parser.add_argument("--log", help="log of the session that read the SDC on the hand-off netlist")
+    parser.add_argument("--source-log", help="log of the session that wrote it from the project's constraints")
     arguments = parser.parse_args()
 
     problems, commands = check_text(arguments.sdc)
     if arguments.log:
-        problems += check_log(arguments.log)
+        problems += check_log(arguments.log, arguments.source_log)
     for problem in problems:
         print(f"  {problem}")
     total = sum(commands.values())

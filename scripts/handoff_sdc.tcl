@@ -20,5 +20,10 @@ set_propagated_clock [all_clocks]
 foreach clock [all_clocks] {
   puts "$mode: clock [get_name $clock], mean arrival [format %.1f [mean_clock_arrival [get_name $clock] [lindex $corners 0]]] ps at [lindex $corners 0]"
 }
+# endpoints that the project's own constraints leave unconstrained, for the
+# read-back of the written file to be held to
+puts "handoff sdc source: $project/constraints/${level}_${mode}.sdc"
+check_setup -unconstrained_endpoints
+puts "handoff sdc source done"
 write_sdc -no_timestamp $out
 puts "$mode: wrote $out"

@@ -133,11 +133,11 @@ def main():
     if arguments.check:
         with open(arguments.check) as channel:
             kept = channel.read()
-        kept_rows = [line for line in kept.splitlines() if not line.startswith("#")]
+        kept_rows = [(number, line) for number, line in enumerate(kept.splitlines(), 1) if not line.startswith("#")]
         new_rows = [line for line in text.splitlines() if not line.startswith("#")]
-        for number, (old, new) in enumerate(zip(kept_rows, new_rows)):
+        for (number, old), new in zip(kept_rows, new_rows):
             if old != new:
-                fail(f"{arguments.level}: row {number} is '{new}' in the DEF, '{old}' in {arguments.check}")
+                fail(f"{arguments.level}: line {number} of {arguments.check} is '{old}', the DEF gives '{new}'")
         if len(kept_rows) != len(new_rows):
             fail(f"{arguments.level}: {len(new_rows)} rows from the DEF, {len(kept_rows)} in {arguments.check}")
         print(f"PIN ORDER PASS {arguments.level}: {summary}, as in {arguments.check}")
