@@ -460,15 +460,16 @@ Pins
      - west to east ``mem_req`` (72), ``mem_dat`` (266), centred under ``u_order``
    * - west
      - 125
-     - north to south ``rst_n``, ``csr_phase``, AXI write address, write data, write response, read address and read data (106), ``scan_en``, ``scan_in`` (8), ``scan_out`` (8)
+     - north to south AXI4-Lite (106), ``csr_phase``, ``rst_n``, ``scan_en``, ``scan_in`` (8), ``scan_out`` (8)
    * - east
      - 0
      - 
 
-Within each group the pins run valid, ready, then header or tag and data
-from bit 0 upward, in the direction given. The mesh stop is given the same
-order for the north edge. The pin-order files of each level are hand-off
-views.
+On the north edge each channel runs valid, ready, then header and data from
+bit 0 upward, and the mesh stop is given the same order. On the south and
+west edges the ports of a group run in alphabetical order of their names,
+each bus from bit 0 upward. The pin order of each level, generated from its
+routed DEF, is kept in ``doc/pins`` and is a hand-off view.
 
 Layers
 ------

@@ -175,7 +175,10 @@ Icarus Verilog, KLayout and python3, and `rumur` for the protocol models.
 | `make signoff` (with `-k`) | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts, in three jobs (`doc/flow.rst`); a stage or run whose inputs are unchanged is not redone |
 | `make adopt-LEVEL STAGE=stage` | records a level's outputs up to that stage as made from the current inputs, runs nothing and does not check that they were; once, for a build folder made before stamps existed |
 | `make own` | the project's own checks on every routed level: SLVT share, clock report, spares, floorplan and scan targets (the top's M7 ring tracks among them), scan shift, flat timing (setup and hold in both modes at SS and FF), IR drop added across levels and the four-state simulation; `make own-cases` runs each once on a bad input |
-| `make handoff` | the hand-off views of every level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make handoff` | every level of A0 and A1 built, then the hand-off of each into `build/handoff/a0/views` and `build/handoff/a1/views`: GDS, LEF (the top's with the ring's M7 tracks open), Liberty and SPEF per corner, netlist, an SDC per mode that stands alone, checked and read back on the hand-off netlist, and the pin order checked against `doc/pins` |
+| `make handoff-views` | the same hand-off from levels already built, never starting the flow; `HANDOFF_A0` and `HANDOFF_A1` name other build folders |
+| `make handoff-excerpts` | the timing and IR results of both steppings and the A1 XOR, from the sign-off reports, as short excerpts in `runs/handoff/` |
+| `make pin-order-LEVEL` | `doc/pins/LEVEL.csv` made again from the level's routed DEF |
 | `make a1-sources` | the A1 RTL and benches in `build/a1/`: a copy of `rtl/` and `tb/` with the patches in `eco/a1/` applied, made again when a source or patch changes |
 | `make eco-a1-LEVEL` | the A1 ECO of one level on its routed A0 database: A1 synthesis, the patch mapped onto spares, the changed nets routed, database, GDS and views into `build/a1_flow/` |
 | `make xor-a1-LEVEL`, `make scan-shift-a1-LEVEL` | the XOR of every layer below M1 against A0, and the scan shift through every chain of A1 |
@@ -190,7 +193,7 @@ Icarus Verilog, KLayout and python3, and `rumur` for the protocol models.
 | `tb/` | benches of the three levels |
 | `model/` | Python reference model and the Murphi protocol models |
 | `eco/` | the A1 RTL and bench changes as patches on the frozen sources |
-| `doc/` | plan, interface, integration notes, design review, build flow |
+| `doc/` | plan, interface, integration notes, design review, build flow, and each level's pin order (`doc/pins/`, generated) |
 | `constraints/` | SDC per level and mode |
 | `flow/` | synthesis settings and the flow's own Tcl stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
