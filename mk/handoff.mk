@@ -80,17 +80,20 @@ $(addprefix pin-order-,$(HANDOFF_LEVELS)): pin-order-%:
 	python3 scripts/pin_order.py --def $(HANDOFF_A0)/$*/6_final.def --level $* --out doc/pins/$*.csv
 
 # Short excerpts of the timing, IR and XOR results of both steppings for
-# runs/, from the sign-off reports and the XOR of each A1 level. A missing
-# report or verdict line fails.
+# runs/, from the sign-off reports, the IR drop added across levels and the
+# base-layer XOR of each A1 level against A0. A script that fails still
+# leaves its verdict line, which the excerpt takes as it stands; a missing
+# report or verdict line fails the excerpt.
 HANDOFF_SIGNOFF ?= $(HANDOFF_A0)/signoff
 handoff_report = $(HANDOFF_SIGNOFF)/$(if $(and $(filter a1,$(1)),$(filter $(A1_LEVELS),$(2))),$(2)_a1,$(2))/report.json
 handoff-excerpts:
 	mkdir -p $(HANDOFF_BUILD)/excerpts $(HANDOFF_RUNS)
 	$(foreach stepping,$(HANDOFF_STEPPINGS),python3 scripts/ir_total.py --top $(call handoff_report,$(stepping),ha_top) \
 		$(foreach level,ha_slice ha_order,--partition $(call handoff_report,$(stepping),$(level))) \
-		> $(HANDOFF_BUILD)/excerpts/$(stepping)_ir_total.log 2>&1;)
-	$(foreach level,$(A1_LEVELS),$(MAKE) --no-print-directory xor-a1-$(level) A0_BUILD=$(HANDOFF_A0) A1_BUILD=$(HANDOFF_A1) \
-		> $(HANDOFF_BUILD)/excerpts/a1_$(level)_xor.log 2>&1;)
+		> $(HANDOFF_BUILD)/excerpts/$(stepping)_ir_total.log 2>&1 || true;)
+	$(foreach level,$(A1_LEVELS),$(PYTHON_EXE) scripts/gds_xor.py --first $(HANDOFF_A0)/$(level)/6_final.gds \
+		--second $(HANDOFF_A1)/$(level)/6_final.gds --top $(level) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+		> $(HANDOFF_BUILD)/excerpts/a1_$(level)_xor.log 2>&1 || true;)
 	python3 scripts/handoff_excerpts.py --out $(HANDOFF_RUNS) \
 		$(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),\
 			--report $(stepping):$(level)=$(call handoff_report,$(stepping),$(level))) \

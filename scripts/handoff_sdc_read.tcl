@@ -9,6 +9,10 @@ link_design $level
 
 puts "handoff sdc read: $env(HANDOFF_SDC)"
 read_sdc $env(HANDOFF_SDC)
-puts "clocks: [lsort [get_name [all_clocks]]]"
+set names {}
+foreach clock [all_clocks] {
+  lappend names [get_name $clock]
+}
+puts "clocks: [lsort $names]"
 check_setup -verbose -unconstrained_endpoints
 puts "handoff sdc done"
