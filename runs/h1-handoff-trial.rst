@@ -111,7 +111,8 @@ Bad inputs
 
   SDC STANDALONE FAIL constraints/ha_top_func.sdc: 2 problems in 38 command lines
   SDC STANDALONE FAIL build/own/cases/sdc_path.sdc: 1 problems in 4 command lines
-  SDC STANDALONE FAIL build/own/cases/sdc_outputs.sdc: 2 problems in 3 command lines
+  read back: 433 unconstrained endpoints
+  SDC STANDALONE FAIL build/own/cases/sdc_outputs.sdc: 1 problems in 3 command lines
   PIN ORDER FAIL ha_slice: line 4 of build/own/cases/ha_slice_pins_swapped.csv is 'north,1,sts_trk_full,output,M3,2.673', the DEF gives 'north,0,sts_nack,output,M3,2.205'
 
 Not run

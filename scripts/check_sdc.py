@@ -84,7 +84,8 @@ def check_log(path, source_log):
     if source is None:
         problems.append(f"no count of unconstrained endpoints in {source_log}")
     elif read > source:
-        problems.append(f"read back: {read} unconstrained endpoints, {source} with the project's constraints")
+        against = f", {source} with the project's constraints" if source_log else ""
+        problems.append(f"read back: {read} unconstrained endpoints{against}")
     elif read:
         print(f"  note: {read} unconstrained endpoints, as with the project's constraints on the final database")
     return problems
