@@ -10,8 +10,10 @@ HANDOFF_RUNS ?= runs/handoff
 .PHONY: handoff handoff-views handoff-excerpts handoff-cases \
 	$(foreach stepping,$(HANDOFF_STEPPINGS),$(addprefix handoff-$(stepping)-,$(HANDOFF_LEVELS)))
 
-# Every level of both steppings from its RTL, then the hand-off folders
-handoff: $(addprefix views-,$(HANDOFF_LEVELS)) $(addprefix eco-a1-,$(A1_LEVELS)) .WAIT handoff-views
+# Every level of both steppings from its RTL, then the hand-off folders. The
+# A1 sources are made first, since the A1 synthesis rule names them by
+# absolute path and has no rule to make them from a clean build folder.
+handoff: a1-sources .WAIT $(addprefix views-,$(HANDOFF_LEVELS)) $(addprefix eco-a1-,$(A1_LEVELS)) .WAIT handoff-views
 
 # These targets read the views and final databases that the flow and the A1
 # ECO have written and never start them. HANDOFF_A0 and HANDOFF_A1 name other
