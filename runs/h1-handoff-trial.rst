@@ -9,7 +9,8 @@ views were written from its database by ``flow/views.tcl`` of that commit,
 one corner a session. A1 took the slice that the A1 ECO stage made on a
 copy of the R4 database (``runs/a1-slice-eco.rst``) and its views. No A1 top
 exists yet. ``HANDOFF_A0`` and ``HANDOFF_A1`` named folders that link these
-files, since none of them lies in this run's build folder.
+files, since none of them lies in this run's build folder. The figures below
+are from the last pass, at commit ``79db52f``, in 21 minutes.
 
 Results
 -------
