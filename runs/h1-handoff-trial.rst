@@ -101,9 +101,14 @@ scan inputs in ``ha_order``, and at the top 335 scan inputs and 306 other
 endpoints, the memory data inputs of ``u_order`` and the AXI4-Lite outputs
 among them. The sign-off
 command's constraint check reports 0 unconstrained endpoints in shift for
-both levels, so it times these gates otherwise. The read-back is therefore
-held to the count of the project's own constraints rather than to zero, and
-the integration notes state the figures.
+both levels because it counts an endpoint whose setup checks all start at a
+constant pin as idle (``proc idle`` of its ``audit.tcl``), and its timer
+stops the same clocks. Shift-mode sign-off therefore times none of these
+endpoints, and functional sign-off holds ``scan_en`` low, which turns the
+scan inputs off. Their hold was repaired only in the flow's own sessions,
+which leave ``scan_en`` free. The read-back is held to the count of the
+project's own constraints rather than to zero, and the integration notes
+state the figures.
 
 Bad inputs
 ----------
