@@ -91,6 +91,7 @@ Closed:
 - the top's grid of run R6: M8 straps directly above the partitions' M6 pins and joined to them through M7 on the free tracks, which took the VDD drop from 9.17% to 2.15%; equivalence and the RTL comparison of the R6 top pass, with every slice scan input on its RTL connection
 - the A1 behaviour, reference model switch, RTL and bench patches (`eco/a1/`), and the A1 function checks of the slice and the top: bench, 100% coverage and mutants pass (`runs/a1-function.rst`)
 - the A1 spare-cell ECO stage, base-layer XOR (`make xor-a1-LEVEL`, with its bad-input case) and A1 scan shift, run on a copy of the R4 slice (`runs/a1-slice-eco.rst`)
+- the hand-off of both steppings (`make handoff`): the flow's views with SPEF under each corner's name, an SDC per mode written out resolved and read back on the hand-off netlist, the top's abstract with the SoC ring's M7 tracks open, and each level's pin order in `doc/pins`, with bad-input cases; run on the R4 slice, the R5 `ha_order`, the R6 top and the trial A1 slice (`runs/h1-handoff-trial.rst`)
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
@@ -153,6 +154,12 @@ Known weaknesses:
 - OpenROAD left the detailed routing stage with status 1 after writing its
   database in run R4; the stage counts as done when the script's last line
   is in its log
+- in scan shift the timer of both the flow and `signoff` stops the clock at
+  every clock gate, since `scan_en` holds its test enable high, so 844
+  endpoints of `ha_order` and 641 of the top (scan inputs behind the gates,
+  the AXI4-Lite outputs and the memory data inputs of `u_order`) are timed in
+  no sign-off mode; `signoff` counts them as idle, and their hold rests on
+  the flow's repair with `scan_en` free (run H1)
 
 ## Building and testing
 
