@@ -156,10 +156,10 @@ Known weaknesses:
   is in its log
 - in scan shift the timer of both the flow and `signoff` stops the clock at
   every clock gate, since `scan_en` holds its test enable high, so 844
-  endpoints of `ha_order` and 641 of the top (scan inputs behind the gates,
-  the AXI4-Lite outputs and the memory data inputs of `u_order`) are timed in
-  no sign-off mode; `signoff` counts them as idle, and their hold rests on
-  the flow's repair with `scan_en` free (run H1)
+  endpoints of `ha_order` and 641 of the top are not timed in shift
+  (`signoff` counts them as idle); the scan inputs among them (844 and 335)
+  are off in functional mode too, so their hold rests on the flow's repair
+  with `scan_en` free (run H1)
 
 ## Building and testing
 
