@@ -90,7 +90,7 @@ Closed:
 - the partitions' complete `signoff run` at this commit's benches: **SIGNOFF PASS** for `ha_slice` (29 checks) and `ha_order` (29 checks), on the databases of R4 and R5 (run R6)
 - the top's grid of run R6: M8 straps directly above the partitions' M6 pins and joined to them through M7 on the free tracks, which took the VDD drop from 9.17% to 2.15%; equivalence and the RTL comparison of the R6 top pass, with every slice scan input on its RTL connection
 - the A1 behaviour, reference model switch, RTL and bench patches (`eco/a1/`), and the A1 function checks of the slice and the top: bench, 100% coverage and mutants pass (`runs/a1-function.rst`)
-- the A1 spare-cell ECO stage, base-layer XOR (`make xor-a1-LEVEL`, with its bad-input case) and A1 scan shift, run on a copy of the R4 slice (`runs/a1-slice-eco.rst`)
+- the A1 spare-cell ECO stage, base-layer XOR (`make xor-a1-LEVEL`, with its bad-input case) and A1 scan shift; the A1 slice made by it on a copy of the R4 slice: **SIGNOFF PASS** for `ha_slice_a1` (30 checks, setup +4.8 ps at SS), XOR and scan shift pass (`runs/a1-slice-eco.rst`)
 - the hand-off of both steppings (`make handoff`): the flow's views with SPEF under each corner's name, an SDC per mode written out resolved and read back on the hand-off netlist, the top's abstract with the SoC ring's M7 tracks open, and each level's pin order in `doc/pins`, with bad-input cases; run on the R4 slice, the R5 `ha_order`, the R6 top and the trial A1 slice (`runs/h1-handoff-trial.rst`)
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
@@ -101,7 +101,7 @@ Open (each miss of a run stands in `signoff/pending` with its figure):
 - the top's detailed route of R6 left 3 shorts on M6, top wires overlapping `u_slice0`'s obstruction by 31 nm at its east edge; DRC and LVS did not run on R6
 - flat timing of R6: setup -21.1 ps at SS (func, 38 endpoints) and hold -18.3 ps (func, 62) and -18.8 ps (shift, 66) at FF; the top's flow met both with its own clock mean, and flat timing counts the memory data inputs from the mean of every flop of the agent, the partitions' included, which arrives 87 ps before the epoch filter's flops at FF
 - the top's slew, capacitance, clock slew and hold at sign-off were measured on R5 only; R6 gives each clock gate and spare cluster a buffer of its own and repairs hold at the fast corner alone, and the flow's own figures are met
-- the A1 slice's routing and DRC checks: 8 corner spacings on M3 and 1 on M2 between new and held wires; the A1 top needs spare flops on `clk_csr`, which R6 has (7 near the CSR block) and R5 did not; A1 on the final A0 databases, hand-off views of A1 and release 1.0 are not done
+- the A1 top: on a copy of R6 the patch maps onto 58 spare gates and 8 spare flops (one moved onto a `clk_csr` spare leaf), but the route of its 117 changed nets left 26 markers in the CSR block after 20 passes, so no A1 top database exists (`runs/a1-top-eco.rst`); A1 on the final A0 databases, hand-off views of A1 and release 1.0 are not done
 - the closing `make signoff` from an empty build folder has not run
 
 Mutants that survive the benches were each searched for an effect at the
