@@ -55,9 +55,11 @@ Routing
 -------
 
 The route stage held 14,709 nets as special wiring in the window 0.0 to
-255.0 by 32.0 to 201.9 um and routed the 117 changed nets, 59 of them A0 nets
-that the patch loads or whose spare loads it moves, each routed again in
-whole. Twenty router passes took 92 minutes beside the A0 flow's own route of
+255.0 by 32.0 to 201.9 um and routed the 117 changed nets, each again in
+whole. 58 are new and 59 are A0 nets: 29 tie nets of the used spare
+clusters, 16 logic nets that the patch loads (the read data and decoder nets
+among them), 8 scan nets behind the used spare flops, the 4 ports
+``axi_wdata[7:4]`` and the two clock leaves of the moved flop. Twenty router passes took 92 minutes beside the A0 flow's own route of
 R7 and left 26 markers (``build/a1_flow/ha_top/6_2_route_drc.rpt``)::
 
   [INFO DRT-0199]   Number of violations = 1390.
