@@ -25,9 +25,8 @@ write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $lev
 # corner: the parent's tree aims each partition's clock pin at its own
 # registers' mean less this (the model's clock tree path is the latest
 # register's, up to 49 ps later than the mean in run R6).
-set arrivals [lmap pin [all_registers -clock clk -clock_pins] {get_property $pin arrival_max_rise}]
 set channel [open $views/${level}_$corner.clock w]
-puts $channel [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $channel [format "%.1f" [mean_clock_arrival clk]]
 close $channel
 
 # corner-free views once
