@@ -185,8 +185,14 @@ proc move_macro_clock_buffers_to_straps {block report} {
   return $moved
 }
 
+# the top's edge reroute, where it ran, else the detailed route
+set routed $build/5_2_route.odb
+if {[file exists $build/5_3_reroute.odb]} {
+  set routed $build/5_3_reroute.odb
+}
+
 if {$step eq "extract"} {
-  read_db $build/5_2_route.odb
+  read_db $routed
   read_clocked_constraints
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/5_3_eco.spef
@@ -197,7 +203,7 @@ if {$step eq "extract"} {
   # swap keeps the footprint and the pins. After the repair session has
   # routed moved cells again, it has written the database itself.
   if {![file exists $build/5_3_eco.odb]} {
-    read_db $build/5_2_route.odb
+    read_db $routed
     set channel [open $build/5_3_eco_swaps.txt]
     set count 0
     foreach line [split [string trim [read $channel]] \n] {
@@ -221,7 +227,7 @@ if {$step eq "extract"} {
   }
 } else {
   file delete -force $build/5_3_eco.odb
-  read_db $build/5_2_route.odb
+  read_db $routed
   read_clocked_constraints
   set_parasitic_estimates
   set_backend_dont_use
@@ -269,7 +275,17 @@ if {$step eq "extract"} {
   # The swap move also takes a hold buffer (HB4xp67) for a fast plain buffer
   # of the same footprint, which broke hold by 27 ps on u_order's SRAM write
   # data (run R4), so hold buffers are held for the repair.
-  set repaired [expr {[sta::worst_slack -max -scene slow] < 0}]
+  # Flat timing of run R7 read the top's repeated wires into the slices
+  # 20 ps worse at SS than the top's own timing through the slices' views
+  # (u_intake into u_slice2, -14.9 ps flat against +5.1 ps here), so the
+  # top's swaps aim at 25 ps.
+  set setup_margin 5
+  set threshold 0
+  if {$level eq "ha_top"} {
+    set setup_margin 25
+    set threshold 25
+  }
+  set repaired [expr {[sta::worst_slack -max -scene slow] < $threshold}]
   if {$repaired} {
     set held {}
     foreach inst [$block getInsts] {
@@ -279,7 +295,7 @@ if {$step eq "extract"} {
       }
     }
     start_incremental
-    repair_timing -setup -sequence "vt_swap" -max_passes 50 -setup_margin 5
+    repair_timing -setup -sequence "vt_swap" -max_passes 50 -setup_margin $setup_margin
     foreach inst $held {
       $inst setDoNotTouch 0
     }
