@@ -191,6 +191,24 @@ if {[file exists $build/5_3_reroute.odb]} {
   set routed $build/5_3_reroute.odb
 }
 
+proc same_footprint {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    foreach side {xMin yMin xMax yMax} {
+      if {[[$mterm getBBox] $side] != [[$other getBBox] $side]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 if {$step eq "extract"} {
   read_db $routed
   read_clocked_constraints
@@ -269,16 +287,17 @@ if {$step eq "extract"} {
     set moved [move_macro_clock_buffers_to_straps $block $report]
   }
 
+  # Flat timing of run R7 read the top's repeated wires into the slices
+  # 20 ps worse at SS than the top's own timing through the slices' views
+  # (u_intake into u_slice2, -14.9 ps flat against +5.1 ps here), so the
+  # top's swaps aim at 25 ps.
+  #
   # The global router's database callbacks, which every swap calls, need the
   # router set up, and they drop the wires of the swapped cells' nets, which
   # are routed again below (52 nets were left open on u_order without that).
   # The swap move also takes a hold buffer (HB4xp67) for a fast plain buffer
   # of the same footprint, which broke hold by 27 ps on u_order's SRAM write
   # data (run R4), so hold buffers are held for the repair.
-  # Flat timing of run R7 read the top's repeated wires into the slices
-  # 20 ps worse at SS than the top's own timing through the slices' views
-  # (u_intake into u_slice2, -14.9 ps flat against +5.1 ps here), so the
-  # top's swaps aim at 25 ps.
   set setup_margin 5
   set threshold 0
   if {$level eq "ha_top"} {
@@ -301,15 +320,28 @@ if {$step eq "extract"} {
     }
   }
 
-  # A faster cell also shortens the hold paths through it: a swap that
-  # leaves a hold miss at either corner is taken back.
+  # The swap move can also change a cell's size (run R7: wire1670 from
+  # BUFx4f to BUFx12f), whose pins then miss the routed wires and leave the
+  # net open. Such swaps are taken back.
   set swapped {}
   foreach inst [$block getInsts] {
     set before [dict get $masters [$inst getName]]
-    if {[[$inst getMaster] getName] ne $before} {
+    if {[[$inst getMaster] getName] eq $before} {
+      continue
+    }
+    set old [[ord::get_db] findMaster $before]
+    if {[same_footprint $old [$inst getMaster]]} {
       lappend swapped [list $inst $before [[$inst getMaster] getName]]
+    } else {
+      set channel [open $report a]
+      puts $channel "taken back, another footprint: [$inst getName] $before -> [[$inst getMaster] getName]"
+      close $channel
+      $inst swapMaster $old
     }
   }
+
+  # A faster cell also shortens the hold paths through it: a swap that
+  # leaves a hold miss at either corner is taken back.
   set hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
   set channel [open $report a]
   puts $channel [format "swapped: setup %.1f ps at slow, hold %.1f ps, %d cells" \
@@ -332,6 +364,56 @@ if {$step eq "extract"} {
   }
   close $channel
 
+  # Slew and capacitance at the top on the extracted parasitics (run R7: two
+  # branch buffers' inputs at 415 and 391 ps after a 212 um detour through
+  # the north band and a channel). New buffers are legalized among locked
+  # cells, and the nets they split are routed again below.
+  if {$level eq "ha_top"} {
+    set sized {}
+    foreach inst [$block getInsts] {
+      dict set sized [$inst getName] [$inst getMaster]
+    }
+    start_incremental
+    repair_design
+    set added {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $masters [$inst getName]] || [dict get $sized [$inst getName]] ne [$inst getMaster]} {
+        lappend added $inst
+      }
+    }
+    if {[llength $added]} {
+      set free {}
+      foreach inst $added {
+        dict set free [$inst getName] 1
+      }
+      set status {}
+      foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]] && ![dict exists $free [$inst getName]]} {
+          dict set status [$inst getName] [$inst getPlacementStatus]
+          if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+          }
+        }
+      }
+      detailed_placement
+      dict for {name placement} $status {
+        [$block findInst $name] setPlacementStatus $placement
+      }
+      foreach inst $added {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        lappend moved $inst
+      }
+    }
+    set channel [open $report a]
+    puts $channel "slew repair: [llength $added] cells added or resized"
+    close $channel
+  }
+
   # Moved cells are routed again here, and every swapped cell's nets with
   # them. Swaps alone are made by the apply session: the top's routing again
   # after 19 swaps had 469 markers after its first pass and stopped with
@@ -339,6 +421,9 @@ if {$step eq "extract"} {
   if {[llength $moved]} {
     global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
     set_routing_layers -signal M2-$top_layer
+    if {$level eq "ha_top" && [info exists route_threads]} {
+      set_thread_count $route_threads
+    }
     detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
     if {![design_is_routed]} {
       error "ECO: unrouted nets remain"
