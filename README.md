@@ -8,22 +8,24 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![the top, routed](runs/r6/ha_top_routed.png)
+![the top, routed](runs/r7/ha_top_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `bddf73f`.
 Every level was built from the frozen RTL on this machine. The slice's and
 `ha_order`'s complete `signoff run` in both modes end **SIGNOFF PASS** on
-their databases of runs R4 and R5 with the benches of this commit (29 and
-29 checks, run R6). The top was built again from its power grid
-in run R6 (`runs/r6-top-rebuild.rst`): M8 straps directly above every
-partition M6 pin strap, its scan segment after the partitions' chains, a
-branch buffer at every partition input that it drives, clock gates and spare
-clusters on clock buffers of their own, and hold into `clk_csr` repaired at
-the fast corner alone. Its detailed route ended with 3 shorts on M6 where
-top wires touch `u_slice0`'s east edge, and the flow's own timing after the
-ECO stage reads setup +9.6 ps at SS. Its IR drop on VDD fell from 9.17% to 2.15% against 2.4%, but one VSS rail above the partitions reads 15.87%; equivalence, the RTL comparison, scan shift (8 of 8 chains) and the spares pass; flat timing misses setup by 21.1 ps and hold by 18.3 ps at FF. The top's complete
-`signoff run` has not run on R6, so its slew, clock, hold, DRC and LVS
-figures are those of R5 or not measured, as the table says.
+their databases of runs R4 and R5 (29 checks each, run R6). The top was
+built again by `make` in run R7 (`runs/r7-top-rebuild.rst`) from the grid
+fixed after R6, with each partition's clock pin aimed at its registers' mean
+arrival and 25 ps more hold at the registers that capture an input port.
+The top's complete `signoff run` on R7, at commit `41f2fcb`, passes setup
+and hold in both modes at every corner, the clock checks, equivalence, the
+RTL comparison and IR drop (VDD 2.13%, VSS 2.33% against 2.4%), and fails
+on three items: two router markers on one net at `u_slice1`'s east edge, one
+net left open by a Vt swap that changed a cell's size, and two pins over the
+slew limit. LVS passes, and its DRC had not ended when this was written. Flat timing of the whole agent now meets
+hold in both modes and misses setup by 14.9 ps at SS. The ECO stage has
+since been changed for all three faults (commits `4cdb384` and `22873a3`),
+but no final database has been made with it yet.
 
 ## Targets and measured results
 
@@ -31,7 +33,7 @@ The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at commit `34d4df9`, whose RTL is that of
 the freeze. The layout figures come from the runs named in the last column,
 each recorded under `runs/` (R4: `runs/r4-routed-agent.rst`, R5:
-`runs/r5-agent-signoff.rst`, whose `ha_order` figures come from the flow at commit `9534407` and the top's from commit `6006259`, `runs/r5-own-checks.rst` for the spares measured by `make own` on R5's databases, and R6: `runs/r6-top-rebuild.rst`, the top built from the flow of commits `6bec219` to `aa113d2` and the partitions signed off again at commit `34f90f7`); "top" means the top's own `signoff run`, which
+`runs/r5-agent-signoff.rst`, whose `ha_order` figures come from the flow at commit `9534407` and the top's from commit `6006259`, `runs/r5-own-checks.rst` for the spares measured by `make own` on R5's databases, and R6: `runs/r6-top-rebuild.rst`, the top built from the flow of commits `6bec219` to `aa113d2` and the partitions signed off again at commit `34f90f7`, and R7: `runs/r7-top-rebuild.rst`, the top built by `make` with the flow of commits `d948f73` and `0717dc7`, its `signoff run` and the own checks at commit `41f2fcb`); "top" means the top's own `signoff run`, which
 times the partitions by their timing views, and "flat" the project's flat
 timing of the whole agent (`make flat-timing`).
 
@@ -42,15 +44,15 @@ timing of the whole agent (`make flat-timing`).
 | data lines per 1000 cycles | at least 500 | 500 | top bench, workload |
 | uncontested request to decision | at most 7 cycles | 6 | top bench, latency |
 | last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +6.2 ps; top +9.6 ps in the flow after the ECO stage (R6, not yet from `signoff run`); **flat -21.1 ps** on 38 endpoints (R6; -239.0 ps in R5), worst from the intake register through a repeated wire and a branch buffer into `u_slice2` | R4, R5, R6 |
-| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +2.1 ps at FF in the flow with both corners loaded (R6, not from `signoff run`); **flat -18.3 ps** at FF on 62 endpoints in func and -18.8 ps (66) in shift (R6; -5.9 and -5.4 ps in R5), worst from `mem_dat_valid` into the epoch filter | R4, R5, R6 |
-| slew, capacitance, fanout | Liberty and SDC limits | both partitions clean; top not measured on R6 (R5: 58 pins over the slew limit at SS, one over the capacitance limit) | R4, R5 |
-| clock slew at TT | at most 60 ps | both partitions met; top not measured on R6 (R5: 107.8 ps at 26 of 4,103 pins) | R4, R5 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; **top 2.15% (VDD) and 15.87% (VSS)** in R6 (9.17% and 8.19% in R5); the VSS drop sits on one rail above the partitions that no M5 strap reaches; added across levels 2.70% (VDD) and 16.37% (VSS) | R4, R5, R6 |
-| DRC and LVS | clean | both partitions clean; top not run on R6, whose detailed route left 3 shorts on M6 at `u_slice0`'s east edge (R5 was clean) | R4, R5, R6 |
-| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, routed; top 6.0% (R5) | R4, R5 |
+| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +6.2 ps; top +0.1 ps in its own run (R7); **flat -14.9 ps** on 43 endpoints (R7; -21.1 ps in R6), from the intake register through a repeated wire and a branch buffer into `u_slice2` | R4, R5, R7 |
+| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +8.3 ps at FF in its own run (R7); flat met in both modes at SS and FF, worst +4.9 ps inside `ha_order` (R7; -18.3 ps in R6) | R4, R5, R7 |
+| slew, capacitance, fanout | Liberty and SDC limits | both partitions clean; **top: 2 pins over the slew limit** (415 and 391 ps against 320 ps at SS), capacitance met (R7; 58 pins over in R5) | R4, R5, R7 |
+| clock slew at TT | at most 60 ps | both partitions and the top met (R7; the top's R5 had 107.8 ps) | R4, R5, R7 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS) in R7 (R6: 15.87% on VSS); added across levels not yet computed for R7 (R6: 16.37% on VSS) | R4, R5, R7 |
+| DRC and LVS | clean | both partitions clean; top LVS clean (R7), DRC not ended; the router's own check on the top leaves 2 markers on `net1532` at `u_slice1`'s east edge (R7) | R4, R5, R7 |
+| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 4.0%, routed | R4, R5, R7 |
 | utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | R4 |
-| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.87%, routed; every kind within 20 um of every cell (farthest 10.1, 9.7 and 15.7 um) | R4, R5 (`make own`) |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.05% (R7, after 2,741 more hold buffers; 2.87% in R5), routed; every kind within 20 um of every cell (farthest 10.1, 9.7 and 15.6 um) | R4, R5, R7 (`make own`) |
 | coverage | at least 90% lines and branches | 100% at every level | bench run above |
 
 ## Cell counts and sizes
@@ -89,18 +91,17 @@ Closed:
 - CI in five lanes with pinned threads: 15 steps in 1,159 s from a clean clone with an empty HOME at commit `759d835` at commit `34f90f7` in 815 s and at commit `3b2db95` in 676 s
 - the partitions' complete `signoff run` at this commit's benches: **SIGNOFF PASS** for `ha_slice` (29 checks) and `ha_order` (29 checks), on the databases of R4 and R5 (run R6)
 - the top's grid of run R6: M8 straps directly above the partitions' M6 pins and joined to them through M7 on the free tracks, which took the VDD drop from 9.17% to 2.15%; equivalence and the RTL comparison of the R6 top pass, with every slice scan input on its RTL connection
+- the top's run R7 from the fixed grid (`runs/r7-top-rebuild.rst`): IR drop 2.13% on VDD and 2.33% on VSS, setup and hold of the top's own run met in both modes at every corner, clock slew and the clock checks met, equivalence and the RTL comparison pass; scan chains, spares (2.05%), SLVT share (4.0%) and the floorplan check with the reserved M7 tracks pass on its final database (`make own` targets); flat hold met in both modes at SS and FF
+- CI from a clean clone with an empty HOME at commit `4cdb384`: 15 of 15 steps in 1,252 s
 - the A1 behaviour, reference model switch, RTL and bench patches (`eco/a1/`), and the A1 function checks of the slice and the top: bench, 100% coverage and mutants pass (`runs/a1-function.rst`)
 - the A1 spare-cell ECO stage, base-layer XOR (`make xor-a1-LEVEL`, with its bad-input case) and A1 scan shift; the A1 slice made by it on a copy of the R4 slice: **SIGNOFF PASS** for `ha_slice_a1` (30 checks, setup +4.8 ps at SS), XOR and scan shift pass (`runs/a1-slice-eco.rst`)
 - the hand-off of both steppings (`make handoff`): the flow's views with SPEF under each corner's name, an SDC per mode written out resolved and read back on the hand-off netlist, the top's abstract with the SoC ring's M7 tracks open, and each level's pin order in `doc/pins`, with bad-input cases; run on the R4 slice, the R5 `ha_order`, the R6 top and the trial A1 slice (`runs/h1-handoff-trial.rst`)
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
-- the top's complete `signoff run` on R6 has not run; only IR drop, equivalence and the RTL comparison ran on its final database
-- the top's IR drop on VSS: 15.87% against 2.4%, 111 mV at the east end of the north band's first VSS rail (y = 176.04 um), which no M5 strap reaches (see the known weaknesses); VDD met at 2.15% with the new grid (9.17% in R5), and the IR drop added across levels is 2.70% on VDD and 16.37% on VSS against 3%
-- the top's floorplan check on R6: the partition grids' M7 straps stand 16 nm from the reserved M7 tracks, less than the 32 nm spacing, since pdngen offset them from the tracks that the grid stage aimed at (10,099 shapes; the grid stage checked overlap only)
-- the top's detailed route of R6 left 3 shorts on M6, top wires overlapping `u_slice0`'s obstruction by 31 nm at its east edge; DRC and LVS did not run on R6
-- flat timing of R6: setup -21.1 ps at SS (func, 38 endpoints) and hold -18.3 ps (func, 62) and -18.8 ps (shift, 66) at FF; the top's flow met both with its own clock mean, and flat timing counts the memory data inputs from the mean of every flop of the agent, the partitions' included, which arrives 87 ps before the epoch filter's flops at FF
-- the top's slew, capacitance, clock slew and hold at sign-off were measured on R5 only; R6 gives each clock gate and spare cluster a buffer of its own and repairs hold at the fast corner alone, and the flow's own figures are met
+- the top's complete `signoff run` on R7 fails on three items: `routing`, two router markers on `net1532`, whose step from M7 down to M6 lies 0.5 um inside `u_slice1`'s east edge; `parasitics`, `net1662` left open by the ECO stage's Vt swap of `wire1670` from `BUFx4f` to `BUFx12f` on the routed database; `electrical`, slew of 415 and 391 ps against 320 ps at two branch buffer inputs fed over a 212 um detour. The ECO stage now routes nets shorted at a partition edge again, takes back any swap that changes a footprint and repairs slew on the extracted parasitics (commits `4cdb384` and `22873a3`), but has not yet made a final database
+- flat timing of R7: setup -14.9 ps at SS (func, 43 endpoints) on the repeated wires from the intake register into `u_slice2`, which the top's own timing through the slice's view reads 20 ps better; the top's ECO swaps now aim at 25 ps of setup
+- `ha_order`'s ECO stage must be made again before its later stages count as unchanged: a `make` started during R7's sign-off found the ECO script edited and redid it, and its repair session deleted `5_3_eco.odb` before it was stopped for memory (its final database, GDS and views are untouched)
 - the A1 top: on a copy of R6 the patch maps onto 58 spare gates and 8 spare flops (one moved onto a `clk_csr` spare leaf), but the route of its 117 changed nets left 26 markers in the CSR block after 20 passes, so no A1 top database exists (`runs/a1-top-eco.rst`); A1 on the final A0 databases, hand-off views of A1 and release 1.0 are not done
 - the closing `make signoff` from an empty build folder has not run
 
@@ -127,13 +128,10 @@ Known weaknesses:
   with the fast corner alone, right after the tree (84 buffers in R6); the
   later two-corner sessions leave hold into `clk_csr` alone, so the routed
   top's figure for those paths comes from sign-off only
-- at the R6 top the core's M5 straps over the north band end at y = 176.29
-  and 176.56 um, above the band's first VSS rail (y = 176.04 um), which runs
-  the whole width and is fed only at its ends; the partition grids' 1 um
-  halo, new in R6, cut the straps there. The grid stage now has no halo and
-  snaps every M7 stripe to its track, and its check holds the M7 spacing to
-  the reserved tracks; run alone on R6's netlist it passes and the VSS
-  straps reach the rail, but no placed or routed top has this grid yet
+- the top's registers that capture an input port are repaired with 25 ps
+  more hold uncertainty after the tree, which took 2,741 hold buffers in
+  R7 and brought the top's spares down to 2.05% of its instances, close to
+  the 2% target
 - the top's segment padding can overshoot the latest mean by one buffer
   (segment means 446 to 469 ps against 455.8 ps in R6)
 - `u_order`'s SRAM write data paths carry up to three hold buffers each for
