@@ -12,7 +12,12 @@ second reading of the plan, after the first implementation, and each was
 tested on the design as it stood before any change. Findings DR-17 to DR-29
 came from one reading of the plan's changes for run R6 (the top's grid, the
 branch buffers at the partition inputs and the top's clock structure) that
-had only the requirements and the plan.
+had only the requirements and the plan. Findings DR-30 to DR-39 came from one
+such reading of the changes for run R7: the partition clock pins aimed at
+the mean arrival of the partitions' registers, the extra hold uncertainty at
+the top's registers that capture an input port, and the M7 and V6
+obstructions at the partition edges. Their status was then taken from run
+R7, and an entry marked open is not fixed yet.
 
 The last column names the bench test or flow run that covers the finding.
 An entry marked planned has no test or run in the project yet. The benches
@@ -174,3 +179,53 @@ named by its plusargs.
      - minor
      - None needed: the pairs take 2 of every 28 free tracks, and the feeds take 33% of what remains. V6 and V7 have 8.2 ohm a cut.
      - Global route overflow of the top; run R6.
+   * - DR-30
+     - The chains are padded against arrivals estimated at the clock stage, and routing moves them. In run R7 the four slices had one pin target, 287.6 ps (the top's mean of 462.5 ps at the clock stage less the slice's 174.9 ps), yet their routed means at SS ranged from 471.9 ps in ``u_slice2`` to 488.5 ps in ``u_slice3`` against 476.3 ps at the top. Setup from the intake register into ``u_slice2``'s request skid buffer misses, with ``u_slice2`` 4.4 ps ahead of the top's mean and 16.6 ps ahead of ``u_slice3``. The same spread at FF (290.0 to 305.1 ps against 297.3 ps) is the case of DR-20.
+     - serious
+     - None yet. Each chain needs a second aim on routed or global route parasitics, or a limit on each partition's routed mean against the top's.
+     - Flat timing at SS with its clock arrival table (``make flat-timing``). Open. Run R7 reads func setup at SS of -14.9 ps (43 endpoints, TNS -131.1 ps), its worst path from the intake register into ``u_slice2``.
+   * - DR-31
+     - The rule matches the mean of every register on each side, while only the registers at a partition port meet across it, so it does not clock the flops on both sides of a port together as the plan says. At SS in run R7 the top's registers spread from 256.5 to 500.9 ps and ``ha_order``'s from 448.8 to 534.5 ps. An ``ha_order`` port register at 534.5 ps would launch 58.2 ps after the top's mean, more than the 50 ps that the partition port budget allows for the difference in clock arrival between the levels.
+     - moderate
+     - None yet. The aim could take the mean of the registers with a path to or from a partition port on both sides, and the plan should state what the rule bounds.
+     - Flat timing at SS and FF with the arrival of each partition's port registers. Open. In run R7 no path across a partition port failed apart from those of DR-30, but the flat report gives arrivals by level only.
+   * - DR-32
+     - The pin target rests on a number beside the timing model that the plan does not define (late, early or nominal arrival, with or without the 5% derates). With the derates, ``ha_order``'s late and early means differ by about 24.5 ps, 10% of 245.3 ps, and the A1 branch's views already computed a mean of late arrivals that differed from the one that the R7 top was built against. A partition whose final database changes after the top's tree, as ``ha_order``'s will when make redoes its ECO stage, can write a new mean while its timing model stays the same. In A1 the chains cannot be padded again.
+     - moderate
+     - None yet. The plan should define the arrival, and the top should record the mean it aimed at and stop when a partition's clock file differs from it.
+     - Planned: a comparison of each partition's clock file with the target that the top's clock stage used, and flat timing after any partition rebuild and on the A1 agent. Open.
+   * - DR-33
+     - Input delays count from one register near the top's mean, but that register is a spare flop (``spare_15_flop``) on an unpadded buffer of its own. In run R6 it was at 261.6 ps at FF against the top's mean of 298.0 ps, so 36.4 ps of the 68.5 ps between it and the epoch filter's registers (330.1 ps) came from the reference alone, and the extra 25 ps is spent partly on that offset. An ECO that takes the spare, or moves its clock as the A1 top try did for ``spare_45_flop``, moves every port budget of the top.
+     - moderate
+     - None yet. The reference should be a functional register near the mean at both corners, or the port delays should be set against the mean arrival itself, and the extra uncertainty then set again from the routing loss alone.
+     - The reference register's arrival at SS and FF against the top's mean in flat timing, and the reference pin in the A0 and A1 hand-off SDC. Open. Run R7 does not report the reference register's arrival.
+   * - DR-34
+     - The extra uncertainty applies to the top's registers only. Every scan input enters a partition chain first (CEYHAN-HA integration notes, Scan), so no scan input gets it, although its route from the west edge to a partition's north edge can lose hold in routing as ``mem_dat_valid`` did.
+     - minor
+     - None yet. The rule could take in the partition input pins that a top input port reaches without a register of the top.
+     - Shift hold at FF in flat timing. Met in run R7, whose worst shift hold at FF is +4.9 ps inside ``ha_order``. Open for the top's nets that the ECO stage's edge reroute and slew repair route again, which have not run.
+   * - DR-35
+     - The extra hold buffers are added in the session with the fast corner alone, which cannot see their setup cost at SS, and the port budgets leave no room for them. 25 ps at FF is about 40 ps at SS, since the top's mean clock arrival is 1.6 times longer at SS in run R7. Setup repair at global route can later resize or remove the same buffers and give back the margin before routing takes its 25 ps.
+     - moderate
+     - None yet. The setup at SS of the input port paths should be reported after the session and at sign-off, and setup repair should keep the session's buffers.
+     - Setup at SS of the paths from input ports in the top's ``signoff run`` and in flat timing. Open. In run R7 the routed top read -16.0 ps at SS before its ECO stage and +5.1 ps after 15 SLVT swaps, one of them an input buffer (``input298``), and sign-off read +0.1 ps. The input paths' slack is not reported apart.
+   * - DR-36
+     - Every buffer added after the spares lowers their share. The 2,741 extra hold buffers of run R7 took the top from 2.23% to 2.05% (700 of 34,124 instances), which leaves room for 876 more instances above 2%. The ECO stage's slew repair now adds buffers, and A1 connects 66 of the top's spares (58 gates and 8 flops in the try on R6). If a connected spare no longer counts, A1 leaves 634 of 34,124, or 1.86%.
+     - moderate
+     - None yet. The plan should say whether a connected spare counts, and the top's spares should be sized after its hold repair with the A1 use taken out.
+     - The spare count of ``make own`` on the final A0 top after the new ECO stage and on the A1 top. Open. No A1 top database exists yet.
+   * - DR-37
+     - The strip moves the short one track inward. In run R7 ``net1532`` came down from the first free M7 track beyond the strip at ``u_slice1``'s east edge (x = 154.512 um) and ran on M6 through ``u_slice1``'s obstruction, with an M6 short and a V6 cut short that the router kept from its 27th pass to the end. A net on M7 over a partition has no other horizontal layer, and the global routing cell that straddles the edge offers it the M6 of its outer part. The same holds at a north or south edge that such a cell straddles.
+     - serious
+     - None in the plan. The ECO stage now routes such nets again with the ring's M7 obstructions in place (commit ``4cdb384``), which has made no database yet. A lasting fix keeps the global router from offering M6 over a partition, by aligning its cells to the partition edges or obstructing M6 in the edge cells.
+     - The routing check of the top's ``signoff run``. Open. Run R7 failed it with two markers on ``net1532``.
+   * - DR-38
+     - The obstruction takes M7 and V6 where the channel traffic turns at the partition edges. Run R7's global route ended with 19 cells of overflow (none in R6) at ``u_slice0``'s east edge and at the north end of the channel beside it, with setup at -2.0 ps at SS.
+     - moderate
+     - None yet.
+     - Global route overflow of the top by region. Open. Run R7.
+   * - DR-39
+     - The plan's Layers and M7 sections name no obstruction at the partition edges, so the M7 budget and the rules for the top's M7 shapes leave out the 58 tracks and the V6 strips that the route now depends on.
+     - minor
+     - The plan should state the strips, their widths and their track count under Layers.
+     - None needed beyond DR-37 and DR-38. Open until the plan states the strips.
