@@ -159,7 +159,7 @@ nothing under it must be removed; it is removed.
 Own checks on R7's final database: spares 700 of 34,124 instances (2.05%)
 with every kind within 15.6 um of every cell, the SLVT share 4.0%, the
 floorplan check with the reserved M7 tracks and the spacing to them (0 of
-24 failed), and the scan shift through the top's eight chains had not ended.
+24 failed), and the scan shift through the top's eight chains and every partition chain on the final netlists (8 of 8, 4,663 cycles).
 
 Stage times
 -----------

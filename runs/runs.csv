@@ -25,3 +25,4 @@ r6,34f90f7,ha_slice,signoff run at this commit's benches,24.3,0,11.9,0,0,4264.6,
 r6,34f90f7,ha_order,signoff run at this commit's benches,6.2,0,4.9,0,0,6274.0,51.6,r6-top-rebuild.rst
 a1,458c9c5,ha_slice,A1 ECO with the held wires as COREWIRE and signoff run,4.8,0,11.9,0,0,4264.6,52.3,a1-slice-eco.rst
 a1,6e6ea4d,ha_top,A1 ECO on a copy of R6: patch and edit; route stopped with 26 markers,,,,,26,,,a1-top-eco.rst
+r7,41f2fcb,ha_top,make from the fixed grid; signoff run: routing 2 markers and parasitics and slew fail,0.1,0,8.3,19,2,,73.2,r7-top-rebuild.rst

@@ -91,7 +91,7 @@ Closed:
 - CI in five lanes with pinned threads: 15 steps in 1,159 s from a clean clone with an empty HOME at commit `759d835` at commit `34f90f7` in 815 s and at commit `3b2db95` in 676 s
 - the partitions' complete `signoff run` at this commit's benches: **SIGNOFF PASS** for `ha_slice` (29 checks) and `ha_order` (29 checks), on the databases of R4 and R5 (run R6)
 - the top's grid of run R6: M8 straps directly above the partitions' M6 pins and joined to them through M7 on the free tracks, which took the VDD drop from 9.17% to 2.15%; equivalence and the RTL comparison of the R6 top pass, with every slice scan input on its RTL connection
-- the top's run R7 from the fixed grid (`runs/r7-top-rebuild.rst`): IR drop 2.13% on VDD and 2.33% on VSS, setup and hold of the top's own run met in both modes at every corner, clock slew and the clock checks met, equivalence and the RTL comparison pass; scan chains, spares (2.05%), SLVT share (4.0%) and the floorplan check with the reserved M7 tracks pass on its final database (`make own` targets); flat hold met in both modes at SS and FF
+- the top's run R7 from the fixed grid (`runs/r7-top-rebuild.rst`): IR drop 2.13% on VDD and 2.33% on VSS, setup and hold of the top's own run met in both modes at every corner, clock slew and the clock checks met, equivalence and the RTL comparison pass; scan shift through all eight chains (4,663 cycles), spares (2.05%), SLVT share (4.0%) and the floorplan check with the reserved M7 tracks pass on its final database (`make own` targets); flat hold met in both modes at SS and FF
 - CI from a clean clone with an empty HOME at commit `4cdb384`: 15 of 15 steps in 1,252 s
 - the A1 behaviour, reference model switch, RTL and bench patches (`eco/a1/`), and the A1 function checks of the slice and the top: bench, 100% coverage and mutants pass (`runs/a1-function.rst`)
 - the A1 spare-cell ECO stage, base-layer XOR (`make xor-a1-LEVEL`, with its bad-input case) and A1 scan shift; the A1 slice made by it on a copy of the R4 slice: **SIGNOFF PASS** for `ha_slice_a1` (30 checks, setup +4.8 ps at SS), XOR and scan shift pass (`runs/a1-slice-eco.rst`)
