@@ -134,7 +134,7 @@ Sign-off run
 TT and FF (worst setup +0.1 ps at SS, worst hold +8.3 ps at FF), the clock
 checks (R5 failed clock slew at TT), equivalence, the RTL comparison, the
 bench, mutants and IR drop: 2.13% on VDD and 2.33% on VSS against 2.4%
-(R6: 2.15% and 15.87%). It failed three items:
+(R6: 2.15% and 15.87%). It failed four items:
 
 * ``routing``: the two markers of ``net1532`` above.
 * ``parasitics``: ``net1662`` has partial parasitics at every corner. The
@@ -151,7 +151,14 @@ bench, mutants and IR drop: 2.13% on VDD and 2.33% on VSS against 2.4%
   and routes only the nets of the cells it adds or resizes (commit
   ``22873a3``).
 
-LVS passed (7 of 7 items). DRC had not ended when this was written.
+LVS passed (7 of 7 items). DRC failed on one rule: 137 ``V8.AUX.1``
+markers (V8 must be inside M8 and M9) at x = 285.97 um, y = 168 to 176
+um, 1 um west of ``u_slice2``, on the 181 of 903 windows that the run drew.
+Since R6 the partition grids have no halo, so their M8 straps end at the
+partition's edge, and a V8 array of the core's M9 strap there is no longer
+enclosed by M8. The grid stage is not yet changed for it. The run also
+failed ``record``, whose figures differ from those recorded for R5, and
+took 1 h 52 min at eight threads.
 
 The stale pending row for the top's IR drop also failed, as a row with
 nothing under it must be removed; it is removed.

@@ -20,12 +20,14 @@ arrival and 25 ps more hold at the registers that capture an input port.
 The top's complete `signoff run` on R7, at commit `41f2fcb`, passes setup
 and hold in both modes at every corner, the clock checks, equivalence, the
 RTL comparison and IR drop (VDD 2.13%, VSS 2.33% against 2.4%), and fails
-on three items: two router markers on one net at `u_slice1`'s east edge, one
-net left open by a Vt swap that changed a cell's size, and two pins over the
-slew limit. LVS passes, and its DRC had not ended when this was written. Flat timing of the whole agent now meets
-hold in both modes and misses setup by 14.9 ps at SS. The ECO stage has
-since been changed for all three faults (commits `4cdb384` and `22873a3`),
-but no final database has been made with it yet.
+on four items: two router markers on one net at `u_slice1`'s east edge, one
+net left open by a Vt swap that changed a cell's size, two pins over the
+slew limit, and 137 DRC markers of V8 vias not enclosed by M8 1 um west of
+`u_slice2`, where the partition grids now end. LVS passes. Flat timing of
+the whole agent now meets hold in both modes and misses setup by 14.9 ps
+at SS. The ECO stage has since been changed for the first three faults
+(commits `4cdb384` and `22873a3`), but no final database has been made
+with it yet; the grid's V8 fault is not yet fixed.
 
 ## Targets and measured results
 
@@ -48,8 +50,8 @@ timing of the whole agent (`make flat-timing`).
 | hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +8.3 ps at FF in its own run (R7); flat met in both modes at SS and FF, worst +4.9 ps inside `ha_order` (R7; -18.3 ps in R6) | R4, R5, R7 |
 | slew, capacitance, fanout | Liberty and SDC limits | both partitions clean; **top: 2 pins over the slew limit** (415 and 391 ps against 320 ps at SS), capacitance met (R7; 58 pins over in R5) | R4, R5, R7 |
 | clock slew at TT | at most 60 ps | both partitions and the top met (R7; the top's R5 had 107.8 ps) | R4, R5, R7 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS) in R7 (R6: 15.87% on VSS); added across levels not yet computed for R7 (R6: 16.37% on VSS) | R4, R5, R7 |
-| DRC and LVS | clean | both partitions clean; top LVS clean (R7), DRC not ended; the router's own check on the top leaves 2 markers on `net1532` at `u_slice1`'s east edge (R7) | R4, R5, R7 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS) in R7 (R6: 15.87% on VSS); added across levels not computed for R7, since `make ir-total` stops on the report's failing item for the stale pending row (R6: 16.37% on VSS) | R4, R5, R7 |
+| DRC and LVS | clean | both partitions clean; **top: 137 V8.AUX.1 markers** (V8 not inside M8 and M9, 1 um west of `u_slice2`) on 181 of 903 windows, LVS clean (R7); the router's own check on the top leaves 2 markers on `net1532` at `u_slice1`'s east edge (R7) | R4, R5, R7 |
 | SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 4.0%, routed | R4, R5, R7 |
 | utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | R4 |
 | spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.05% (R7, after 2,741 more hold buffers; 2.87% in R5), routed; every kind within 20 um of every cell (farthest 10.1, 9.7 and 15.6 um) | R4, R5, R7 (`make own`) |
@@ -67,7 +69,7 @@ timing of the whole agent (`make flat-timing`).
 
 Closed:
 
-- specification, interface, integration notes and the design review table (`doc/`), with the second review's cases DR-11 to DR-16
+- specification, interface, integration notes and the design review table (`doc/`), with the later readings' cases DR-11 to DR-39 (DR-30 to DR-39 on the clock, hold and edge changes of run R7)
 - protocol models of the messages and of the slice pipeline (`make model`)
 - Python reference model and the model check of every top bench run
 - full-size RTL of every level, frozen at commit `bddf73f`
@@ -99,7 +101,7 @@ Closed:
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
-- the top's complete `signoff run` on R7 fails on three items: `routing`, two router markers on `net1532`, whose step from M7 down to M6 lies 0.5 um inside `u_slice1`'s east edge; `parasitics`, `net1662` left open by the ECO stage's Vt swap of `wire1670` from `BUFx4f` to `BUFx12f` on the routed database; `electrical`, slew of 415 and 391 ps against 320 ps at two branch buffer inputs fed over a 212 um detour. The ECO stage now routes nets shorted at a partition edge again, takes back any swap that changes a footprint and repairs slew on the extracted parasitics (commits `4cdb384` and `22873a3`), but has not yet made a final database
+- the top's complete `signoff run` on R7 fails on four items (and on `record`, whose figures differ from those recorded for R5, and on the stale IR pending row, now removed): `drc`, 137 V8 vias not inside M8 at x = 285.97 um, where the partition grids end beside a core M9 strap west of `u_slice2`; `routing`, two router markers on `net1532`, whose step from M7 down to M6 lies 0.5 um inside `u_slice1`'s east edge; `parasitics`, `net1662` left open by the ECO stage's Vt swap of `wire1670` from `BUFx4f` to `BUFx12f` on the routed database; `electrical`, slew of 415 and 391 ps against 320 ps at two branch buffer inputs fed over a 212 um detour. The ECO stage now routes nets shorted at a partition edge again, takes back any swap that changes a footprint and repairs slew on the extracted parasitics (commits `4cdb384` and `22873a3`), but has not yet made a final database
 - flat timing of R7: setup -14.9 ps at SS (func, 43 endpoints) on the repeated wires from the intake register into `u_slice2`, which the top's own timing through the slice's view reads 20 ps better; the top's ECO swaps now aim at 25 ps of setup
 - `ha_order`'s ECO stage must be made again before its later stages count as unchanged: a `make` started during R7's sign-off found the ECO script edited and redid it, and its repair session deleted `5_3_eco.odb` before it was stopped for memory (its final database, GDS and views are untouched)
 - the A1 top: on a copy of R6 the patch maps onto 58 spare gates and 8 spare flops (one moved onto a `clk_csr` spare leaf), but the route of its 117 changed nets left 26 markers in the CSR block after 20 passes, so no A1 top database exists (`runs/a1-top-eco.rst`); A1 on the final A0 databases, hand-off views of A1 and release 1.0 are not done
