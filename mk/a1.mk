@@ -13,8 +13,11 @@ A1_CORES ?= 3
 
 $(addprefix synth-a1-,$(A1_LEVELS)): synth-a1-%: $(A1_BUILD)/%/1_synth.v
 
-# the patched copy of the sources, made again when a source or patch changes
-$(A1_RTL)/%.sv: rtl/%.sv $(wildcard eco/a1/*.patch)
+# the patched copy of the sources, made again when a source or patch changes;
+# one target for all of them, so that parallel jobs never make it twice
+$(abspath $(A1_RTL))/%.sv: $(A1_SOURCES)/inputs.sha256 ;
+
+$(A1_SOURCES)/inputs.sha256: $(A1_INPUTS)
 	$(MAKE) --no-print-directory a1-sources
 
 # the level's own source list, read from the patched copy
@@ -152,9 +155,10 @@ a1-cases:
 		--second $(OWN_BUILD)/cases/ha_slice_moved.gds --top ha_slice \
 		--layers $(PLATFORM_DIR)/KLayout/asap7.lyp,xor,GDS XOR FAIL)
 
-# sign-off of each A1 level, with the XOR and the scan shift, as part of make signoff
+# sign-off of each A1 level, with the XOR and the scan shift, as part of make
+# signoff: jobs of its sub-make, beside the A0 levels
 .PHONY: $(addprefix signoff-a1-,$(A1_LEVELS))
-signoff: $(addprefix signoff-a1-,$(A1_LEVELS)) $(addprefix xor-a1-,$(A1_LEVELS)) $(addprefix scan-shift-a1-,$(A1_LEVELS))
+signoff-all: $(addprefix signoff-a1-,$(A1_LEVELS)) $(addprefix xor-a1-,$(A1_LEVELS)) $(addprefix scan-shift-a1-,$(A1_LEVELS))
 
 $(addprefix signoff-a1-,$(A1_LEVELS)): signoff-a1-%: $(A1_BUILD)/%/6_final.gds $(A1_BUILD)/views/%_slow.lib
 	signoff run signoff/$*_a1.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/$*_a1 \

@@ -138,6 +138,9 @@ $(FLOW_BUILD)/views/%_slow.lib: $(FLOW_BUILD)/%/stamps/views
 	cp $(FLOW_BUILD)/$*/6_final.gds $(FLOW_BUILD)/views/$*.gds
 	$(call stage_done,$*,views)
 
+# the stage's other views come with its slow Liberty
+$(addprefix $(FLOW_BUILD)/views/%,.lef .gds .v .sdc .spef _typical.lib _fast.lib): $(FLOW_BUILD)/views/%_slow.lib ;
+
 # picture of the routed level, from its GDS
 .PHONY: $(addprefix picture-,$(BACKEND_LEVELS))
 $(addprefix picture-,$(BACKEND_LEVELS)): picture-%: $(FLOW_BUILD)/%/6_final.gds

@@ -5,9 +5,11 @@ source $project/flow/backend.tcl
 # step down to M6 lands inside the partition's obstruction at its east or
 # west edge (run R6: three shorts at u_slice0, R7: one net at u_slice1,
 # each kept through 40 passes). Such nets lose their wires and are routed
-# again on the routed database. The global router sees M7 without capacity
-# here, since the SoC ring's obstructions stay, so their new guides keep
-# off M7.
+# again on the routed database. R7's net came down from the last free M7
+# track, 0.52 um inside the edge, where the ring's edge obstruction ends, so
+# M7 from 3 um to 0.5 um inside that edge, 10 um either side of the marker,
+# is obstructed first, and the router steps down in the channel instead. The
+# obstructions stay, as the ring's do.
 file delete -force $build/5_3_reroute.odb
 set report [open $build/5_2_route_drc.rpt]
 set text [read $report]
@@ -31,6 +33,7 @@ if {!$total} {
 read_db $build/5_2_route.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
 
 # partition edges within 1 um of a marker
 set partitions {}
@@ -50,9 +53,9 @@ foreach marker $markers {
     if {[lindex $box 3] < [$bound yMin] || [lindex $box 1] > [$bound yMax]} {
       continue
     }
-    foreach x [list [$bound xMin] [$bound xMax]] {
+    foreach x [list [$bound xMin] [$bound xMax]] side {1 -1} {
       if {abs([lindex $box 0] - $x) <= $dbu || abs([lindex $box 2] - $x) <= $dbu} {
-        set edge [list $inst $x]
+        set edge [list $inst $x $side]
       }
     }
   }
@@ -60,6 +63,13 @@ foreach marker $markers {
     incr other
     continue
   }
+  lassign $edge inst x side
+  set bound [$inst getBBox]
+  set near [expr {$x + $side * round(0.5 * $dbu)}]
+  set far [expr {$x + $side * round(3.0 * $dbu)}]
+  odb::dbObstruction_create $block $m7 [expr {min($near, $far)}] \
+    [expr {max([$bound yMin], [lindex $box 1] - 10 * $dbu)}] [expr {max($near, $far)}] \
+    [expr {min([$bound yMax], [lindex $box 3] + 10 * $dbu)}]
   foreach name [regexp -all -inline {net:(\S+)} $sources] {
     if {[string match net:* $name]} {
       continue

@@ -74,3 +74,92 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $v6 $x0 [expr {$y1 - $inside}] $x1 $y1
 }
 puts "M7 tracks obstructed at the partitions' east and west edges: $edge_tracks"
+
+# Power grid vias whose cuts stick out of their own net's straps. Where a
+# core M8 strap stops 1 um short of a partition, pdngen still puts an M8 to M9
+# via array into a 29 nm sliver of overlap with an M9 strap beside the
+# partition's edge (run R7: 137 V8 cuts at x = 285.97 um west of u_slice2,
+# each 11 nm outside the M9 strap). Such a via carries no current worth
+# keeping: the same M8 strap meets an M9 strap of its net 5.6 um away.
+#
+# Returns the vias on the given cut layers that have a cut not contained in
+# one strap of its net on the layer below and one on the layer above; with
+# remove 1 it destroys them too.
+proc stray_grid_vias {block cut_layers remove} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set found {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          dict lappend straps [[$shape getTechLayer] getName] \
+            [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    set stray {}
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        lassign [$shape getViaXY] via_x via_y
+        set outside 0
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "CUT" || [$layer getName] ni $cut_layers} {
+            continue
+          }
+          set cut [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+            [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+          foreach metal [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+            set inside 0
+            if {[dict exists $straps [$metal getName]]} {
+              foreach strap [dict get $straps [$metal getName]] {
+                if {[lindex $strap 0] <= [lindex $cut 0] && [lindex $strap 1] <= [lindex $cut 1]
+                    && [lindex $strap 2] >= [lindex $cut 2] && [lindex $strap 3] >= [lindex $cut 3]} {
+                  set inside 1
+                  break
+                }
+              }
+            }
+            if {!$inside} {
+              set outside 1
+            }
+          }
+        }
+        if {$outside} {
+          lappend stray $shape
+          lappend found [format "%s via at %.3f %.3f" $net_name \
+            [expr {$via_x / double($dbu)}] [expr {$via_y / double($dbu)}]]
+        }
+      }
+    }
+    if {$remove} {
+      foreach shape $stray {
+        odb::dbSBox_destroy $shape
+      }
+    }
+  }
+  return $found
+}
+
+# They are removed where the grid is built; at the global route, where this
+# file runs again, none is left to remove. Run R7's grid had 137 such cuts
+# at one partition edge; more than 40 arrays would mean that the check
+# misreads the grid, and the stage stops before any is removed.
+set stray [stray_grid_vias $block {V8} 0]
+if {[llength $stray] > 40} {
+  error "[llength $stray] M8 to M9 grid vias stick out of their straps: more than the grid can have"
+}
+stray_grid_vias $block {V8} 1
+foreach via $stray {
+  puts "stray grid via removed: $via"
+}
+puts "stray grid vias removed: [llength $stray]"
