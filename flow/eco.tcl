@@ -2,14 +2,17 @@ source $env(PROJECT_ROOT)/flow/common.tcl
 source $project/flow/backend.tcl
 set step $env(ECO_STEP)
 
-# ECO on the routed database, before fill. The first session extracts the
-# routed nets, since extraction drops the router's patches from the database
-# that it runs on. The second reads those parasitics and chooses Vt swaps of
-# cells on failing setup paths; where a level asks for it, the SRAM clock
-# buffers first move under a strap pair (IR drop), and the moved cells' and
-# swapped cells' nets are routed again there. The third makes swaps alone on
-# the routed database: a swap keeps each cell's footprint and pins, so every
-# wire stays. Cells are neither resized nor buffered here.
+# ECO on the routed database, before fill. The extract session writes the
+# routed nets' parasitics, since extraction drops the router's patches from
+# the database that it runs on. At the top, a reroute session then repairs
+# slew and capacitance on those parasitics and routes again, in one router
+# session, the nets that repair splits and those left shorted at a partition
+# edge; their parasitics are extracted once more. The repair session chooses
+# Vt swaps of cells on failing setup paths; where a level asks for it, the
+# SRAM clock buffers first move under a strap pair (IR drop), and the moved
+# cells' and swapped cells' nets are routed again there. The apply session
+# makes swaps alone on the routed database: a swap keeps each cell's
+# footprint and pins, so every wire stays.
 # Centre x, in database units, of each pair of core straps on M5 (a VDD strap
 # beside a VSS one) that crosses height y.
 proc strap_pairs_at {block y} {
@@ -185,10 +188,11 @@ proc move_macro_clock_buffers_to_straps {block report} {
   return $moved
 }
 
-# the top's edge reroute, where it ran, else the detailed route
+# the top's database routed again, where the reroute session wrote one, else
+# the detailed route
 set routed $build/5_2_route.odb
-if {[file exists $build/5_3_reroute.odb]} {
-  set routed $build/5_3_reroute.odb
+if {[file exists $build/5_3_rerouted.odb]} {
+  set routed $build/5_3_rerouted.odb
 }
 
 proc same_footprint {old new} {
@@ -214,6 +218,150 @@ if {$step eq "extract"} {
   read_clocked_constraints
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/5_3_eco.spef
+} elseif {$step eq "reroute"} {
+  # The top's nets that need a new route, in one router session, since each
+  # route on the routed top walks the whole die in its first pass (19 minutes
+  # to 40% in run R7). The detailed route can leave a net whose step from an
+  # M7 track over a partition down to M6 lands in the partition's obstruction
+  # at its east or west edge (run R6: three shorts at u_slice0, R7: net1532
+  # at u_slice1, each kept through 40 passes); such a net loses its wire, and
+  # the global router, which sees the SoC ring's M7 obstructions, guides it
+  # off M7. Slew and capacitance are repaired on the extracted parasitics
+  # (run R7: two branch buffers' inputs at 415 and 391 ps after a 212 um
+  # detour through the north band and a channel), with new buffers legalized
+  # among locked cells. Vt swaps are chosen afterwards, on this database's
+  # own parasitics, and made without a router.
+  read_db $build/5_2_route.odb
+  read_clocked_constraints
+  set_parasitic_estimates
+  set_backend_dont_use
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_3_eco.spef
+  }
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set report $build/5_3_eco.rpt
+  set channel [open $report w]
+  puts $channel [format "before reroute: setup %.1f ps at slow, hold %.1f ps at fast" \
+    [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+  close $channel
+
+  # the detailed route's markers within 1 um of a partition's east or west edge
+  set channel [open $build/5_2_route_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set markers [regexp -all -inline \
+    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+  set total [regexp -all {violation type:} $text]
+  if {[llength $markers] != 8 * $total} {
+    error "ECO: read [expr {[llength $markers] / 8}] of $total markers in 5_2_route_drc.rpt"
+  }
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend partitions $inst
+    }
+  }
+  set edge_nets {}
+  set other 0
+  foreach {whole type sources x1 y1 x2 y2 layer} $markers {
+    lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] left bottom right top
+    set at_edge 0
+    foreach inst $partitions {
+      set bound [$inst getBBox]
+      if {$top < [$bound yMin] || $bottom > [$bound yMax]} {
+        continue
+      }
+      foreach x [list [$bound xMin] [$bound xMax]] {
+        if {abs($left - $x) <= $dbu || abs($right - $x) <= $dbu} {
+          set at_edge 1
+        }
+      }
+    }
+    if {!$at_edge} {
+      incr other
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set edge_nets $name $net
+      }
+    }
+  }
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getMaster]
+  }
+
+  # the router's callbacks mark every net that changes from here on
+  global_route -start_incremental
+  dict for {name net} $edge_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  repair_design
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [$inst getMaster]} {
+      lappend added $inst
+    }
+  }
+  if {[llength $added]} {
+    set free {}
+    foreach inst $added {
+      dict set free [$inst getName] 1
+    }
+    set status {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $free [$inst getName]]} {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+    }
+    detailed_placement
+    dict for {name placement} $status {
+      [$block findInst $name] setPlacementStatus $placement
+    }
+    foreach inst $added {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  set channel [open $report a]
+  puts $channel "detailed route markers: $total, [dict size $edge_nets] nets at partition edges\
+    ([join [dict keys $edge_nets] { }]), $other markers elsewhere"
+  puts $channel "slew repair: [llength $added] cells added or resized"
+  close $channel
+  if {![dict size $edge_nets] && ![llength $added]} {
+    exit
+  }
+
+  global_route -end_incremental -congestion_report_file $build/5_3_reroute_congestion.rpt
+  set_routing_layers -signal M2-$top_layer
+  if {[info exists route_threads]} {
+    set_thread_count $route_threads
+  }
+  detailed_route -output_drc $build/5_3_reroute_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "ECO: unrouted nets remain"
+  }
+  set channel [open $build/5_3_reroute_drc.rpt]
+  set markers [regexp -all {violation type:} [read $channel]]
+  close $channel
+  set channel [open $report a]
+  puts $channel "reroute: $markers router markers left"
+  close $channel
+  write_db $build/5_3_rerouted.odb
 } elseif {$step eq "apply"} {
   # Swaps alone: the repair session only chose them, since the router's
   # callbacks there drop the swapped cells' wires. Here they are made on the
@@ -258,8 +406,9 @@ if {$step eq "extract"} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # at the top the reroute session began the report
   set report $build/5_3_eco.rpt
-  set channel [open $report w]
+  set channel [open $report [expr {$level eq "ha_top" ? "a" : "w"}]]
   puts $channel [format "before: setup %.1f ps at slow, hold %.1f ps at slow, %.1f ps at fast" \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
   close $channel
@@ -363,56 +512,6 @@ if {$step eq "extract"} {
     puts $channel [list [$inst getName] $after]
   }
   close $channel
-
-  # Slew and capacitance at the top on the extracted parasitics (run R7: two
-  # branch buffers' inputs at 415 and 391 ps after a 212 um detour through
-  # the north band and a channel). New buffers are legalized among locked
-  # cells, and the nets they split are routed again below.
-  if {$level eq "ha_top"} {
-    set sized {}
-    foreach inst [$block getInsts] {
-      dict set sized [$inst getName] [$inst getMaster]
-    }
-    start_incremental
-    repair_design
-    set added {}
-    foreach inst [$block getInsts] {
-      if {![dict exists $masters [$inst getName]] || [dict get $sized [$inst getName]] ne [$inst getMaster]} {
-        lappend added $inst
-      }
-    }
-    if {[llength $added]} {
-      set free {}
-      foreach inst $added {
-        dict set free [$inst getName] 1
-      }
-      set status {}
-      foreach inst [$block getInsts] {
-        if {[dict exists $masters [$inst getName]] && ![dict exists $free [$inst getName]]} {
-          dict set status [$inst getName] [$inst getPlacementStatus]
-          if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-          }
-        }
-      }
-      detailed_placement
-      dict for {name placement} $status {
-        [$block findInst $name] setPlacementStatus $placement
-      }
-      foreach inst $added {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-        }
-        lappend moved $inst
-      }
-    }
-    set channel [open $report a]
-    puts $channel "slew repair: [llength $added] cells added or resized"
-    close $channel
-  }
 
   # Moved cells are routed again here, and every swapped cell's nets with
   # them. Swaps alone are made by the apply session: the top's routing again

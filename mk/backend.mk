@@ -49,7 +49,7 @@ stage.route_detail.after = route_global
 
 stage.eco.output = $(FLOW_BUILD)/$(1)/5_3_eco.odb
 stage.eco.needs = $(FLOW_BUILD)/$(1)/5_2_route.odb $(call block_views,$(1))
-stage.eco.inputs = flow/eco.tcl flow/backend.tcl $(if $(filter ha_top,$(1)),flow/ha_top/edge_reroute.tcl) $(call openroad_inputs,$(1))
+stage.eco.inputs = flow/eco.tcl flow/backend.tcl $(call openroad_inputs,$(1))
 stage.eco.after = route_detail
 
 stage.finish.output = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.spef
@@ -95,19 +95,17 @@ $(FLOW_BUILD)/%/5_2_route.odb: $(FLOW_BUILD)/%/stamps/route_detail
 	|| grep -q "route stage: 5_2_route.odb written" $(call flow_dir,$*)/route_detail.log
 	$(call stage_done,$*,route_detail)
 
-# ECO on the routed database: its parasitics in a session of their own, then
-# the choice of Vt swaps on failing setup paths (and the moves that a level
-# asks for, routed again there), then swaps alone made on the routed database
-# the top's nets left shorted at a partition edge are routed again first
-edge_reroute = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call flow_dir,$(1)) NUM_CORES=$(NUM_CORES) \
-	openroad -exit -no_init -threads $(NUM_CORES) -log $(call flow_dir,$(1))/eco_reroute.log flow/ha_top/edge_reroute.tcl \
-	> $(call flow_dir,$(1))/eco_reroute.out 2>&1 \
-	|| (grep -v STA-1 $(call flow_dir,$(1))/eco_reroute.log | tail -n 20; exit 1)
-
+# ECO on the routed database: its parasitics in a session of their own; at
+# the top, slew repair and the nets shorted at partition edges routed again in
+# one router session, and their parasitics extracted once more; then the
+# choice of Vt swaps on failing setup paths (and the moves that a level asks
+# for, routed again there), then swaps alone made on the routed database
 $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 	$(call stage_start,$*,eco)
-	$(if $(filter ha_top,$*),$(call edge_reroute,$*))
+	rm -f $(FLOW_BUILD)/$*/5_3_rerouted.odb
 	$(call openroad_stage,$*,eco,ECO_STEP=extract,_extract)
+	$(if $(filter ha_top,$*),$(call openroad_stage,$*,eco,ECO_STEP=reroute,_reroute))
+	$(if $(filter ha_top,$*),$(call openroad_stage,$*,eco,ECO_STEP=extract,_extract_rerouted))
 	$(call openroad_stage,$*,eco,ECO_STEP=repair,_repair)
 	$(call openroad_stage,$*,eco,ECO_STEP=apply,_apply)
 	$(call stage_done,$*,eco)
