@@ -17,7 +17,10 @@ such reading of the changes for run R7: the partition clock pins aimed at
 the mean arrival of the partitions' registers, the extra hold uncertainty at
 the top's registers that capture an input port, and the M7 and V6
 obstructions at the partition edges. Their status was then taken from run
-R7, and an entry marked open is not fixed yet.
+R7, and an entry marked open is not fixed yet. Finding DR-40 came from one
+such reading of the grid stage's removal of M8 to M9 vias that stick out of
+their straps, and was fixed in the plan before the top's grid was built
+again.
 
 The last column names the bench test or flow run that covers the finding.
 An entry marked planned has no test or run in the project yet. The benches
@@ -229,3 +232,8 @@ named by its plusargs.
      - minor
      - The plan should state the strips, their widths and their track count under Layers.
      - None needed beyond DR-37 and DR-38. Open until the plan states the strips.
+   * - DR-40
+     - A fixed stop at 40 removed vias is not derived from the grid. A line of M8 strap ends that meets an M9 strap's edge gives one sliver via per strap of that rail: about 13 along a slice's 74 um edge and 28 to 30 along ``u_order``'s 160 um edge. A partition resized from measured cells can put a second line on an M9 edge (about 54 vias), and the stage stops although its check is right, while a misread along one line removes up to about 30 legal vias and passes. R7's figure was also given in cuts (137) and the stop in vias.
+     - moderate
+     - The stage removes a via only where its M8 strap keeps another via to M9 whose cuts both straps contain, stops on any other, and lists every via that it removes (plan, Power grid and IR drop). The count is gone.
+     - The top's grid stage, which lists the vias removed, and the DRC and IR checks of the top's ``signoff run``. The rule was seen to remove a via copied 0.2 um along a slice M5 strap and to stop on a via whose strap below had no other via up. Open until the top's grid is built again.

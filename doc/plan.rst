@@ -545,6 +545,17 @@ No M7 shape of the grid stands on a blocked track. The grid stage checks
 that and that every M6 pin strap of every partition has an M8 strap of its
 rail above it, and stops otherwise.
 
+The partition grids end at the partitions' edges, and a core M8 strap in a
+band stops 1 um short of the next partition, where a core M9 strap may
+overlap it by a few nanometres only. The grid generator still puts an M8 to
+M9 via array into such a sliver, with cuts that stick out of the M9 strap
+(run R7: 137 cuts west of ``u_slice2``, each a DRC fault). The grid stage
+removes every M8 to M9 via with a cut that one strap of its net on M8 and
+one on M9 do not both contain. Such a via carries no current worth keeping:
+the same M8 strap meets the next M9 strap of its rail 5.6 um away. The
+stage stops instead of removing a via whose M8 strap would be left with no
+other via to M9, and it lists every via that it removes.
+
 For IR analysis the SRAMs are taken at 1.5 mW per ``fakeram_256x64``,
 1.2 mW per ``fakeregfile_128x64`` and 0.6 mW per ``fakeregfile_32x46``, and
 the logic at the activity of the sustained workload run. The static IR limit

@@ -80,7 +80,8 @@ puts "M7 tracks obstructed at the partitions' east and west edges: $edge_tracks"
 # via array into a 29 nm sliver of overlap with an M9 strap beside the
 # partition's edge (run R7: 137 V8 cuts at x = 285.97 um west of u_slice2,
 # each 11 nm outside the M9 strap). Such a via carries no current worth
-# keeping: the same M8 strap meets an M9 strap of its net 5.6 um away.
+# keeping, as long as its lower strap keeps another via whose cuts both
+# straps contain; the proc stops before removing one that would not.
 #
 # Returns the vias on the given cut layers that have a cut not contained in
 # one strap of its net on the layer below and one on the layer above; with
@@ -99,7 +100,10 @@ proc stray_grid_vias {block cut_layers remove} {
         }
       }
     }
+
+    # each via's cuts, and whether both straps contain every one
     set stray {}
+    set held {}
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
         if {![$shape isVia]} {
@@ -111,6 +115,7 @@ proc stray_grid_vias {block cut_layers remove} {
         }
         lassign [$shape getViaXY] via_x via_y
         set outside 0
+        set cuts {}
         foreach box [$via getBoxes] {
           set layer [$box getTechLayer]
           if {$layer eq "NULL" || [$layer getType] ne "CUT" || [$layer getName] ni $cut_layers} {
@@ -118,47 +123,80 @@ proc stray_grid_vias {block cut_layers remove} {
           }
           set cut [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
             [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+          lappend cuts [list [[$layer getLowerLayer] getName] $cut]
           foreach metal [list [$layer getLowerLayer] [$layer getUpperLayer]] {
-            set inside 0
-            if {[dict exists $straps [$metal getName]]} {
-              foreach strap [dict get $straps [$metal getName]] {
-                if {[lindex $strap 0] <= [lindex $cut 0] && [lindex $strap 1] <= [lindex $cut 1]
-                    && [lindex $strap 2] >= [lindex $cut 2] && [lindex $strap 3] >= [lindex $cut 3]} {
-                  set inside 1
-                  break
-                }
-              }
-            }
-            if {!$inside} {
+            if {[containing_strap $straps [$metal getName] $cut] eq ""} {
               set outside 1
             }
           }
         }
+        if {![llength $cuts]} {
+          continue
+        }
         if {$outside} {
-          lappend stray $shape
-          lappend found [format "%s via at %.3f %.3f" $net_name \
-            [expr {$via_x / double($dbu)}] [expr {$via_y / double($dbu)}]]
+          lappend stray [list $shape $via_x $via_y $cuts]
+        } else {
+          lappend held $cuts
         }
       }
     }
+
+    # the lower strap of a stray via must keep a via that stays
+    foreach item $stray {
+      lassign $item shape via_x via_y cuts
+      set location [format "%s via at %.3f %.3f" $net_name [expr {$via_x / double($dbu)}] [expr {$via_y / double($dbu)}]]
+      set lower [lindex $cuts 0 0]
+      set kept 0
+      foreach strap [dict get $straps $lower] {
+        if {![box_overlaps $strap [lindex $cuts 0 1]]} {
+          continue
+        }
+        foreach other $held {
+          foreach cut $other {
+            if {[lindex $cut 0] eq $lower && [box_contains $strap [lindex $cut 1]]} {
+              set kept 1
+            }
+          }
+        }
+      }
+      if {!$kept} {
+        error "$location sticks out of its straps, and no $lower strap under it keeps another via up"
+      }
+      lappend found $location
+    }
     if {$remove} {
-      foreach shape $stray {
-        odb::dbSBox_destroy $shape
+      foreach item $stray {
+        odb::dbSBox_destroy [lindex $item 0]
       }
     }
   }
   return $found
 }
 
-# They are removed where the grid is built; at the global route, where this
-# file runs again, none is left to remove. Run R7's grid had 137 such cuts
-# at one partition edge; more than 40 arrays would mean that the check
-# misreads the grid, and the stage stops before any is removed.
-set stray [stray_grid_vias $block {V8} 0]
-if {[llength $stray] > 40} {
-  error "[llength $stray] M8 to M9 grid vias stick out of their straps: more than the grid can have"
+proc box_contains {outer inner} {
+  expr {[lindex $outer 0] <= [lindex $inner 0] && [lindex $outer 1] <= [lindex $inner 1]
+    && [lindex $outer 2] >= [lindex $inner 2] && [lindex $outer 3] >= [lindex $inner 3]}
 }
-stray_grid_vias $block {V8} 1
+
+proc box_overlaps {first second} {
+  expr {[lindex $first 0] < [lindex $second 2] && [lindex $second 0] < [lindex $first 2]
+    && [lindex $first 1] < [lindex $second 3] && [lindex $second 1] < [lindex $first 3]}
+}
+
+proc containing_strap {straps layer cut} {
+  if {[dict exists $straps $layer]} {
+    foreach strap [dict get $straps $layer] {
+      if {[box_contains $strap $cut]} {
+        return $strap
+      }
+    }
+  }
+  return ""
+}
+
+# They are removed where the grid is built; at the global route, where this
+# file runs again, none is left to remove.
+set stray [stray_grid_vias $block {V8} 1]
 foreach via $stray {
   puts "stray grid via removed: $via"
 }
