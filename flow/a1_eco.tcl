@@ -62,6 +62,8 @@ if {$step eq "edit"} {
   read_db $a0/6_final.odb
   set block [ord::get_db_block]
   set changed {}
+  set lost {}
+  set gained {}
   set channel [open $build/patch_edits.txt]
   set edits [split [string trim [read $channel]] \n]
   close $channel
@@ -87,23 +89,41 @@ if {$step eq "edit"} {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
       dict set changed [[$iterm getNet] getName] 1
+      dict set lost [[$iterm getNet] getName] 1
       $iterm disconnect
     }
     $iterm connect $net
     dict set changed [$net getName] 1
+    dict lappend gained [$net getName] [list $name $pin]
     $inst setDoNotTouch $kept
   }
 
-  set channel [open $build/a1_changed_nets.txt w]
+  # With branches, a routed A0 net that only gains pins keeps its wiring and
+  # only a branch to the new pins is routed, since the A0 route of a net among
+  # held neighbors is hard to find again. A net that loses a pin, and every
+  # new net, is routed again whole.
+  set branches [expr {[info exists env(A1_BRANCHES)] && $env(A1_BRANCHES)}]
+  set whole [open $build/a1_changed_nets.txt w]
+  set tapped [open $build/a1_tapped_nets.txt w]
+  set kept_nets 0
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
+    if {$branches && [$net getWire] ne "NULL" && ![dict exists $lost $name]} {
+      foreach item [dict get $gained $name] {
+        puts $tapped "$name [join $item]"
+      }
+      incr kept_nets
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts $channel $name
+    puts $whole $name
   }
-  close $channel
-  puts "A1 ECO: [llength $edits] edits, [dict size $changed] nets to route"
+  close $whole
+  close $tapped
+  puts "A1 ECO: [llength $edits] edits, [dict size $changed] nets changed,\
+    [expr {[dict size $changed] - $kept_nets}] to route whole, $kept_nets to keep with a branch to their new pins"
   write_db $build/6_1_edit.odb
   write_def $build/6_1_edit.def
 }
@@ -167,12 +187,113 @@ if {$step eq "route"} {
   set channel [open $build/a1_changed_nets.txt]
   set changed [split [string trim [read $channel]] \n]
   close $channel
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+
+  # Branches of the kept nets. The new pins of a kept net move to a branch
+  # net in this session, whose block pin is drawn over one straight wire of
+  # the kept net, and the router reaches that pin like any other. The rest of
+  # the kept net is held, and the splice adds the branch to its wiring.
+  set tapped {}
+  set channel [open $build/a1_tapped_nets.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line ne ""} {
+      lassign [split $line] name inst_name pin
+      dict lappend tapped $name [list $inst_name $pin]
+    }
+  }
+  close $channel
+
+  # A tap on M2 or M3 lies among the cells' pin access, so a tap higher up is
+  # preferred unless it is that much farther away.
+  set tap_penalty [dict create 2 [expr {6 * $dbu}] 3 [expr {3 * $dbu}]]
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+  set taps {}
+  set window {}
+  set channel [open $build/a1_branch_nets.txt w]
+  foreach name [dict keys $tapped] {
+    set net [$block findNet $name]
+    set x 0
+    set y 0
+    foreach item [dict get $tapped $name] {
+      set box [[find_object Inst [lindex $item 0]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$x / [llength [dict get $tapped $name]]}]
+    set y [expr {$y / [llength [dict get $tapped $name]]}]
+
+    set best {}
+    foreach least {0.3 0.15} {
+      foreach item [wire_shapes [$net getWire]] {
+        if {[llength $item] != 5} {
+          continue
+        }
+        lassign $item layer x1 y1 x2 y2
+        set level [$layer getRoutingLevel]
+        if {$level < 2 || $level >= $top_level} {
+          continue
+        }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set length [expr {$x2 - $x1}]
+          set across [expr {$y2 - $y1}]
+        } else {
+          set length [expr {$y2 - $y1}]
+          set across [expr {$x2 - $x1}]
+        }
+        if {$across != [$layer getWidth] || $length < $least * $dbu} {
+          continue
+        }
+        set cost [expr {abs(($x1 + $x2) / 2.0 - $x) + abs(($y1 + $y2) / 2.0 - $y)}]
+        if {[dict exists $tap_penalty $level]} {
+          set cost [expr {$cost + [dict get $tap_penalty $level]}]
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $item]
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "A1 ECO: kept net $name has no straight wire on M2 to M[expr {$top_level - 1}] to tap"
+    }
+    set tap [lindex $best 1]
+    lassign $tap layer x1 y1 x2 y2
+
+    set branch_name "a1_branch_[dict size $taps]"
+    set branch [odb::dbNet_create $block $branch_name]
+    foreach item [dict get $tapped $name] {
+      lassign $item inst_name pin
+      set inst [find_object Inst $inst_name]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      $iterm connect $branch
+      $inst setDoNotTouch $kept
+    }
+    set bterm [odb::dbBTerm_create $branch $branch_name]
+    $bterm setSigType SIGNAL
+    $bterm setIoType INPUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    dict set taps $name $tap
+    lappend changed $branch_name
+    lappend window [list $x1 $y1 $x2 $y2]
+    puts $channel "$branch_name $name"
+    puts [format "A1 ECO: %s taps %s on %s at %.3f %.3f %.3f %.3f um for %d pins" $branch_name $name \
+      [$layer getName] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
+      [expr {$y2 / double($dbu)}] [llength [dict get $tapped $name]]]
+  }
+  close $channel
 
   # The window that the changed nets' pins span, with a margin. Held nets
   # outside it lose their wiring in this session only, since the router
   # reads every held shape again on each pass.
-  set margin [expr {8 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  set window {}
+  set margin [expr {8 * $dbu}]
   foreach name $changed {
     foreach iterm [[$block findNet $name] getITerms] {
       set box [[$iterm getInst] getBBox]
@@ -186,7 +307,6 @@ if {$step eq "route"} {
   set y_high [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $window {lindex $box 3}]] + $margin)}]
 
   set patches [wire_patches $build/6_1_edit.def]
-  set tech [ord::get_db_tech]
   set held 0
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -194,6 +314,9 @@ if {$step eq "route"} {
       continue
     }
     set shapes [wire_shapes $wire]
+    if {[dict exists $taps [$net getName]]} {
+      set shapes [lsearch -all -inline -exact -not $shapes [dict get $taps [$net getName]]]
+    }
     if {[dict exists $patches [$net getName]]} {
       foreach patch [dict get $patches [$net getName]] {
         lassign $patch layer x1 y1 x2 y2
@@ -229,9 +352,9 @@ if {$step eq "route"} {
     odb::dbWire_destroy $wire
     $net setSpecial
   }
-  puts [format "A1 ECO: window %.1f %.1f %.1f %.1f um, %d nets held in it as special wiring, %d to route, at %s" \
-    [expr {$x_low / 1000.0}] [expr {$y_low / 1000.0}] [expr {$x_high / 1000.0}] [expr {$y_high / 1000.0}] \
-    $held [llength $changed] [clock format [clock seconds] -format %T]]
+  puts [format "A1 ECO: window %.1f %.1f %.1f %.1f um, %d nets held in it as special wiring, %d to route (%d of them branches), at %s" \
+    [expr {$x_low / double($dbu)}] [expr {$y_low / double($dbu)}] [expr {$x_high / double($dbu)}] [expr {$y_high / double($dbu)}] \
+    $held [llength $changed] [dict size $taps] [clock format [clock seconds] -format %T]]
 
   # Each router pass over the held wiring takes one to three minutes on the
   # slice, so the passes are bounded; what the last pass leaves stands in the

@@ -81,6 +81,11 @@ A1_ATTEMPTS ?= 3
 # of the CSR block, so the top's spares are sought up to 100 um away. The CSR
 # block runs at half the core clock.
 a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100)
+
+# On the top, a routed net that the patch only loads keeps its A0 wiring and
+# gains a branch to its new pins. Its decoder nets in the CSR block, routed
+# again whole among held neighbors, kept 26 markers through 20 passes on R6.
+A1_BRANCH_LEVELS ?= ha_top
 $(A1_BUILD)/%/6_2_route.def: $(A1_BUILD)/%/a0_netlist.v $(A1_BUILD)/%/1_synth.v scripts/a1_patch.py flow/a1_eco.tcl $(A1_COMMON)
 	rm -f $(A1_BUILD)/$*/avoid_spares.txt
 	for attempt in $$(seq $(A1_ATTEMPTS)); do \
@@ -92,7 +97,7 @@ $(A1_BUILD)/%/6_2_route.def: $(A1_BUILD)/%/a0_netlist.v $(A1_BUILD)/%/1_synth.v 
 			$$(sed 's/^/--avoid /' $(A1_BUILD)/$*/avoid_spares.txt) \
 			--out $(A1_BUILD)/$* > $(A1_BUILD)/$*/patch.log 2>&1 || { tail -n 20 $(A1_BUILD)/$*/patch.log; exit 1; }; \
 		tail -n 1 $(A1_BUILD)/$*/patch.log; \
-		$(call a1_stage,$*,edit) || exit 1; \
+		$(call a1_run,$*,a1_eco,a1_eco_edit,ECO_STEP=edit A1_BRANCHES=$(if $(filter $*,$(A1_BRANCH_LEVELS)),1,0)) || exit 1; \
 		if $(call a1_stage,$*,route); then exit 0; fi; \
 		grep "A1 ECO" $(A1_BUILD)/$*/a1_eco_route.log | tail -n 1; \
 	done; exit 1
@@ -100,7 +105,8 @@ $(A1_BUILD)/%/6_2_route.def: $(A1_BUILD)/%/a0_netlist.v $(A1_BUILD)/%/1_synth.v 
 # the changed nets' routes spliced into the patched DEF, and the A1 database read from it
 $(A1_BUILD)/%/6_final.odb: $(A1_BUILD)/%/6_2_route.def scripts/def_splice.py
 	python3 scripts/def_splice.py --base $(A1_BUILD)/$*/6_1_edit.def --routed $(A1_BUILD)/$*/6_2_route.def \
-		--nets $(A1_BUILD)/$*/a1_changed_nets.txt --out $(A1_BUILD)/$*/6_final.def
+		--nets $(A1_BUILD)/$*/a1_changed_nets.txt --branches $(A1_BUILD)/$*/a1_branch_nets.txt \
+		--out $(A1_BUILD)/$*/6_final.def
 	$(call a1_stage,$*,final)
 
 $(A1_BUILD)/%/6_final.gds: $(A1_BUILD)/%/6_final.odb scripts/stream_gds.py

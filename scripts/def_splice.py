@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--base", required=True, help="DEF with every net but the listed ones routed")
     parser.add_argument("--routed", required=True, help="DEF in which the listed nets are routed")
     parser.add_argument("--nets", required=True, help="one net a line")
+    parser.add_argument("--branches", help="branch net and the kept net that it joins, a pair a line")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -47,6 +48,28 @@ def main():
         entry = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", entry)
         replacements.append((base_entries[key], entry))
 
+    # A branch's wiring is added to its kept net's, whose own wiring stays.
+    pairs = []
+    if arguments.branches:
+        pairs = [line.split() for line in Path(arguments.branches).read_text().splitlines() if line.strip()]
+    for branch, name in pairs:
+        escaped = re.sub(r"([\[\]])", r"\\\1", name)
+        key = escaped if escaped in base_entries else name
+        if key not in base_entries or branch not in routed_entries:
+            print(f"DEF SPLICE FAIL branch {branch} or its net {name} is missing from a DEF")
+            sys.exit(1)
+        entry = base[base_entries[key][0]:base_entries[key][1]]
+        wiring = routed[routed_entries[branch][0]:routed_entries[branch][1]]
+        found = re.search(r"\+ ROUTED\s(.*?)\s*;\s*$", wiring, flags=re.S)
+        if "+ ROUTED" not in entry or re.search(r"\+ (?!ROUTED)[A-Z]", entry.split("+ ROUTED", 1)[1]) or not found:
+            print(f"DEF SPLICE FAIL net {name} or its branch {branch} has no route to join")
+            sys.exit(1)
+        if re.search(r"\+ [A-Z]", found.group(1)):
+            print(f"DEF SPLICE FAIL branch {branch} carries more than its route")
+            sys.exit(1)
+        joined = re.sub(r"\s*;\s*$", "", entry) + "\n      NEW " + found.group(1) + " ;"
+        replacements.append((base_entries[key], joined))
+
     pieces = []
     position = 0
     for (start, end), entry in sorted(replacements):
@@ -55,7 +78,7 @@ def main():
         position = end
     pieces.append(base[position:])
     Path(arguments.out).write_text("".join(pieces))
-    print(f"DEF SPLICE PASS {len(replacements)} nets")
+    print(f"DEF SPLICE PASS {len(replacements) - len(pairs)} nets routed again, {len(pairs)} branches")
 
 
 if __name__ == "__main__":
