@@ -220,7 +220,7 @@ named by its plusargs.
    * - DR-37
      - The strip moves the short one track inward. In run R7 ``net1532`` came down from the first free M7 track beyond the strip at ``u_slice1``'s east edge (x = 154.512 um) and ran on M6 through ``u_slice1``'s obstruction, with an M6 short and a V6 cut short that the router kept from its 27th pass to the end. A net on M7 over a partition has no other horizontal layer, and the global routing cell that straddles the edge offers it the M6 of its outer part. The same holds at a north or south edge that such a cell straddles.
      - serious
-     - None in the plan. The ECO stage now routes such nets again with the ring's M7 obstructions in place (commit ``4cdb384``), which has made no database yet. A lasting fix keeps the global router from offering M6 over a partition, by aligning its cells to the partition edges or obstructing M6 in the edge cells.
+     - None in the plan. The ECO stage now routes such nets again with the ring's M7 obstructions in place, in one router session with the slew repair (commit ``01e8415``), which has made no database yet. A lasting fix keeps the global router from offering M6 over a partition, by aligning its cells to the partition edges or obstructing M6 in the edge cells.
      - The routing check of the top's ``signoff run``. Open. Run R7 failed it with two markers on ``net1532``.
    * - DR-38
      - The obstruction takes M7 and V6 where the channel traffic turns at the partition edges. Run R7's global route ended with 19 cells of overflow (none in R6) at ``u_slice0``'s east edge and at the north end of the channel beside it, with setup at -2.0 ps at SS.
@@ -236,4 +236,4 @@ named by its plusargs.
      - A fixed stop at 40 removed vias is not derived from the grid. A line of M8 strap ends that meets an M9 strap's edge gives one sliver via per strap of that rail: about 13 along a slice's 74 um edge and 28 to 30 along ``u_order``'s 160 um edge. A partition resized from measured cells can put a second line on an M9 edge (about 54 vias), and the stage stops although its check is right, while a misread along one line removes up to about 30 legal vias and passes. R7's figure was also given in cuts (137) and the stop in vias.
      - moderate
      - The stage removes a via only where its M8 strap keeps another via to M9 whose cuts both straps contain, stops on any other, and lists every via that it removes (plan, Power grid and IR drop). The count is gone.
-     - The top's grid stage, which lists the vias removed, and the DRC and IR checks of the top's ``signoff run``. The rule was seen to remove a via copied 0.2 um along a slice M5 strap and to stop on a via whose strap below had no other via up. Open until the top's grid is built again.
+     - The top's grid stage, which lists the vias removed, and the DRC and IR checks of the top's ``signoff run``. The rule was seen to remove a via copied 0.2 um along a slice M5 strap and to stop on a via whose strap below had no other via up. The top's grid of run R8 lost 28 VDD vias on one M9 strap west of the ``u_slice2`` column, with no stop. Open until the top's ``signoff run`` judges that grid.

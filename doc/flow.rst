@@ -172,15 +172,20 @@ thread. The jobs fall into three phases.
 #. The top's sign-off run beside its own scripts, then flat timing and the
    IR drop added across levels, which read every level's sign-off report.
 
+The A1 jobs run among these at ``A1_CORES`` 3: the A1 synthesis of the
+slice and the top at the start, the slice's ECO and its sign-off run,
+XOR and scan shift once the A0 slice is final, and the top's once the A0
+top is.
+
 No two jobs write one file: each stage writes its own level's folder,
 ``build/views/`` holds one set of files per level, and each sign-off run and
 own check has its own folder.
 
-The stage times below were read from the stage logs of the R4 and R5 builds
-(six threads a stage), from the log's creation to its last write. Where the
-latest log belongs to a run that was stopped, the time comes from the run
-record named. The slice's ECO predates the apply session, and the top's
-views have not been built.
+The stage times below come from the stage records of run R8, which built
+every level from an empty build folder at six threads a stage and twelve for
+the top's detailed route. The top's stages from its detailed route on did
+not run in R8, and their times come from the logs of runs R4, R5 and R7, as
+the note says.
 
 .. list-table::
    :header-rows: 1
@@ -192,87 +197,88 @@ views have not been built.
      - ``ha_top`` (s)
      - note
    * - ``synth``
-     - 118
-     - 87
-     - 54
+     - 126
+     - 117
+     - 58
      - one thread
    * - ``floorplan``
-     - 25
-     - 30
-     - 30
+     - 29
+     - 29
+     - 23
      -
    * - ``scan_swap``
+     - 27
      - 28
-     - 28
-     - 28
+     - 18
      -
    * - ``pdn``
-     - 29
+     - 28
      - 26
-     - 29
+     - 107
      -
    * - ``global_place``
-     - 51
-     - 60
-     - 80
+     - 49
+     - 52
+     - 46
      -
    * - ``detail_place``
-     - 99
-     - 166
-     - 457
+     - 105
+     - 136
+     - 446
      -
    * - ``cts``
-     - 140
-     - 291
-     - 1,212
+     - 149
+     - 238
+     - 1,358
      -
    * - ``route_global``
-     - 415
-     - 768
-     - 1,058
+     - 360
+     - 717
+     - 1,492
      -
    * - ``route_detail``
-     - 4,380
-     - 6,900
-     - 7,540
-     - partitions from runs R3 and R2
+     - 3,399
+     - 4,609
+     - 6,720
+     - top from R7 (1 h 52 min)
    * - ``eco``
-     - 143
-     - 3,047
+     - 147
+     - 2,589
      - 161
-     - ``ha_order`` moves and routes again
+     - ``ha_order`` moves and routes again; top from R5, before its reroute session
    * - ``finish``
-     - 97
-     - 128
+     - 108
+     - 101
      - 112
-     -
+     - top from R5
    * - ``gds``
-     - 9
-     - 12
+     - 8
+     - 11
      - 77
-     - top streamed again for this table
+     - top from R5
    * - ``views``
-     - 143
-     - 202
+     - 135
+     - 150
      -
      - three corners
    * - flow in all
-     - 5,677
-     - 11,745
-     - 10,784
+     - 4,670
+     - 8,803
+     - 10,560
      - top from its floorplan
    * - ``signoff``
-     - 1,510
-     - 1,985
-     - 6,000
-     - last check's time in the log
+     - 1,317
+     - 1,638
+     - 6,720
+     - top from R7 (1 h 52 min)
 
-The path runs through ``ha_order``'s flow (3.3 hours), the top's flow
-from its floorplan (3.0 hours), the top's sign-off run (1.7 hours) and flat
-timing (17 minutes, four sessions of four threads), about 8.2 hours in all.
-The slice's flow and both partitions' sign-off runs lie off the path, with
-at least 1.7 hours to spare. The detailed routing of ``ha_order`` and of
-the top and ``ha_order``'s ECO make up 4.9 of the 8.2 hours. Detailed
-routing peaked at 10.6 GB for the slice and 18.2 GB for the top, and
-``ha_order``'s router was stopped at 13 GB in run R3, so the first phase
-needs about 24 GB with both partitions' routers running.
+The path runs through ``ha_order``'s flow (2.4 hours), the top's flow
+from its floorplan (2.9 hours, more once its ECO routes again), the top's
+sign-off run (1.9 hours) and flat timing (17 minutes, four sessions of
+four threads), about 7.5 hours in all, more than one working stretch.
+A stopped ``make`` resumes at the stage that was running. The slice's flow
+and both partitions' sign-off runs lie off the path. The detailed routing
+of ``ha_order`` and of the top and ``ha_order``'s ECO make up 3.9 of the
+7.5 hours. Detailed routing peaked at 10.6 GB for the slice and 18.2 GB
+for the top, and ``ha_order``'s router was stopped at 13 GB in run R3, so
+the first phase needs about 24 GB with both partitions' routers running.

@@ -26,3 +26,7 @@ r6,34f90f7,ha_order,signoff run at this commit's benches,6.2,0,4.9,0,0,6274.0,51
 a1,458c9c5,ha_slice,A1 ECO with the held wires as COREWIRE and signoff run,4.8,0,11.9,0,0,4264.6,52.3,a1-slice-eco.rst
 a1,6e6ea4d,ha_top,A1 ECO on a copy of R6: patch and edit; route stopped with 26 markers,,,,,26,,,a1-top-eco.rst
 r7,41f2fcb,ha_top,make from the fixed grid; signoff run: routing 2 markers and parasitics and slew fail,0.1,0,8.3,19,2,,73.2,r7-top-rebuild.rst
+r8,203f10e,ha_slice,make from an empty build folder; signoff run,24.3,0,11.9,0,0,4264.6,52.3,r8-rebuild.rst
+r8,9e3fb5a,ha_order,make from an empty build folder; signoff run,6.2,0,4.9,0,0,6274.0,51.6,r8-rebuild.rst
+r8,203f10e,ha_slice,A1 ECO on the R8 slice (17 spare gates and 3 spare flops) and signoff run,4.8,0,11.9,0,0,4264.6,52.3,r8-rebuild.rst
+r8,203f10e,ha_top,global route,-2.0,-7.6,24.7,19,,,,r8-rebuild.rst

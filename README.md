@@ -11,23 +11,26 @@ hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 ![the top, routed](runs/r7/ha_top_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `bddf73f`.
-Every level was built from the frozen RTL on this machine. The slice's and
-`ha_order`'s complete `signoff run` in both modes end **SIGNOFF PASS** on
-their databases of runs R4 and R5 (29 checks each, run R6). The top was
-built again by `make` in run R7 (`runs/r7-top-rebuild.rst`) from the grid
-fixed after R6, with each partition's clock pin aimed at its registers' mean
-arrival and 25 ps more hold at the registers that capture an input port.
-The top's complete `signoff run` on R7, at commit `41f2fcb`, passes setup
-and hold in both modes at every corner, the clock checks, equivalence, the
-RTL comparison and IR drop (VDD 2.13%, VSS 2.33% against 2.4%), and fails
-on four items: two router markers on one net at `u_slice1`'s east edge, one
-net left open by a Vt swap that changed a cell's size, two pins over the
-slew limit, and 137 DRC markers of V8 vias not enclosed by M8 1 um west of
-`u_slice2`, where the partition grids now end. LVS passes. Flat timing of
-the whole agent now meets hold in both modes and misses setup by 14.9 ps
-at SS. The ECO stage has since been changed for the first three faults
-(commits `4cdb384` and `22873a3`), but no final database has been made
-with it yet; the grid's V8 fault is not yet fixed.
+The machine that held the earlier builds was replaced, and run R8
+(`runs/r8-rebuild.rst`) builds every level again by one `make -k signoff`
+from an empty build folder. In R8 the slice's and `ha_order`'s complete
+`signoff run` in both modes end **SIGNOFF PASS** (29 checks each) with the
+figures of their earlier builds (runs R4 and R5), and the A1 slice, made by
+its ECO on the R8 slice, ends **SIGNOFF PASS** (30 checks) with its base
+layers equal to A0's. The top of R8 TOP_STATE. Its sign-off figures below
+are still those of run R7 (`runs/r7-top-rebuild.rst`), whose complete
+`signoff run` at commit `41f2fcb` passes setup and hold in both modes at
+every corner, the clock checks, equivalence, the RTL comparison and IR drop
+(VDD 2.13%, VSS 2.33% against 2.4%), and fails on four items: two router
+markers on one net at `u_slice1`'s east edge, one net left open by a Vt
+swap that changed a cell's size, two pins over the slew limit, and 137 DRC
+markers of V8 vias that stick out of an M9 strap 1 um west of `u_slice2`.
+LVS passes. Flat timing of R7 meets hold in both modes and misses setup by
+14.9 ps at SS. Since R7 the grid stage removes such vias (28 on the R8
+grid), and the ECO stage routes the nets shorted at partition edges and
+the nets of its slew repair in one router session before it chooses Vt
+swaps, which it makes without a router. No sign-off run has judged either
+change yet.
 
 ## Targets and measured results
 
@@ -35,7 +38,7 @@ The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at commit `34d4df9`, whose RTL is that of
 the freeze. The layout figures come from the runs named in the last column,
 each recorded under `runs/` (R4: `runs/r4-routed-agent.rst`, R5:
-`runs/r5-agent-signoff.rst`, whose `ha_order` figures come from the flow at commit `9534407` and the top's from commit `6006259`, `runs/r5-own-checks.rst` for the spares measured by `make own` on R5's databases, and R6: `runs/r6-top-rebuild.rst`, the top built from the flow of commits `6bec219` to `aa113d2` and the partitions signed off again at commit `34f90f7`, and R7: `runs/r7-top-rebuild.rst`, the top built by `make` with the flow of commits `d948f73` and `0717dc7`, its `signoff run` and the own checks at commit `41f2fcb`); "top" means the top's own `signoff run`, which
+`runs/r5-agent-signoff.rst`, whose `ha_order` figures come from the flow at commit `9534407` and the top's from commit `6006259`, `runs/r5-own-checks.rst` for the spares measured by `make own` on R5's databases, and R6: `runs/r6-top-rebuild.rst`, the top built from the flow of commits `6bec219` to `aa113d2` and the partitions signed off again at commit `34f90f7`, R7: `runs/r7-top-rebuild.rst`, the top built by `make` with the flow of commits `d948f73` and `0717dc7`, its `signoff run` and the own checks at commit `41f2fcb`, and R8: `runs/r8-rebuild.rst`, every level built again by `make` from an empty build folder, with the `signoff run` of `ha_slice` and `ha_slice_a1` at commit `203f10e` and of `ha_order` at commit `9e3fb5a`); "top" means the top's own `signoff run`, which
 times the partitions by their timing views, and "flat" the project's flat
 timing of the whole agent (`make flat-timing`).
 
@@ -46,15 +49,15 @@ timing of the whole agent (`make flat-timing`).
 | data lines per 1000 cycles | at least 500 | 500 | top bench, workload |
 | uncontested request to decision | at most 7 cycles | 6 | top bench, latency |
 | last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +6.2 ps; top +0.1 ps in its own run (R7); **flat -14.9 ps** on 43 endpoints (R7; -21.1 ps in R6), from the intake register through a repeated wire and a branch buffer into `u_slice2` | R4, R5, R7 |
-| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +8.3 ps at FF in its own run (R7); flat met in both modes at SS and FF, worst +4.9 ps inside `ha_order` (R7; -18.3 ps in R6) | R4, R5, R7 |
-| slew, capacitance, fanout | Liberty and SDC limits | both partitions clean; **top: 2 pins over the slew limit** (415 and 391 ps against 320 ps at SS), capacitance met (R7; 58 pins over in R5) | R4, R5, R7 |
-| clock slew at TT | at most 60 ps | both partitions and the top met (R7; the top's R5 had 107.8 ps) | R4, R5, R7 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS) in R7 (R6: 15.87% on VSS); added across levels not computed for R7, since `make ir-total` stops on the report's failing item for the stale pending row (R6: 16.37% on VSS) | R4, R5, R7 |
-| DRC and LVS | clean | both partitions clean; **top: 137 V8.AUX.1 markers** (V8 not inside M8 and M9, 1 um west of `u_slice2`) on 181 of 903 windows, LVS clean (R7); the router's own check on the top leaves 2 markers on `net1532` at `u_slice1`'s east edge (R7) | R4, R5, R7 |
-| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 4.0%, routed | R4, R5, R7 |
-| utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | R4 |
-| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.05% (R7, after 2,741 more hold buffers; 2.87% in R5), routed; every kind within 20 um of every cell (farthest 10.1, 9.7 and 15.6 um) | R4, R5, R7 (`make own`) |
+| setup at SS, both modes | no negative slack | slice +24.3 ps (R4 and R8); `ha_order` +6.2 ps (R5 and R8); top +0.1 ps in its own run (R7); **flat -14.9 ps** on 43 endpoints (R7; -21.1 ps in R6), from the intake register through a repeated wire and a branch buffer into `u_slice2` | R4, R5, R7, R8 |
+| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps (both R8 as before); top +8.3 ps at FF in its own run (R7); flat met in both modes at SS and FF, worst +4.9 ps inside `ha_order` (R7; -18.3 ps in R6) | R4, R5, R7 |
+| slew, capacitance, fanout | Liberty and SDC limits | both partitions clean; **top: 2 pins over the slew limit** (415 and 391 ps against 320 ps at SS), capacitance met (R7; 58 pins over in R5) | R4, R5, R7, R8 |
+| clock slew at TT | at most 60 ps | both partitions and the top met (R7; the top's R5 had 107.8 ps) | R4, R5, R7, R8 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS) in R7 (R6: 15.87% on VSS); added across levels not computed for R7, since `make ir-total` stops on the report's failing item for the stale pending row (R6: 16.37% on VSS) | R4, R5, R7, R8 |
+| DRC and LVS | clean | both partitions clean; **top: 137 V8.AUX.1 markers** (V8 not inside M8 and M9, 1 um west of `u_slice2`) on 181 of 903 windows, LVS clean (R7); the router's own check on the top leaves 2 markers on `net1532` at `u_slice1`'s east edge (R7) | R4, R5, R7, R8 |
+| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 4.0%, routed | R4, R5, R7, R8 |
+| utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | R4, R8 |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.05% (R7, after 2,741 more hold buffers; 2.87% in R5), routed; every kind within 20 um of every cell (farthest 10.1, 9.7 and 15.6 um) | R4, R5, R7, R8 (`make own`) |
 | coverage | at least 90% lines and branches | 100% at every level | bench run above |
 
 ## Cell counts and sizes
@@ -69,7 +72,7 @@ timing of the whole agent (`make flat-timing`).
 
 Closed:
 
-- specification, interface, integration notes and the design review table (`doc/`), with the later readings' cases DR-11 to DR-39 (DR-30 to DR-39 on the clock, hold and edge changes of run R7)
+- specification, interface, integration notes and the design review table (`doc/`), with the later readings' cases DR-11 to DR-40 (DR-30 to DR-39 on the clock, hold and edge changes of run R7, DR-40 on the grid's via removal of run R8)
 - protocol models of the messages and of the slice pipeline (`make model`)
 - Python reference model and the model check of every top bench run
 - full-size RTL of every level, frozen at commit `bddf73f`
@@ -94,18 +97,21 @@ Closed:
 - the partitions' complete `signoff run` at this commit's benches: **SIGNOFF PASS** for `ha_slice` (29 checks) and `ha_order` (29 checks), on the databases of R4 and R5 (run R6)
 - the top's grid of run R6: M8 straps directly above the partitions' M6 pins and joined to them through M7 on the free tracks, which took the VDD drop from 9.17% to 2.15%; equivalence and the RTL comparison of the R6 top pass, with every slice scan input on its RTL connection
 - the top's run R7 from the fixed grid (`runs/r7-top-rebuild.rst`): IR drop 2.13% on VDD and 2.33% on VSS, setup and hold of the top's own run met in both modes at every corner, clock slew and the clock checks met, equivalence and the RTL comparison pass; scan shift through all eight chains (4,663 cycles), spares (2.05%), SLVT share (4.0%) and the floorplan check with the reserved M7 tracks pass on its final database (`make own` targets); flat hold met in both modes at SS and FF
-- CI from a clean clone with an empty HOME at commit `4cdb384`: 15 of 15 steps in 1,252 s
+- CI from a clean clone with an empty HOME at commit `4cdb384`: 15 of 15 steps in 1,252 s, and at commit `9e3fb5a` in 602 s beside the R8 build
+- run R8 from an empty build folder (`runs/r8-rebuild.rst`): `ha_slice` and `ha_order` built again by `make -k signoff` with the figures of R4 and R5, each **SIGNOFF PASS** (29 checks), with their own checks (SLVT share, spares, floorplan and scan targets, scan shift) passing; the A1 slice made by its ECO on the R8 slice, **SIGNOFF PASS** (30 checks), its base-layer XOR and scan shift passing
+- `make signoff` runs the A1 targets among the jobs of its three-job sub-make; they were prerequisites of the serial outer target, so a fresh build ran every level's flow one stage at a time (run R8)
+- the top's grid without M8 to M9 vias that stick out of their straps: the grid stage removes each one whose M8 strap keeps another via to M9 and stops on any other (design review DR-40); 28 removed on the R8 grid, all on the M9 strap west of the `u_slice2` column
 - the A1 behaviour, reference model switch, RTL and bench patches (`eco/a1/`), and the A1 function checks of the slice and the top: bench, 100% coverage and mutants pass (`runs/a1-function.rst`)
 - the A1 spare-cell ECO stage, base-layer XOR (`make xor-a1-LEVEL`, with its bad-input case) and A1 scan shift; the A1 slice made by it on a copy of the R4 slice: **SIGNOFF PASS** for `ha_slice_a1` (30 checks, setup +4.8 ps at SS), XOR and scan shift pass (`runs/a1-slice-eco.rst`)
 - the hand-off of both steppings (`make handoff`): the flow's views with SPEF under each corner's name, an SDC per mode written out resolved and read back on the hand-off netlist, the top's abstract with the SoC ring's M7 tracks open, and each level's pin order in `doc/pins`, with bad-input cases; run on the R4 slice, the R5 `ha_order`, the R6 top and the trial A1 slice (`runs/h1-handoff-trial.rst`)
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
-- the top's complete `signoff run` on R7 fails on four items (and on `record`, whose figures differ from those recorded for R5, and on the stale IR pending row, now removed): `drc`, 137 V8 vias not inside M8 at x = 285.97 um, where the partition grids end beside a core M9 strap west of `u_slice2`; `routing`, two router markers on `net1532`, whose step from M7 down to M6 lies 0.5 um inside `u_slice1`'s east edge; `parasitics`, `net1662` left open by the ECO stage's Vt swap of `wire1670` from `BUFx4f` to `BUFx12f` on the routed database; `electrical`, slew of 415 and 391 ps against 320 ps at two branch buffer inputs fed over a 212 um detour. The ECO stage now routes nets shorted at a partition edge again, takes back any swap that changes a footprint and repairs slew on the extracted parasitics (commits `4cdb384` and `22873a3`), but has not yet made a final database
+- the top's complete `signoff run` on R7 fails on four items (and on `record`, whose figures differ from those recorded for R5, and on the stale IR pending row, now removed): `drc`, 137 V8 vias not inside M8 at x = 285.97 um, where the partition grids end beside a core M9 strap west of `u_slice2`; `routing`, two router markers on `net1532`, whose step from M7 down to M6 lies 0.5 um inside `u_slice1`'s east edge; `parasitics`, `net1662` left open by the ECO stage's Vt swap of `wire1670` from `BUFx4f` to `BUFx12f` on the routed database; `electrical`, slew of 415 and 391 ps against 320 ps at two branch buffer inputs fed over a 212 um detour. The grid of R8 no longer has such vias. The ECO stage now takes back any swap that changes a footprint, and routes the nets shorted at a partition edge and those of its slew repair in one router session before it chooses its swaps (commits `22873a3` and `01e8415`); it has not yet made a final database
+- the top of R8: TOP_OPEN
 - flat timing of R7: setup -14.9 ps at SS (func, 43 endpoints) on the repeated wires from the intake register into `u_slice2`, which the top's own timing through the slice's view reads 20 ps better; the top's ECO swaps now aim at 25 ps of setup
-- `ha_order`'s ECO stage must be made again before its later stages count as unchanged: a `make` started during R7's sign-off found the ECO script edited and redid it, and its repair session deleted `5_3_eco.odb` before it was stopped for memory (its final database, GDS and views are untouched)
-- the A1 top: on a copy of R6 the patch maps onto 58 spare gates and 8 spare flops (one moved onto a `clk_csr` spare leaf), but the route of its 117 changed nets left 26 markers in the CSR block after 20 passes, so no A1 top database exists (`runs/a1-top-eco.rst`); A1 on the final A0 databases, hand-off views of A1 and release 1.0 are not done
-- the closing `make signoff` from an empty build folder has not run
+- the A1 top: on a copy of R6 the patch maps onto 58 spare gates and 8 spare flops (one moved onto a `clk_csr` spare leaf), but the route of its 117 changed nets left 26 markers in the CSR block after 20 passes, so no A1 top database exists (`runs/a1-top-eco.rst`). The ECO now keeps the A0 wiring of a net that the patch only loads and routes a branch to its new pins (commit `9e3fb5a`), which has not run, since no routed A0 top exists on this machine. The A1 top's sign-off, hand-off views of A1 and release 1.0 are not done
+- the closing `make signoff` from an empty build folder has not run. R8 is such a run, but its rules for the top's ECO stage changed after it began (commit `01e8415`), so its top must go on under a later `make`, and it cannot serve as the closing run
 
 Mutants that survive the benches were each searched for an effect at the
 ports, and none was found. In `ha_slice`, the `head_taken` flags of the entry
@@ -149,8 +155,13 @@ Known weaknesses:
   change of either needs an empty build folder. Detailed routing has not
   been compared between two runs (run B1), so a redone detailed route may
   carry every stage after it along
+- the A1 ECO's targets (`mk/a1.mk`) decide by file dates, not content, so
+  a fresh checkout makes the A1 slice's ECO and its sign-off run again
 - the top's global route allows overflow in up to ten rounds and would hand
-  any that is left to the detailed router; run R4's ended with none
+  any that is left to the detailed router; run R4's ended with none, and
+  R7's and R8's with 19 cells, in R8 at the east edge of the western
+  slice column (x = 152.8 to 156.8 um, y = 101 to 175 um) and at
+  `u_slice2`'s west edge
 - OpenROAD left the detailed routing stage with status 1 after writing its
   database in run R4; the stage counts as done when the script's last line
   is in its log
