@@ -117,7 +117,7 @@ Stage times, in seconds, from the stage records:
    * - ``route_detail``
      - 3,399
      - 4,609
-     - TOP_DRT
+     - running
    * - ``eco``
      - 147
      - 2,589
