@@ -49,7 +49,7 @@ stage.route_detail.after = route_global
 
 stage.eco.output = $(FLOW_BUILD)/$(1)/5_3_eco.odb
 stage.eco.needs = $(FLOW_BUILD)/$(1)/5_2_route.odb $(call block_views,$(1))
-stage.eco.inputs = flow/eco.tcl flow/backend.tcl $(call openroad_inputs,$(1))
+stage.eco.inputs = flow/eco.tcl flow/backend.tcl $(if $(filter ha_top,$(1)),flow/ha_top/eco_reroute.tcl) $(call openroad_inputs,$(1))
 stage.eco.after = route_detail
 
 stage.finish.output = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.spef
@@ -95,6 +95,13 @@ $(FLOW_BUILD)/%/5_2_route.odb: $(FLOW_BUILD)/%/stamps/route_detail
 	|| grep -q "route stage: 5_2_route.odb written" $(call flow_dir,$*)/route_detail.log
 	$(call stage_done,$*,route_detail)
 
+# the top's reroute session runs through a script that retries its detailed
+# route where the router stops on a pin without an access point
+eco_reroute = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call flow_dir,$(1)) NUM_CORES=$(NUM_CORES) \
+	ECO_STEP=reroute openroad -exit -no_init -threads $(NUM_CORES) -log $(call flow_dir,$(1))/eco_reroute.log \
+	flow/ha_top/eco_reroute.tcl > $(call flow_dir,$(1))/eco_reroute.out 2>&1 \
+	|| (grep -v STA-1 $(call flow_dir,$(1))/eco_reroute.log | tail -n 20; exit 1)
+
 # ECO on the routed database: its parasitics in a session of their own; at
 # the top, slew repair and the nets shorted at partition edges routed again in
 # one router session, and their parasitics extracted once more; then the
@@ -104,7 +111,7 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 	$(call stage_start,$*,eco)
 	rm -f $(FLOW_BUILD)/$*/5_3_rerouted.odb
 	$(call openroad_stage,$*,eco,ECO_STEP=extract,_extract)
-	$(if $(filter ha_top,$*),$(call openroad_stage,$*,eco,ECO_STEP=reroute,_reroute))
+	$(if $(filter ha_top,$*),$(call eco_reroute,$*))
 	$(if $(filter ha_top,$*),$(call openroad_stage,$*,eco,ECO_STEP=extract,_extract_rerouted))
 	$(call openroad_stage,$*,eco,ECO_STEP=repair,_repair)
 	$(call openroad_stage,$*,eco,ECO_STEP=apply,_apply)
