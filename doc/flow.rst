@@ -183,9 +183,9 @@ own check has its own folder.
 
 The stage times below come from the stage records of run R8, which built
 every level from an empty build folder at six threads a stage and twelve for
-the top's detailed route. The top's stages from its detailed route on did
-not run in R8, and their times come from the logs of runs R4, R5 and R7, as
-the note says.
+the top's detailed route. The top's stages after its detailed route did
+not run in R8, and their times come from the logs of runs R5 and R7, as the
+note says.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +239,8 @@ the note says.
    * - ``route_detail``
      - 3,399
      - 4,609
-     - 6,720
-     - top from R7 (1 h 52 min)
+     - 5,052
+     - top at twelve threads
    * - ``eco``
      - 147
      - 2,589
@@ -264,7 +264,7 @@ the note says.
    * - flow in all
      - 4,670
      - 8,803
-     - 10,560
+     - 8,892
      - top from its floorplan
    * - ``signoff``
      - 1,317
@@ -273,12 +273,12 @@ the note says.
      - top from R7 (1 h 52 min)
 
 The path runs through ``ha_order``'s flow (2.4 hours), the top's flow
-from its floorplan (2.9 hours, more once its ECO routes again), the top's
+from its floorplan (2.5 hours, more once its ECO routes again), the top's
 sign-off run (1.9 hours) and flat timing (17 minutes, four sessions of
-four threads), about 7.5 hours in all, more than one working stretch.
+four threads), about 7.1 hours in all, more than one working stretch.
 A stopped ``make`` resumes at the stage that was running. The slice's flow
 and both partitions' sign-off runs lie off the path. The detailed routing
-of ``ha_order`` and of the top and ``ha_order``'s ECO make up 3.9 of the
-7.5 hours. Detailed routing peaked at 10.6 GB for the slice and 18.2 GB
+of ``ha_order`` and of the top and ``ha_order``'s ECO make up 3.4 of the
+7.1 hours. Detailed routing peaked at 10.6 GB for the slice and 18.2 GB
 for the top, and ``ha_order``'s router was stopped at 13 GB in run R3, so
 the first phase needs about 24 GB with both partitions' routers running.

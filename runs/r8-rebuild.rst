@@ -71,7 +71,8 @@ spares 2.41% and 2.28%, the floorplan and scan targets, and scan shift
 through four chains each (1,244 and 1,823 cycles). The A1 slice was made by
 its ECO on this slice with 17 spare gates and 3 spare flops, its base
 layers match A0's (``GDS XOR PASS``, 17 layers), and scan shift passes
-through its four chains.
+through its four chains. The partitions' layouts are drawn from their GDS
+in ``r8/ha_slice_routed.png`` and ``r8/ha_order_routed.png``.
 
 Stage times, in seconds, from the stage records:
 
@@ -117,7 +118,7 @@ Stage times, in seconds, from the stage records:
    * - ``route_detail``
      - 3,399
      - 4,609
-     - running
+     - 5,052
    * - ``eco``
      - 147
      - 2,589
@@ -164,3 +165,59 @@ cells at the east edge of the western slice column (x = 152.8 to 156.8 um,
 y = 101 to 175 um) and at ``u_slice2``'s west edge, where the channel
 traffic turns at the partition edges (design review DR-38), and the
 detailed router is left to clear it, as it did in R7.
+
+The ECO's reroute session
+-------------------------
+
+The top's ECO stage now repairs slew and routes the nets shorted at a
+partition edge in one router session (commit ``01e8415``). Before the top
+reached it, the session was tried on a copy of the R8 slice, with one
+marker made up at the payload SRAM's west edge on ``payload_read_data[0]``.
+It found the marker and the net, repair_design changed no cell, and the
+detailed route stopped eight minutes in::
+
+  [ERROR DRT-1231] Pin u_entries.u_age.g_row\[3\].g_column\[20\].g_stored.row_older$_SDFFE_PP0P_/SE does not have access point
+
+The pin belongs to a flop that the ECO did not touch, on a scan enable net
+(``net1056``). A router session on a routed database can stop this way on
+any net, so the top's reroute session now runs through
+``flow/ha_top/eco_reroute.tcl``, which catches DRT-1231, takes the wire of
+the pin's net away, routes that net globally again and starts the detailed
+route over, at most five times. On the slice the second attempt passed the
+point where the first had stopped, with 2,283 markers at 50% of its first
+pass as the scan enable net was routed again, and 10,409 after that pass. That
+is far more than the one net that it routed again, and it had not ended
+when this record was written, so the retry is seen to get past the stop but
+not yet to give a clean route.
+``flow/eco.tcl`` itself was left as the partitions' ECO stages of R8 read
+it, since any change to it would send both partitions through their ECO
+stage again.
+
+The top's detailed route
+------------------------
+
+The top's detailed route took 1 h 24 min at twelve threads (R7: 1 h 52
+min), from 11,706 markers after its first pass to 3 by its 27th, as in R7,
+and left the same three markers on ``net1532`` (``r8/ha_top_route.txt``)::
+
+  violation type: Short
+          srcs: inst:u_slice1 net:net1532
+          bbox = (154.4850, 22.7200) - (155.0280, 22.7520) on Layer M6
+
+The 28 vias that the grid lost changed none of them. They are left to the
+ECO stage's reroute session. Make then stopped at the top's ECO stage: it
+had read its rules before commit ``01e8415``, which folded the edge
+reroute script into the ECO script, and the stage's check found that
+script missing (``STAGE HASH FAIL ha_top eco: flow/ha_top/edge_reroute.tcl``).
+Nothing ran, and the own checks, flat timing and the IR drop added across
+levels failed for want of the top's final database, as they must. The ECO
+stage of the top was started again under the current rules by ``make
+eco-ha_top`` and had not ended when this record was written.
+
+What did not run
+----------------
+
+The top's ECO stage, finish, GDS and views, its ``signoff run``, its own
+checks, flat timing, the IR drop added across levels, the A1 top and the
+hand-off of either stepping. R8 is therefore not the closing run: its rules
+for the top's ECO stage changed after it began.

@@ -30,3 +30,4 @@ r8,203f10e,ha_slice,make from an empty build folder; signoff run,24.3,0,11.9,0,0
 r8,9e3fb5a,ha_order,make from an empty build folder; signoff run,6.2,0,4.9,0,0,6274.0,51.6,r8-rebuild.rst
 r8,203f10e,ha_slice,A1 ECO on the R8 slice (17 spare gates and 3 spare flops) and signoff run,4.8,0,11.9,0,0,4264.6,52.3,r8-rebuild.rst
 r8,203f10e,ha_top,global route,-2.0,-7.6,24.7,19,,,,r8-rebuild.rst
+r8,203f10e,ha_top,detailed route (12 threads),,,,19,3,,,r8-rebuild.rst
