@@ -187,7 +187,7 @@ route over, at most five times. On the slice the second attempt passed the
 point where the first had stopped, with 2,283 markers at 50% of its first
 pass as the scan enable net was routed again, and 10,409 after that pass. That
 is far more than the one net that it routed again. The try was stopped
-there, about an hour after it began, to leave the cores to the top, so the retry is
+there, 49 minutes after it began, to leave the cores to the top, so the retry is
 seen to get past the stop but not yet to give a clean route.
 ``flow/eco.tcl`` itself was left as the partitions' ECO stages of R8 read
 it, since any change to it would send both partitions through their ECO
