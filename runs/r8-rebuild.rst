@@ -185,10 +185,13 @@ any net, so the top's reroute session now runs through
 the pin's net away, routes that net globally again and starts the detailed
 route over, at most five times. On the slice the second attempt passed the
 point where the first had stopped, with 2,283 markers at 50% of its first
-pass as the scan enable net was routed again, and 10,409 after that pass. That
-is far more than the one net that it routed again. The try was stopped
-there, 49 minutes after it began, to leave the cores to the top, so the retry is
-seen to get past the stop but not yet to give a clean route.
+pass and 10,409 after it. The slice's own detailed route from nothing left
+10,395 after its first pass, so a second ``detailed_route`` in the same
+session appears to route every net again, not the one net that lost its
+wire. The try was stopped there, 49 minutes after it began, to leave the
+cores to the top. The retry gets past the stop, but at the cost of a whole
+route. A retry in a new session, from a database written after the net's
+wire is removed, should route that net alone, and has not been tried.
 ``flow/eco.tcl`` itself was left as the partitions' ECO stages of R8 read
 it, since any change to it would send both partitions through their ECO
 stage again.
