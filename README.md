@@ -111,7 +111,7 @@ Open (each miss of a run stands in `signoff/pending` with its figure):
 
 - the top's complete `signoff run` on R7 fails on four items (and on `record`, whose figures differ from those recorded for R5, and on the stale IR pending row, now removed): `drc`, 137 V8 vias not inside M8 at x = 285.97 um, where the partition grids end beside a core M9 strap west of `u_slice2`; `routing`, two router markers on `net1532`, whose step from M7 down to M6 lies 0.5 um inside `u_slice1`'s east edge; `parasitics`, `net1662` left open by the ECO stage's Vt swap of `wire1670` from `BUFx4f` to `BUFx12f` on the routed database; `electrical`, slew of 415 and 391 ps against 320 ps at two branch buffer inputs fed over a 212 um detour. The grid of R8 no longer has such vias. The ECO stage now takes back any swap that changes a footprint, and routes the nets shorted at a partition edge and those of its slew repair in one router session before it chooses its swaps (commits `22873a3` and `01e8415`); it has not yet made a final database
 - the top of R8: routed (`build/ha_top/5_2_route.odb`, 5,052 s at twelve threads), with three router markers on `net1532` at `u_slice1`'s east edge as in R7 and the global route's 19 cells of overflow; its ECO stage was started by `make eco-ha_top` and stopped with the session, and its finish, GDS, views, sign-off run, own checks, flat timing and the IR drop added across levels have not run. A later `make -k signoff` on the same build folder resumes at that ECO stage
-- the ECO's reroute session on a routed database: tried on the R8 slice with one made-up marker, its detailed route stopped on DRT-1231 at an untouched scan enable pin; the retry in `flow/ha_top/eco_reroute.tcl` got past that point, but the scan enable net routed again brought 10,409 markers after its first pass, about the 10,395 of the slice's first pass from nothing, so a second route in the same session appears to route every net again; a retry in a new session has not been tried, and the try was stopped there (`runs/r8-rebuild.rst`). Each detailed route on the routed top walks the whole die, so up to five retries may take hours
+- the ECO's reroute session on a routed database: tried on the R8 slice with one made-up marker, its detailed route stopped on DRT-1231 at an untouched scan enable pin; the retry in `flow/ha_top/eco_reroute.tcl` got past that point, but its first pass left 10,409 markers, about the 10,395 of the slice's first pass from nothing, so a second route in the same session appears to route every net again. The try was stopped there, and a retry in a new session has not been tried. On the top each such retry would cost a whole detailed route (5,052 s in R8)
 - flat timing of R7: setup -14.9 ps at SS (func, 43 endpoints) on the repeated wires from the intake register into `u_slice2`, which the top's own timing through the slice's view reads 20 ps better; the top's ECO swaps now aim at 25 ps of setup
 - the A1 top: on a copy of R6 the patch maps onto 58 spare gates and 8 spare flops (one moved onto a `clk_csr` spare leaf), but the route of its 117 changed nets left 26 markers in the CSR block after 20 passes, so no A1 top database exists (`runs/a1-top-eco.rst`). The ECO now keeps the A0 wiring of a net that the patch only loads and routes a branch to its new pins (commit `9e3fb5a`), which has not run, since no routed A0 top exists on this machine. The A1 top's sign-off, hand-off views of A1 and release 1.0 are not done
 - the closing `make signoff` from an empty build folder has not run. R8 is such a run, but its rules for the top's ECO stage changed after it began (commit `01e8415`), so its top must go on under a later `make`, and it cannot serve as the closing run
