@@ -215,7 +215,20 @@ script missing (``STAGE HASH FAIL ha_top eco: flow/ha_top/edge_reroute.tcl``).
 Nothing ran, and the own checks, flat timing and the IR drop added across
 levels failed for want of the top's final database, as they must. The ECO
 stage of the top was started again under the current rules by ``make
-eco-ha_top`` and had not ended when this record was written.
+eco-ha_top``. Its reroute session found the three markers on ``net1532``
+and no others, but repair_design added or resized no cell, although the
+extracted parasitics of the same database give the two branch buffer inputs
+of R7 the same slew at SS::
+
+  branch_1529/A                         320.00  415.15  -95.15 (VIOLATED)
+  branch_1551/A                         320.00  390.69  -70.69 (VIOLATED)
+
+Each is a two-pin net from a ``BUFx24`` over the routed detour, and neither
+cell nor net is held. repair_design likely judges a wire by its own
+estimate of the net's route, which leaves out the detour, so the slew of a
+routed detour needs a buffer placed on the routed wire itself, which the
+stage does not do yet. The session's detailed route had not ended when this
+record was written.
 
 What did not run
 ----------------

@@ -99,7 +99,7 @@ Closed:
 - the partitions' complete `signoff run` at this commit's benches: **SIGNOFF PASS** for `ha_slice` (29 checks) and `ha_order` (29 checks), on the databases of R4 and R5 (run R6)
 - the top's grid of run R6: M8 straps directly above the partitions' M6 pins and joined to them through M7 on the free tracks, which took the VDD drop from 9.17% to 2.15%; equivalence and the RTL comparison of the R6 top pass, with every slice scan input on its RTL connection
 - the top's run R7 from the fixed grid (`runs/r7-top-rebuild.rst`): IR drop 2.13% on VDD and 2.33% on VSS, setup and hold of the top's own run met in both modes at every corner, clock slew and the clock checks met, equivalence and the RTL comparison pass; scan shift through all eight chains (4,663 cycles), spares (2.05%), SLVT share (4.0%) and the floorplan check with the reserved M7 tracks pass on its final database (`make own` targets); flat hold met in both modes at SS and FF
-- CI from a clean clone with an empty HOME at commit `4cdb384`: 15 of 15 steps in 1,252 s, and at commit `9e3fb5a` in 602 s beside the R8 build
+- CI from a clean clone with an empty HOME at commit `4cdb384`: 15 of 15 steps in 1,252 s, and at commits `9e3fb5a` and `0244111` in 602 and 892 s beside the R8 build
 - run R8 from an empty build folder (`runs/r8-rebuild.rst`): `ha_slice` and `ha_order` built again by `make -k signoff` with the figures of R4 and R5, each **SIGNOFF PASS** (29 checks), with their own checks (SLVT share, spares, floorplan and scan targets, scan shift) passing; the A1 slice made by its ECO on the R8 slice, **SIGNOFF PASS** (30 checks), its base-layer XOR and scan shift passing
 - `make signoff` runs the A1 targets among the jobs of its three-job sub-make; they were prerequisites of the serial outer target, so a fresh build ran every level's flow one stage at a time (run R8)
 - the top's grid without M8 to M9 vias that stick out of their straps: the grid stage removes each one whose M8 strap keeps another via to M9 and stops on any other (design review DR-40); 28 removed on the R8 grid, all on the M9 strap west of the `u_slice2` column
@@ -110,7 +110,7 @@ Closed:
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
 - the top's complete `signoff run` on R7 fails on four items (and on `record`, whose figures differ from those recorded for R5, and on the stale IR pending row, now removed): `drc`, 137 V8 vias not inside M8 at x = 285.97 um, where the partition grids end beside a core M9 strap west of `u_slice2`; `routing`, two router markers on `net1532`, whose step from M7 down to M6 lies 0.5 um inside `u_slice1`'s east edge; `parasitics`, `net1662` left open by the ECO stage's Vt swap of `wire1670` from `BUFx4f` to `BUFx12f` on the routed database; `electrical`, slew of 415 and 391 ps against 320 ps at two branch buffer inputs fed over a 212 um detour. The grid of R8 no longer has such vias. The ECO stage now takes back any swap that changes a footprint, and routes the nets shorted at a partition edge and those of its slew repair in one router session before it chooses its swaps (commits `22873a3` and `01e8415`); it has not yet made a final database
-- the top of R8: routed (`build/ha_top/5_2_route.odb`, 5,052 s at twelve threads), with three router markers on `net1532` at `u_slice1`'s east edge as in R7 and the global route's 19 cells of overflow; its ECO stage was started by `make eco-ha_top` and stopped with the session, and its finish, GDS, views, sign-off run, own checks, flat timing and the IR drop added across levels have not run. A later `make -k signoff` on the same build folder resumes at that ECO stage
+- the top of R8: routed (`build/ha_top/5_2_route.odb`, 5,052 s at twelve threads), with three router markers on `net1532` at `u_slice1`'s east edge as in R7 and the global route's 19 cells of overflow; its ECO stage was started by `make eco-ha_top` and stopped with the session. In that stage the reroute session found only `net1532`, and its repair_design changed no cell, although the extracted parasitics give `branch_1529/A` and `branch_1551/A` 415 and 391 ps at SS as in R7, each a two-pin net from a `BUFx24` over the detour, so the `electrical` fault stands and needs a buffer on the routed wire. Its finish, GDS, views, sign-off run, own checks, flat timing and the IR drop added across levels have not run. A later `make -k signoff` on the same build folder resumes at that ECO stage
 - the ECO's reroute session on a routed database: tried on the R8 slice with one made-up marker, its detailed route stopped on DRT-1231 at an untouched scan enable pin; the retry in `flow/ha_top/eco_reroute.tcl` got past that point, but its first pass left 10,409 markers, about the 10,395 of the slice's first pass from nothing, so a second route in the same session appears to route every net again. The try was stopped there, and a retry in a new session has not been tried. On the top each such retry would cost a whole detailed route (5,052 s in R8)
 - flat timing of R7: setup -14.9 ps at SS (func, 43 endpoints) on the repeated wires from the intake register into `u_slice2`, which the top's own timing through the slice's view reads 20 ps better; the top's ECO swaps now aim at 25 ps of setup
 - the A1 top: on a copy of R6 the patch maps onto 58 spare gates and 8 spare flops (one moved onto a `clk_csr` spare leaf), but the route of its 117 changed nets left 26 markers in the CSR block after 20 passes, so no A1 top database exists (`runs/a1-top-eco.rst`). The ECO now keeps the A0 wiring of a net that the patch only loads and routes a branch to its new pins (commit `9e3fb5a`), which has not run, since no routed A0 top exists on this machine. The A1 top's sign-off, hand-off views of A1 and release 1.0 are not done
