@@ -227,8 +227,9 @@ Each is a two-pin net from a ``BUFx24`` over the routed detour, and neither
 cell nor net is held. repair_design likely judges a wire by its own
 estimate of the net's route, which leaves out the detour, so the slew of a
 routed detour needs a buffer placed on the routed wire itself, which the
-stage does not do yet. The session's detailed route had not ended when this
-record was written.
+stage does not do yet. The session's detailed route had reached 70% of its
+first pass with 227 markers and no DRT-1231 when this record was written,
+and the stop of the session ended it.
 
 What did not run
 ----------------
