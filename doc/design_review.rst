@@ -20,7 +20,9 @@ obstructions at the partition edges. Their status was then taken from run
 R7, and an entry marked open is not fixed yet. Finding DR-40 came from one
 such reading of the grid stage's removal of M8 to M9 vias that stick out of
 their straps, and was fixed in the plan before the top's grid was built
-again.
+again. Findings DR-41 to DR-46 came from one such reading of the ECO stage's
+split of routed wires over the slew limit (plan, North band), made while run
+R9's reroute session was running with that rule.
 
 The last column names the bench test or flow run that covers the finding.
 An entry marked planned has no test or run in the project yet. The benches
@@ -237,3 +239,33 @@ named by its plusargs.
      - moderate
      - The stage removes a via only where its M8 strap keeps another via to M9 whose cuts both straps contain, stops on any other, and lists every via that it removes (plan, Power grid and IR drop). The count is gone.
      - The top's grid stage, which lists the vias removed, and the DRC and IR checks of the top's ``signoff run``. The rule was seen to remove a via copied 0.2 um along a slice M5 strap and to stop on a via whose strap below had no other via up. The top's grid of run R8 lost 28 VDD vias on one M9 strap west of the ``u_slice2`` column, with no stop. Open until the top's ``signoff run`` judges that grid.
+   * - DR-41
+     - The split puts in a copy of the driver's cell, which is right only for a non-inverting buffer. A net driven by an inverter, a gate, a flop, a partition pin or a port would get a cell that inverts, leaves inputs open, adds a register, or cannot be copied.
+     - serious
+     - The split copies the driver only where it is a buffer and puts a ``BUFx12f`` elsewhere. A net driven by a port is listed and left.
+     - The equivalence check of the top's ``signoff run`` on the ECO'd netlist, and the stage's report, which lists each inserted cell with its driver. R9's two nets are driven by ``BUFx24`` wire buffers.
+   * - DR-42
+     - Nothing keeps the split off clock nets. A partition's clock feed is a chain of two-pin nets between ``BUFx12`` buffers padded to the partition's mean register arrival, and a buffer added there skews every port of that partition against the top.
+     - serious
+     - The split leaves every net of the clock network, which it lists as still over the limit.
+     - The clock checks of the top's ``signoff run`` and flat timing in both modes. R9's two nets are data nets.
+   * - DR-43
+     - The half-way point can lie over a partition, where the top has no rows, so legalisation moves the cell to the nearest band or channel and the halves become unequal. Every added cell also lowers the spare share.
+     - moderate
+     - The stage's report gives each split's planned and placed location. The spare share is measured by ``make own`` after the ECO stage.
+     - The slew check and the spare count of ``make own`` on the final top. In R9 both points lay in the channel east of ``u_order``.
+   * - DR-44
+     - Only two-pin nets are split, and a net over its capacitance limit whose slew is within limit is not looked at. A shared bus bit with one branch sent the long way round would stay over its limit.
+     - moderate
+     - The stage lists every load pin that it leaves over the slew limit, with the reason.
+     - The slew and capacitance check of the top's ``signoff run``. Open for nets of more than two pins.
+   * - DR-45
+     - The split keeps the detour instead of removing it, and adds a cell delay on a partition input path. Nothing in the stage reads the halves again after its router session.
+     - moderate
+     - None in the stage. The parasitics of the rerouted database are extracted again before the repair session, which reports setup and hold, and sign-off reads both halves.
+     - Setup, hold and slew of the top's ``signoff run`` and flat timing at SS and FF on the final top of R9.
+   * - DR-46
+     - The split changes the base layers at places that the detailed route decides. A1 must not add cells, and a rebuild whose route differs can place a split cell elsewhere than in the delivered A0.
+     - moderate
+     - The split runs only in the A0 top's ECO stage. The A1 stage has no such step and the XOR compares A1 with the A0 GDS from which it was made.
+     - The A1 ``[frozen]`` check and the XOR below M1 between the A0 and A1 tops.

@@ -712,6 +712,20 @@ setup miss of 239 ps that the top's own run could not see. The net from the
 top's register to the branch buffers is repaired like any other for slew,
 capacitance and setup, and setup repair at the top keeps the branch buffers.
 
+The detailed route can still take such a net a long way round. In runs R7
+and R8 the global router sent two nets from ``BUFx24`` wire buffers to
+branch buffers in the channel between the east slices about 230 um through
+the north band and the channel east of ``u_order``, on M2 to M4, and their
+loads saw 415 and 391 ps at SS against the 320 ps limit. ``repair_design``
+judges a wire by its own estimate of the route, which is shorter, and left
+both. The top's ECO stage therefore reads the routed wires' extracted
+parasitics, and each two-pin net that is still over its slew limit after
+``repair_design`` gets a copy of its driver's cell at the point half way
+along its routed path from driver to load; both halves are routed again in
+the stage's one router session. On the R8 route that placed two buffers in
+the channel east of ``u_order``, and the four pins read 49 to 114 ps at
+global route.
+
 The north band carries the snoop bus to both slice columns. A cut of the band
 over ``u_order`` carries about 116 request nets, 272 snoop nets and 80
 decision header nets (CEYHAN-HA design review, DR-9), and the status and
