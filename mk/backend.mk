@@ -54,7 +54,8 @@ stage.eco.after = route_detail
 
 stage.finish.output = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.spef
 stage.finish.needs = $(FLOW_BUILD)/$(1)/5_3_eco.odb $(call block_views,$(1))
-stage.finish.inputs = flow/finish.tcl flow/backend.tcl $(call openroad_inputs,$(1))
+stage.finish.inputs = flow/finish.tcl flow/backend.tcl \
+	$(if $(filter ha_top,$(1)),flow/ha_top/finish_edge.tcl flow/ha_top/edge_route.tcl) $(call openroad_inputs,$(1))
 stage.finish.after = eco
 
 # the stream reads the DEF that the finish stage writes with the database
@@ -117,10 +118,17 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 	$(call openroad_stage,$*,eco,ECO_STEP=apply,_apply)
 	$(call stage_done,$*,eco)
 
+# At the top, the nets that the last detailed route left with markers are
+# routed again first, in a scratch session with every other net held.
+finish_edge = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call flow_dir,$(1)) NUM_CORES=$(NUM_CORES) \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(call flow_dir,$(1))/finish.log \
+	flow/ha_top/finish_edge.tcl > $(call flow_dir,$(1))/finish.out 2>&1 \
+	|| (grep -v STA-1 $(call flow_dir,$(1))/finish.log | tail -n 20; exit 1)
+
 # fill, final database, DEF and parasitics
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/stamps/finish
 	$(call stage_start,$*,finish)
-	$(call openroad_stage,$*,finish)
+	$(if $(filter ha_top,$*),$(call finish_edge,$*),$(call openroad_stage,$*,finish))
 	$(call stage_done,$*,finish)
 
 $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/stamps/gds
