@@ -12,8 +12,10 @@
 # R8): each is a two-pin net from a BUFx24 whose detailed route detours
 # about 230 um on M2 to M4 through the north band and a channel. After
 # repair_design, every load pin still over its slew limit on such a net gets
-# a copy of the driver's cell at the point half way along the routed path
-# from driver to load, so that each half carries about half the wire.
+# a buffer at the point half way along the routed path from driver to load,
+# so that each half carries about half the wire. The buffer copies a
+# buffer driver, and is a BUFx12f behind any other driver. Clock nets are
+# left to the tree, whose padding the split would undo.
 rename detailed_route detailed_route_once
 rename repair_design repair_design_stock
 
@@ -148,6 +150,10 @@ proc repair_design {args} {
       puts $channel "slew on wire: $pin at $slew ps left, [$net getName] is not a two-pin net"
       continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      puts $channel "slew on wire: $pin at $slew ps left, [$net getName] is a clock net"
+      continue
+    }
     set driver [lindex $drivers 0]
     set path [routed_path $net $driver $load]
     if {![llength $path]} {
@@ -156,12 +162,16 @@ proc repair_design {args} {
     }
     lassign [point_along $path 0.5] total x y
     set cell [[$driver getInst] getMaster]
+    if {![string match BUF* [$cell getName]]} {
+      set cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    }
     set name eco_slew_[incr count]
     insert_buffer -buffer_cell [$cell getName] -net [$net getName] -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
-    puts $channel [format "slew on wire: %s at %.1f ps (limit %.1f), %s on %s routed %.1f um, %s (%s) at %.2f %.2f um" \
-      $pin $slew $limit [$net getName] [[$driver getInst] getName] [expr {double($total) / $dbu}] \
+    puts $channel [format "slew on wire: %s at %.1f ps (limit %.1f), %s from %s (%s) routed %.1f um, %s (%s) at %.2f %.2f um" \
+      $pin $slew $limit [$net getName] [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] \
+      [expr {double($total) / $dbu}] \
       $name [$cell getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   close $channel
