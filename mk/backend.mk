@@ -55,7 +55,8 @@ stage.eco.after = route_detail
 stage.finish.output = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.spef
 stage.finish.needs = $(FLOW_BUILD)/$(1)/5_3_eco.odb $(call block_views,$(1))
 stage.finish.inputs = flow/finish.tcl flow/backend.tcl \
-	$(if $(filter ha_top,$(1)),flow/ha_top/finish_edge.tcl flow/ha_top/edge_route.tcl) $(call openroad_inputs,$(1))
+	$(if $(filter ha_top,$(1)),flow/ha_top/finish_edge.tcl flow/ha_top/edge_route.tcl flow/ha_top/flat_swaps.tcl \
+	constraints/ha_top_shift.sdc) $(call openroad_inputs,$(1))
 stage.finish.after = eco
 
 # the stream reads the DEF that the finish stage writes with the database
