@@ -58,11 +58,11 @@ Stages
      - ``5_2_route.odb``
    * - ``eco``
      - ``eco-LEVEL``
-     - ``flow/eco.tcl``
+     - ``flow/eco.tcl``; at the top also ``flow/ha_top/eco_reroute.tcl``
      - ``5_3_eco.odb``
    * - ``finish``
      - ``final-LEVEL``
-     - ``flow/finish.tcl``
+     - ``flow/finish.tcl``; at the top also ``flow/ha_top/finish_edge.tcl``, ``flow/ha_top/edge_route.tcl`` and ``flow/ha_top/flat_swaps.tcl``
      - ``6_final.odb``, ``6_final.def``, ``6_final.spef``
    * - ``gds``
      - ``gds-LEVEL``
@@ -82,6 +82,14 @@ Every OpenROAD stage also reads ``flow/common.tcl``, ``flow/outline.tcl``,
 ``detail_place`` on read ``flow/backend.tcl``, and the top's power grid and
 routing read ``flow/ha_top/ring_tracks.tcl``. At the top every stage reads
 the partitions' LEF and Liberty views.
+
+The top's ECO stage splits routed wires that are still over the slew limit
+after ``repair_design`` and routes again the nets shorted at a partition
+edge, in one router session on the whole top. Its finish stage then routes
+any net that the last detailed route left with a marker in a scratch
+session, with every other net held, and swaps top cells to SLVT of the same
+footprint where flat timing of the whole agent (``sta`` on every level's
+netlist and parasitics) leaves less than 10 ps of setup at SS.
 
 How a stage decides
 ===================

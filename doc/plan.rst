@@ -325,7 +325,13 @@ every partition port are clocked together. The views stage writes that mean
 for each corner beside the timing model. Run R6 aimed at the model's clock
 tree path instead, which is the latest register's (52 ps after the mean in
 ``ha_order`` and 29 ps in the slice), and flat timing then found the
-partitions' registers 16 to 42 ps ahead of the top's at SS.
+partitions' registers 16 to 42 ps ahead of the top's at SS. Aimed at the
+mean, single registers behind a pin can still be early. In run R9 the
+request skid register of ``u_slice3`` was clocked 46.6 ps ahead of the
+intake register that feeds it, and the path met setup through the view but
+missed it flat by 15.3 ps. The top's finish stage therefore times the whole
+agent flat and swaps the top's cells on every path with less than 10 ps of
+setup at SS to SLVT of the same footprint.
 
 At the top, the registers lie in the bands, which are cut into segments of
 at most 60 um, each with a tap at its registers' middle fed by a buffer chain
