@@ -222,8 +222,8 @@ named by its plusargs.
    * - DR-37
      - The strip moves the short one track inward. In run R7 ``net1532`` came down from the first free M7 track beyond the strip at ``u_slice1``'s east edge (x = 154.512 um) and ran on M6 through ``u_slice1``'s obstruction, with an M6 short and a V6 cut short that the router kept from its 27th pass to the end. A net on M7 over a partition has no other horizontal layer, and the global routing cell that straddles the edge offers it the M6 of its outer part. The same holds at a north or south edge that such a cell straddles.
      - serious
-     - None in the plan. The ECO stage now routes such nets again with the ring's M7 obstructions in place, in one router session with the slew repair (commit ``01e8415``), which has made no database yet. A lasting fix keeps the global router from offering M6 over a partition, by aligning its cells to the partition edges or obstructing M6 in the edge cells.
-     - The routing check of the top's ``signoff run``. Open. Run R7 failed it with two markers on ``net1532``.
+     - The ECO stage's reroute of such nets with the ring's M7 obstructions in place left the same markers in run R9. The finish stage now routes every net that the last detailed route left with a marker in a scratch session with the other nets held and M7 and V6 obstructed over the partitions in its window (commit ``a7057be``). A lasting fix keeps the global router from offering M6 over a partition, by aligning its cells to the partition edges or obstructing M6 in the edge cells.
+     - The routing check of the top's ``signoff run``. Run R7 failed it with two markers on ``net1532``, and R9's reroute kept them. R9's finish stage routed ``net1532`` with no marker, and the routing check of R9a and R9b passes. The edge cause itself stays, so a later route can meet it on another net.
    * - DR-38
      - The obstruction takes M7 and V6 where the channel traffic turns at the partition edges. Run R7's global route ended with 19 cells of overflow (none in R6) at ``u_slice0``'s east edge and at the north end of the channel beside it, with setup at -2.0 ps at SS.
      - moderate
@@ -243,12 +243,12 @@ named by its plusargs.
      - The split puts in a copy of the driver's cell, which is right only for a non-inverting buffer. A net driven by an inverter, a gate, a flop, a partition pin or a port would get a cell that inverts, leaves inputs open, adds a register, or cannot be copied.
      - serious
      - The split copies the driver only where it is a buffer and puts a ``BUFx12f`` elsewhere. A net driven by a port is listed and left.
-     - The equivalence check of the top's ``signoff run`` on the ECO'd netlist, and the stage's report, which lists each inserted cell with its driver. R9's two nets are driven by ``BUFx24`` wire buffers.
+     - The equivalence check of the top's ``signoff run`` on the ECO'd netlist, and the stage's report, which lists each inserted cell with its driver. Fixed in commit ``303b7c4``, after R9's ECO stage had run with the copy rule. R9's two nets are driven by ``BUFx24`` wire buffers, and the revised stage chose the same cells on R8's route. Equivalence of R9b passes.
    * - DR-42
      - Nothing keeps the split off clock nets. A partition's clock feed is a chain of two-pin nets between ``BUFx12`` buffers padded to the partition's mean register arrival, and a buffer added there skews every port of that partition against the top.
      - serious
      - The split leaves every net of the clock network, which it lists as still over the limit.
-     - The clock checks of the top's ``signoff run`` and flat timing in both modes. R9's two nets are data nets.
+     - The clock checks of the top's ``signoff run`` and flat timing in both modes. Fixed in commit ``303b7c4``. R9's two nets are data nets, and R9b passes the clock checks and flat timing.
    * - DR-43
      - The half-way point can lie over a partition, where the top has no rows, so legalisation moves the cell to the nearest band or channel and the halves become unequal. Every added cell also lowers the spare share.
      - moderate
@@ -263,7 +263,7 @@ named by its plusargs.
      - The split keeps the detour instead of removing it, and adds a cell delay on a partition input path. Nothing in the stage reads the halves again after its router session.
      - moderate
      - None in the stage. The parasitics of the rerouted database are extracted again before the repair session, which reports setup and hold, and sign-off reads both halves.
-     - Setup, hold and slew of the top's ``signoff run`` and flat timing at SS and FF on the final top of R9.
+     - Setup, hold and slew of the top's ``signoff run`` and flat timing at SS and FF. In R9b the top's slew check passes, and flat setup is +6.2 ps at SS after the finish stage's flat swaps (-15.3 ps before them, worst on an intake path into ``u_slice3`` through ``branch_1502``).
    * - DR-46
      - The split changes the base layers at places that the detailed route decides. A1 must not add cells, and a rebuild whose route differs can place a split cell elsewhere than in the delivered A0.
      - moderate
