@@ -31,3 +31,10 @@ r8,9e3fb5a,ha_order,make from an empty build folder; signoff run,6.2,0,4.9,0,0,6
 r8,203f10e,ha_slice,A1 ECO on the R8 slice (17 spare gates and 3 spare flops) and signoff run,4.8,0,11.9,0,0,4264.6,52.3,r8-rebuild.rst
 r8,203f10e,ha_top,global route,-2.0,-7.6,24.7,19,,,,r8-rebuild.rst
 r8,203f10e,ha_top,detailed route (12 threads),,,,19,3,,,r8-rebuild.rst
+r9,b4e688e,ha_slice,signoff run again on the R8 slice,24.3,0,11.9,0,0,4264.6,52.3,r9-top-signoff.rst
+r9,cbfd029,ha_order,signoff run again on the R8 ha_order,6.2,0,4.9,0,0,6274.0,51.6,r9-top-signoff.rst
+r9,cbfd029,ha_slice,A1 ECO on the R8 slice again and signoff run,4.8,0,11.9,0,0,4264.6,52.3,r9-top-signoff.rst
+r9,b4e688e,ha_top,ECO stage (slew split; reroute at 12 threads; 84 Vt swaps),17.3,0,8.7,,3,,,r9-top-signoff.rst
+r9,3308b8d,ha_top,finish (edge route and 13 flat swaps; R9b),25.1,0,8.7,,0,,,r9-top-signoff.rst
+r9,e65d01b,ha_top,signoff run on R9b (finish of 3308b8d),21.3,0,8.7,,0,4669.3,,r9-top-signoff.rst
+r9,e65d01b,agent,flat timing of R9b (make flat-timing),6.2,0,4.9,,,,,r9-top-signoff.rst

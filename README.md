@@ -8,31 +8,24 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![the top, routed](runs/r7/ha_top_routed.png)
+![the top, routed](runs/r9/ha_top_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit `bddf73f`.
-The machine that held the earlier builds was replaced, and run R8
-(`runs/r8-rebuild.rst`) builds every level again by one `make -k signoff`
-from an empty build folder. In R8 the slice's and `ha_order`'s complete
-`signoff run` in both modes end **SIGNOFF PASS** (29 checks each) with the
-figures of their earlier builds (runs R4 and R5), and the A1 slice, made by
-its ECO on the R8 slice, ends **SIGNOFF PASS** (30 checks) with its base
-layers equal to A0's. The top of R8 is routed: its detailed route left the same three markers
-on one net at `u_slice1`'s east edge as R7's, and its ECO stage, which
-routes that net again, had not ended when the session stopped. Its sign-off figures below
-are still those of run R7 (`runs/r7-top-rebuild.rst`), whose complete
-`signoff run` at commit `41f2fcb` passes setup and hold in both modes at
-every corner, the clock checks, equivalence, the RTL comparison and IR drop
-(VDD 2.13%, VSS 2.33% against 2.4%), and fails on four items: two router
-markers on one net at `u_slice1`'s east edge, one net left open by a Vt
-swap that changed a cell's size, two pins over the slew limit, and 137 DRC
-markers of V8 vias that stick out of an M9 strap 1 um west of `u_slice2`.
-LVS passes. Flat timing of R7 meets hold in both modes and misses setup by
-14.9 ps at SS. Since R7 the grid stage removes such vias (28 on the R8
-grid), and the ECO stage routes the nets shorted at partition edges and
-the nets of its slew repair in one router session before it chooses Vt
-swaps, which it makes without a router. No sign-off run has judged either
-change yet.
+The design is **not signed off**: every A0 level ends **SIGNOFF PASS** in
+run R9, but the A1 top, the hand-off of both steppings, release 1.0 and the
+closing run from an empty build folder are not done. The RTL is frozen at commit `bddf73f`. Run R9
+(`runs/r9-top-signoff.rst`) takes the top of run R8 from its detailed route
+through the ECO stage, finish, GDS and `signoff run`, on R8's build folder.
+In R9 the slice's and `ha_order`'s complete `signoff run` end **SIGNOFF
+PASS** (29 checks each), as does the A1 slice's (30 checks), with the
+figures of R8. The top's ECO stage splits the two routed wires that were
+over the slew limit, and its finish stage routes `net1532` off
+`u_slice1`'s edge in a scratch session and swaps 13 top cells to SLVT where
+flat timing of the whole agent had less than 10 ps of setup. The top's
+complete `signoff run` on that database (R9b, commit `e65d01b`, run in a
+second worktree that kept the ECO script of commit `b4e688e`, which R9's
+ECO stage had run with) ends **SIGNOFF PASS** (30 checks).
+Flat timing of R9b meets setup (+6.2 ps at SS) and hold (+4.9 ps at FF) in
+both modes.
 
 ## Targets and measured results
 
@@ -40,7 +33,12 @@ The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at commit `34d4df9`, whose RTL is that of
 the freeze. The layout figures come from the runs named in the last column,
 each recorded under `runs/` (R4: `runs/r4-routed-agent.rst`, R5:
-`runs/r5-agent-signoff.rst`, whose `ha_order` figures come from the flow at commit `9534407` and the top's from commit `6006259`, `runs/r5-own-checks.rst` for the spares measured by `make own` on R5's databases, and R6: `runs/r6-top-rebuild.rst`, the top built from the flow of commits `6bec219` to `aa113d2` and the partitions signed off again at commit `34f90f7`, R7: `runs/r7-top-rebuild.rst`, the top built by `make` with the flow of commits `d948f73` and `0717dc7`, its `signoff run` and the own checks at commit `41f2fcb`, and R8: `runs/r8-rebuild.rst`, every level built again by `make` from an empty build folder, with the `signoff run` of `ha_slice` and `ha_slice_a1` at commit `203f10e` and of `ha_order` at commit `9e3fb5a`); "top" means the top's own `signoff run`, which
+`runs/r5-agent-signoff.rst`, R7: `runs/r7-top-rebuild.rst`, R8:
+`runs/r8-rebuild.rst`, every level built again by `make` from an empty
+build folder, and R9: `runs/r9-top-signoff.rst`, the top's ECO stage at
+commit `b4e688e`, its finish stage at commit `3308b8d` and its `signoff run`
+at commit `e65d01b` (R9b), the partitions' `signoff run` at commits
+`b4e688e` (`ha_slice`) and `cbfd029` (`ha_order`, A1 slice)); "top" means the top's own `signoff run`, which
 times the partitions by their timing views, and "flat" the project's flat
 timing of the whole agent (`make flat-timing`).
 
@@ -51,15 +49,15 @@ timing of the whole agent (`make flat-timing`).
 | data lines per 1000 cycles | at least 500 | 500 | top bench, workload |
 | uncontested request to decision | at most 7 cycles | 6 | top bench, latency |
 | last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +24.3 ps (R4 and R8); `ha_order` +6.2 ps (R5 and R8); top +0.1 ps in its own run (R7); **flat -14.9 ps** on 43 endpoints (R7; -21.1 ps in R6), from the intake register through a repeated wire and a branch buffer into `u_slice2` | R4, R5, R7, R8 |
-| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps (both R8 as before); top +8.3 ps at FF in its own run (R7); flat met in both modes at SS and FF, worst +4.9 ps inside `ha_order` (R7; -18.3 ps in R6) | R4, R5, R7 |
-| slew, capacitance, fanout | Liberty and SDC limits | both partitions clean; **top: 2 pins over the slew limit** (415 and 391 ps against 320 ps at SS), capacitance met (R7; 58 pins over in R5) | R4, R5, R7, R8 |
-| clock slew at TT | at most 60 ps | both partitions and the top met (R7; the top's R5 had 107.8 ps) | R4, R5, R7, R8 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS) in R7 (R6: 15.87% on VSS); added across levels not computed for R7, since `make ir-total` stops on the report's failing item for the stale pending row (R6: 16.37% on VSS) | R4, R5, R7, R8 |
-| DRC and LVS | clean | both partitions clean; **top: 137 V8.AUX.1 markers** (V8 not inside M8 and M9, 1 um west of `u_slice2`) on 181 of 903 windows, LVS clean (R7); the router's own check on the top leaves 2 markers on `net1532` at `u_slice1`'s east edge (R7) | R4, R5, R7, R8 |
-| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 4.0%, routed | R4, R5, R7, R8 |
+| setup at SS, both modes | no negative slack | slice +24.3 ps (R4, R8, R9); `ha_order` +6.2 ps (R5, R8, R9); top +21.3 ps in its own run (R9b); flat +6.2 ps (R9b, worst inside `ha_order`; -15.3 ps on 19 endpoints in R9a before the flat swaps) | R4, R5, R8, R9 |
+| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +8.7 ps at FF in its own run (R9b); flat met in both modes at SS and FF, worst +4.9 ps inside `ha_order` (R9b) | R4, R5, R9 |
+| slew, capacitance, fanout | Liberty and SDC limits | every level clean (R9b; the top's two branch buffer inputs of R7 and R8, 415 and 391 ps, split by the ECO stage) | R4, R5, R9 |
+| clock slew at TT | at most 60 ps | both partitions and the top met (R9b) | R4, R5, R9 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS) (R9b); added across levels 2.68% (VDD) and 2.84% (VSS) against 3% (`make ir-total`, R9b) | R4, R5, R9 |
+| DRC and LVS | clean | both partitions clean; top clean on the 181 of 903 windows that the run drew, LVS clean (R9b); the router's markers on `net1532` of R7 and R8 gone (R9) | R4, R5, R9 |
+| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 4.2% (1,436 of 34,121, R9b), routed | R4, R5, R9 |
 | utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | R4, R8 |
-| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.05% (R7, after 2,741 more hold buffers; 2.87% in R5), routed; every kind within 20 um of every cell (farthest 10.1, 9.7 and 15.6 um) | R4, R5, R7, R8 (`make own`) |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.05% (700 of 34,126, R9b), routed; every kind within 20 um of every cell (farthest 15.6 um at the top) | R4, R5, R9 (`make own`) |
 | coverage | at least 90% lines and branches | 100% at every level | bench run above |
 
 ## Cell counts and sizes
@@ -107,14 +105,19 @@ Closed:
 - the A1 spare-cell ECO stage, base-layer XOR (`make xor-a1-LEVEL`, with its bad-input case) and A1 scan shift; the A1 slice made by it on a copy of the R4 slice: **SIGNOFF PASS** for `ha_slice_a1` (30 checks, setup +4.8 ps at SS), XOR and scan shift pass (`runs/a1-slice-eco.rst`)
 - the hand-off of both steppings (`make handoff`): the flow's views with SPEF under each corner's name, an SDC per mode written out resolved and read back on the hand-off netlist, the top's abstract with the SoC ring's M7 tracks open, and each level's pin order in `doc/pins`, with bad-input cases; run on the R4 slice, the R5 `ha_order`, the R6 top and the trial A1 slice (`runs/h1-handoff-trial.rst`)
 
+- the top's ECO stage splits a routed two-pin net that is still over the slew limit after `repair_design` with a buffer half way along its routed path (design review DR-41 to DR-46); in R9 it split the two branch buffer inputs of R7 and R8 (415 and 391 ps), and the top's slew check passes
+- the top's finish stage routes the nets that the last detailed route left with markers in a scratch session with every other net held; in R9 it moved `net1532` off `u_slice1`'s east edge in 50 s of detailed route, and the top's routing check passes
+- the top's finish stage times the whole agent flat with `sta` and swaps top cells to SLVT on paths with less than 10 ps of setup; in R9 13 cells took flat setup from -15.3 to +6.2 ps at SS with hold unchanged, and `make flat-timing` passes 8 of 8 checks (R9b)
+- the top's complete `signoff run` in both modes: **SIGNOFF PASS** (30 checks) on R9b, with setup +21.3 ps at SS, hold +8.7 ps at FF, IR drop 2.13% (VDD) and 2.33% (VSS), DRC clean on the 181 windows drawn and LVS clean
+- run R9 (`runs/r9-top-signoff.rst`): the partitions' and the A1 slice's `signoff run` again **SIGNOFF PASS**; the IR drop added across levels 2.68% on VDD and 2.84% on VSS against 3% (`make ir-total`); the top's own checks on R9b (SLVT 4.2%, spares 2.05%, floorplan and scan targets, scan shift through eight chains in 4,663 cycles) pass
+- CI from a clean clone with an empty HOME at commit `e84ee8e`: 15 of 15 steps in 723 s, beside R9's sign-off runs
+
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
-- the top's complete `signoff run` on R7 fails on four items (and on `record`, whose figures differ from those recorded for R5, and on the stale IR pending row, now removed): `drc`, 137 V8 vias not inside M8 at x = 285.97 um, where the partition grids end beside a core M9 strap west of `u_slice2`; `routing`, two router markers on `net1532`, whose step from M7 down to M6 lies 0.5 um inside `u_slice1`'s east edge; `parasitics`, `net1662` left open by the ECO stage's Vt swap of `wire1670` from `BUFx4f` to `BUFx12f` on the routed database; `electrical`, slew of 415 and 391 ps against 320 ps at two branch buffer inputs fed over a 212 um detour. The grid of R8 no longer has such vias. The ECO stage now takes back any swap that changes a footprint, and routes the nets shorted at a partition edge and those of its slew repair in one router session before it chooses its swaps (commits `22873a3` and `01e8415`); it has not yet made a final database
-- the top of R8: routed (`build/ha_top/5_2_route.odb`, 5,052 s at twelve threads), with three router markers on `net1532` at `u_slice1`'s east edge as in R7 and the global route's 19 cells of overflow; its ECO stage was started by `make eco-ha_top` and stopped with the session. In that stage the reroute session found only `net1532`, and its repair_design changed no cell, although the extracted parasitics give `branch_1529/A` and `branch_1551/A` 415 and 391 ps at SS as in R7, each a two-pin net from a `BUFx24` over the detour, so the `electrical` fault stands and needs a buffer on the routed wire. Its finish, GDS, views, sign-off run, own checks, flat timing and the IR drop added across levels have not run. A later `make -k signoff` on the same build folder resumes at that ECO stage
-- the ECO's reroute session on a routed database: tried on the R8 slice with one made-up marker, its detailed route stopped on DRT-1231 at an untouched scan enable pin; the retry in `flow/ha_top/eco_reroute.tcl` got past that point, but its first pass left 10,409 markers, about the 10,395 of the slice's first pass from nothing, so a second route in the same session appears to route every net again. The try was stopped there, and a retry in a new session has not been tried. On the top each such retry would cost a whole detailed route (5,052 s in R8)
-- flat timing of R7: setup -14.9 ps at SS (func, 43 endpoints) on the repeated wires from the intake register into `u_slice2`, which the top's own timing through the slice's view reads 20 ps better; the top's ECO swaps now aim at 25 ps of setup
-- the A1 top: on a copy of R6 the patch maps onto 58 spare gates and 8 spare flops (one moved onto a `clk_csr` spare leaf), but the route of its 117 changed nets left 26 markers in the CSR block after 20 passes, so no A1 top database exists (`runs/a1-top-eco.rst`). The ECO now keeps the A0 wiring of a net that the patch only loads and routes a branch to its new pins (commit `9e3fb5a`), which has not run, since no routed A0 top exists on this machine. The A1 top's sign-off, hand-off views of A1 and release 1.0 are not done
-- the closing `make signoff` from an empty build folder has not run. R8 is such a run, but its rules for the top's ECO stage changed after it began (commit `01e8415`), so its top must go on under a later `make`, and it cannot serve as the closing run
+- the A1 top: on a copy of R8's routed top the patch maps onto 58 spare gates and 8 spare flops, but the CSR block has too few spares near it, so the patch reaches spares up to 100 um away, into the west band; the route then held the wiring of a 234 by 158 um window and left 65 markers after seven passes, and the try was stopped after 2.5 hours (`runs/r9-top-signoff.rst`). A patch that stays near the CSR block needs more spare clusters there in A0, or fewer, larger spare gates. The A1 top's sign-off, hand-off views of A1 and release 1.0 are not done
+- the hand-off: on R9 the partitions' A0 hand-off passes (standalone SDC of both modes read back, pin order as in `doc/pins`), and the top's stopped for want of its views, whose stage had not run (`runs/r9/handoff_a0_r9.txt`); A1's needs the A1 top
+- the ECO stage's reroute session routes the whole top again (78 minutes in R9, 372 markers after its first pass), and a DRT-1231 stop would make its retry route the whole top once more; a retry in a new session has not been tried
+- the closing `make signoff` from an empty build folder has not run. R9 ran on R8's build folder, the top's finish and sign-off in a second worktree (`runs/r9-top-signoff.rst`), and scripts of the top's ECO stage changed after it ran (commit `303b7c4`), so the next `make signoff` redoes the top from its ECO stage
 
 Mutants that survive the benches were each searched for an effect at the
 ports, and none was found. In `ha_slice`, the `head_taken` flags of the entry
@@ -165,6 +168,11 @@ Known weaknesses:
   R7's and R8's with 19 cells, in R8 at the east edge of the western
   slice column (x = 152.8 to 156.8 um, y = 101 to 175 um) and at
   `u_slice2`'s west edge
+- the finish stage's flat swaps change Vt alone, so a path whose top cells
+  are all SLVT already would need sizing, which changes footprints and needs
+  routing; the finish stage's edge route obstructs M7 over the partitions in
+  its window, so it serves only nets with no pin on a partition and stops on
+  any other
 - OpenROAD left the detailed routing stage with status 1 after writing its
   database in run R4; the stage counts as done when the script's last line
   is in its log
