@@ -110,7 +110,7 @@ Closed:
 - the top's finish stage times the whole agent flat with `sta` and swaps top cells to SLVT on paths with less than 10 ps of setup; in R9 13 cells took flat setup from -15.3 to +6.2 ps at SS with hold unchanged, and `make flat-timing` passes 8 of 8 checks (R9b)
 - the top's complete `signoff run` in both modes: **SIGNOFF PASS** (30 checks) on R9b, with setup +21.3 ps at SS, hold +8.7 ps at FF, IR drop 2.13% (VDD) and 2.33% (VSS), DRC clean on the 181 windows drawn and LVS clean
 - run R9 (`runs/r9-top-signoff.rst`): the partitions' and the A1 slice's `signoff run` again **SIGNOFF PASS**; the IR drop added across levels 2.68% on VDD and 2.84% on VSS against 3% (`make ir-total`); the top's own checks on R9b (SLVT 4.2%, spares 2.05%, floorplan and scan targets, scan shift through eight chains in 4,663 cycles) pass
-- CI from a clean clone with an empty HOME at commit `e84ee8e`: 15 of 15 steps in 723 s, beside R9's sign-off runs
+- CI from a clean clone with an empty HOME at commit `e84ee8e`: 15 of 15 steps in 723 s, beside R9's sign-off runs, and at commit `982127c` in 786 s
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
