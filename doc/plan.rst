@@ -888,6 +888,15 @@ ECO connects only their data pins. Near the CSR block they hang on
 A cluster of 28 has four cells of each kind. In the slice one cluster lies
 within 10 um of the issue arbiter for the A1 change.
 
+The top adds a bank of eight clusters at the CSR read-data register
+(``u_csr.axi_rdata``), where every new CSR field lands, since the register
+map reserves STICKY bits 7 to 4 for the next stepping. Its sites lie 6 um
+apart in x and 3 um in y round the register's mean position after global
+placement, and its flops and clock gates hang on the register's own clock
+where that is a clock root. On run R9's top, built without the bank, the
+lattice left seven spares of each kind within 40 um of that register, and
+the A1 change needs 8 flops and 45 gates there.
+
 A1 respin
 =========
 
@@ -968,9 +977,14 @@ whose pin the router leaves a marker on is given up, and the patch is made
 again without it, up to three times.
 
 Change 2 needs spare flops clocked by the CSR clock gate
-(``u_csr.u_csr_gate``) within reach of ``u_csr``. The spare flops of the
-top's R5 database all hang on ``clk``, so the stage stops there with no
-spare flop on that clock.
+(``u_csr.u_csr_gate``) within reach of ``u_csr``. A spare flop on another
+clock may move its clock pin onto the nearest spare leaf of that clock. The
+top's patch also takes, among equal routed nets, one with a pin near the
+targets first, maps with ABC's area mapper as well, and lets NAND2, NOR2 and
+AOI22 spares stand in for an inverter (inputs joined) and AOI22 for NAND2 (B
+pair left on the tie-low net) or NOR2 (each pair joined). On run R9's top
+that took the change from 58 gates, five of them beside the AXI write-valid
+input 180 um away, to 45 gates within 70 um of the targets.
 
 Protocol model checking
 =======================

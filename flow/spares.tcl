@@ -134,16 +134,73 @@ if {![llength $leaves]} {
   error "no flop on a clock root for the spare flops"
 }
 
+# Banks: more clusters gathered round the registers where a level's later
+# changes land, from the level's settings (spare_banks: an instance pattern and
+# a cluster count). A bank is a block of sites 6 um apart in x and 3 um in y,
+# centred on the registers' mean position after global placement; the legalizer
+# then takes each cluster to the nearest free row.
+if {[info exists spare_banks]} {
+  foreach {pattern count} $spare_banks {
+    set xs {}
+    set ys {}
+    set bank_clocks {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+          dict incr bank_clocks [[$clock_pin getNet] getName]
+        }
+      }
+    }
+    if {![llength $xs]} {
+      error "spare bank: no instance matches $pattern"
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set columns [expr {int(ceil(sqrt($count * 2.0)))}]
+    set rows [expr {int(ceil($count / double($columns)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set column [expr {$index % $columns}]
+      set row [expr {$index / $columns}]
+      set x [expr {$centre_x + ($column - ($columns - 1) / 2.0) * 6.0}]
+      set y [expr {$centre_y + ($row - ($rows - 1) / 2.0) * 3.0}]
+      lassign [free_point $x $y $blocked] x y
+      set x [expr {min(max($x, $core_x1 + 3.0), $core_x2 - 3.0)}]
+      set y [expr {min(max($y, $core_y1 + 1.0), $core_y2 - 1.0)}]
+      lappend sites [list $x $y $pattern]
+    }
+    # the bank's flops and clock gates hang on the registers' own clock where
+    # that is a root, else on the nearest leaf as any cluster's do
+    set bank_clock ""
+    foreach {name registers} [lsort -stride 2 -index 1 -integer -decreasing $bank_clocks] {
+      if {$name in $clock_roots} {
+        set bank_clock $name
+        break
+      }
+    }
+    dict set bank_clock_of $pattern $bank_clock
+    puts [format "spare bank: %d clusters round %d instances matching %s at (%.1f, %.1f) um, clock %s" \
+      $count [llength $xs] $pattern $centre_x $centre_y $bank_clock]
+  }
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set row_height 0.27
 set number 0
 foreach site $sites {
-  lassign $site x y
+  lassign $site x y bank
   set y [expr {round($y / $row_height) * $row_height}]
 
   set clock_net ""
   set best 1e9
+  set bank_clock [expr {$bank ne "" ? [dict get $bank_clock_of $bank] : ""}]
   foreach leaf $leaves {
+    if {$bank_clock ne "" && [[lindex $leaf 2] getName] ne $bank_clock} {
+      continue
+    }
     set distance [expr {hypot([lindex $leaf 0] - $x, [lindex $leaf 1] - $y)}]
     if {$distance < $best} {
       set best $distance

@@ -79,11 +79,16 @@ A1_ATTEMPTS ?= 3
 
 # The top's A0 layout hangs only the spare clusters next to the CSR block on
 # clk_csr, fewer flops than the CSR change adds, so a spare flop there may move
-# its clock pin onto the nearest clk_csr spare leaf. The CSR change maps onto
-# 58 gates, 23 of them inverters, and R6 has 10 spare inverters within 50 um
-# of the CSR block, so the top's spares are sought up to 100 um away. The CSR
-# block runs at half the core clock.
-a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100)
+# its clock pin onto the nearest clk_csr spare leaf. The CSR block runs at half
+# the core clock. On run R9's top the CSR change mapped onto 58 gates, 24 of
+# them inverters, with seven spares of each kind within 40 um of the CSR
+# read-data register, and took spares up to 100 um away. The top's patch
+# therefore takes, among equal routed nets, one with a pin near the targets
+# (R9's patch had tapped the AXI write-valid input at the west edge, 180 um
+# away, and placed five gates beside it), maps with ABC's area mapper too, and
+# lets NAND2, NOR2 and AOI22 spares stand in for inverters and AOI22 for NAND2
+# and NOR2: 45 gates, all within 70 um of the targets, on R9's top.
+a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100 --prefer-near --substitute --amap)
 
 # On the top, a routed net that the patch only loads keeps its A0 wiring and
 # gains a branch to its new pins. Its decoder nets in the CSR block, routed

@@ -23,6 +23,7 @@ SPARE_KINDS = {
 }
 SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
 MAPPING_BUFFER = "BUFx2_ASAP7_75t_R"
+SUBSTITUTE_PENALTY = 10.0
 SCAN_PINS = {"SE", "SI"}
 GENERATED = re.compile(r"^_\d+_$")
 IGNORED_PORTS = []
@@ -490,6 +491,12 @@ def main():
     parser.add_argument("--reach", type=float, default=40.0, help="farthest spare from its connections, um")
     parser.add_argument("--move-clock", action="store_true",
                         help="let a spare flop of another clock take a spare leaf of the register's clock")
+    parser.add_argument("--prefer-near", action="store_true",
+                        help="among equal routed nets with slack, take the one with a pin nearest the targets first")
+    parser.add_argument("--substitute", action="store_true",
+                        help="let a gate take a spare of a richer kind with inputs joined or left tied low")
+    parser.add_argument("--amap", action="store_true",
+                        help="also map with ABC's area mapper, and take the mapping with the fewest gates")
     parser.add_argument("--delay", type=int, default=1111, help="ABC's delay target, ps")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -650,6 +657,13 @@ def main():
                 distance = max(distance, abs(point[0] - centre[0]) + abs(point[1] - centre[1]))
         tight = slack.get(net, math.inf) - load_delay(net) < arguments.comfortable_slack
         early = round(arrival.get(net, 0.0) / 50.0)
+        if arguments.prefer_near:
+            # a branch leaves the net's wiring near its pin nearest the targets
+            nearest_pin = min(abs(point[0] - centre[0]) + abs(point[1] - centre[1])
+                              for point in (placed[name][1:] for name in [source[0]] +
+                                            [load for load, pin in old.loads.get(net, [])] if name in placed))
+            return (len(old.loads.get(net, [])) > arguments.max_fanout, tight, round(nearest_pin / 20.0), early,
+                    inverted, distance)
         return (len(old.loads.get(net, [])) > arguments.max_fanout, tight, early, inverted, distance)
 
     def location(name):
@@ -970,8 +984,14 @@ def main():
     write_liberty_subset([path for path in arguments.liberty if "_RVT_" in path and "SS" in path],
                          list(SPARE_KINDS.values()) + [MAPPING_BUFFER], out / "spares.lib")
     mappings = []
-    for style, command in (("delay", f"abc -liberty {out / 'spares.lib'} -D {arguments.delay}"),
-                           ("area", f"abc -liberty {out / 'spares.lib'}")):
+    # The mapping with the fewest gates is taken: ABC's default script for
+    # delay and for area, and with --amap its area-oriented mapper, which took
+    # the CSR change from 58 to 53 gates on run R9's top.
+    styles = [("delay", f"abc -liberty {out / 'spares.lib'} -D {arguments.delay}"),
+              ("area", f"abc -liberty {out / 'spares.lib'}")]
+    if arguments.amap:
+        styles.append(("count", f"abc -liberty {out / 'spares.lib'} -script +strash;dch,-f;amap;"))
+    for style, command in styles:
         script = "\n".join([
             f"read_verilog {out / 'patch.v'}",
             "hierarchy -top patch",
@@ -1046,10 +1066,46 @@ def main():
             fail(f"no free {master}{clocked} within {arguments.reach} um of ({x:.1f}, {y:.1f})")
         return best
 
+    # A gate may take a spare of another kind with some inputs joined: NAND2,
+    # NOR2 or AOI22 serves as an inverter, and AOI22 as a NAND2 (its B pair
+    # left on the cluster's tie-low net) or as a NOR2 (each pair joined). A
+    # spare of the gate's own kind is taken unless another lies more than
+    # SUBSTITUTE_PENALTY um nearer.
+    inverter, nand, nor, aoi = (SPARE_KINDS[kind] for kind in ("inverter", "nand", "nor", "aoi22"))
+    substitutes = {
+        inverter: [(inverter, {"A": ["A"]}), (nand, {"A": ["A", "B"]}), (nor, {"A": ["A", "B"]}),
+                   (aoi, {"A": ["A1", "A2"]})],
+        nand: [(nand, {"A": ["A"], "B": ["B"]}), (aoi, {"A": ["A1"], "B": ["A2"]})],
+        nor: [(nor, {"A": ["A"], "B": ["B"]}), (aoi, {"A": ["A1", "A2"], "B": ["B1", "B2"]})],
+    }
+
+    def nearest_gate(master, x, y):
+        """Distance, spare and pin map of the spare that a mapped gate takes."""
+        found = []
+        for kind, pins in substitutes.get(master, [(master, None)]) if arguments.substitute else [(master, None)]:
+            best = nearest(kind, x, y, required=False)
+            if best is not None:
+                found.append((best[0] + (0.0 if kind == master else SUBSTITUTE_PENALTY), best[0], best[1], pins))
+        if not found:
+            nearest(master, x, y)
+        _, distance, spare, pins = min(found, key=lambda item: item[0])
+        return distance, spare, pins
+
     def net_location(net):
-        """Where a routed net is driven, or None for a port."""
+        """Where a routed net is driven, or None for a port. With --prefer-near,
+        its pin nearest the targets: a net that the patch loads then gains a
+        branch from its wiring near the new pins, and that wiring reaches each
+        of the net's pins, not only its driver."""
         source = old.driver.get(net)
-        return location(source[0]) if source else None
+        if not source:
+            return None
+        if not arguments.prefer_near:
+            return location(source[0])
+        points = [location(name) for name in [source[0]] + [load for load, pin in old.loads.get(net, [])]]
+        points = [point for point in points if point]
+        if not points:
+            return None
+        return min(points, key=lambda point: abs(point[0] - centre[0]) + abs(point[1] - centre[1]))
 
     # A spare flop of another clock takes the leaf of the nearest spare cell
     # on the register's clock, a clock pin edit like any other.
@@ -1130,6 +1186,7 @@ def main():
         return points
 
     remaining = list(gates)
+    gate_pins = {}
     for _ in range(3):
         for name in remaining:
             if name in gate_point:
@@ -1139,9 +1196,10 @@ def main():
                 points = [location(flops[added[0]])] if added else [location(targets[0][0])]
             x = sum(point[0] for point in points) / len(points)
             y = sum(point[1] for point in points) / len(points)
-            distance, spare = nearest(gates[name]["master"], x, y)
+            distance, spare, pins = nearest_gate(gates[name]["master"], x, y)
             taken[spare] = name
             gate_point[name] = (placed[spare][1], placed[spare][2], spare)
+            gate_pins[name] = pins
 
     # the connections
     edits = []
@@ -1169,8 +1227,10 @@ def main():
 
     for name, cell in gates.items():
         spare = gate_point[name][2]
+        pins = gate_pins[name] or {}
         for pin, net in cell["pins"].items():
-            edits.append(("connect", spare, pin, routed_net(mapped_net(net))))
+            for spare_pin in pins.get(pin, [pin]):
+                edits.append(("connect", spare, spare_pin, routed_net(mapped_net(net))))
     for key, net in output_nets.items():
         kind, name, pin = key
         instance = name if kind == "target" else flops[name]
@@ -1204,11 +1264,13 @@ def main():
             channel.write(" ".join(edit) + "\n")
     counts = defaultdict(int)
     for name in gates:
-        counts[gates[name]["master"]] += 1
+        counts[placed[gate_point[name][2]][0]] += 1
     note("spares: " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())) + f", {len(flops)} {SPARE_FLOP}")
     for name in gates:
         x, y, spare = gate_point[name]
-        note(f"gate {name} {gates[name]['master']} -> {spare} at ({x:.1f}, {y:.1f})")
+        kind = placed[spare][0]
+        served = "" if kind == gates[name]["master"] else f" as {kind}"
+        note(f"gate {name} {gates[name]['master']} -> {spare}{served} at ({x:.1f}, {y:.1f})")
     note(f"A1 PATCH PASS {len(targets)} targets, {len(gates)} gates, {len(flops)} flops, checked on {WORDS} random words")
 
 

@@ -31,3 +31,10 @@ set route_threads 12
 
 # setup repair keeps the partitions' branch buffers (detail_place.tcl)
 set setup_sequence "sizeup,swap,buffer,vt_swap"
+
+# A spare bank of eight more clusters at the CSR read-data register, where
+# every new CSR field lands: the register map reserves STICKY bits 7 to 4 for
+# the next stepping. The lattice alone left seven spares of each kind within
+# 40 um of that register on run R9, against 8 flops and 45 gates of the A1
+# change (flow/spares.tcl).
+set spare_banks {u_csr.axi_rdata* 8}
