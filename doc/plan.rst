@@ -976,6 +976,16 @@ which the A1 database is read. Every other wire keeps its shape. A spare
 whose pin the router leaves a marker on is given up, and the patch is made
 again without it, up to three times.
 
+On the top, a routed net that the patch only loads keeps its A0 wiring: in
+the scratch session its new pins move to a branch net whose block pin is
+drawn over one straight wire of the kept net (on M2 or M3 only where it is
+3 to 6 um nearer than one higher up),
+and the splice adds the branch's route to the kept net. The router sees the
+branch and the kept net as two nets, so where the branch's route meets the
+kept wire it reports a marker between them. Such a marker is a join, not a
+fault: the stage counts joins apart and fails on any other marker, and
+sign-off DRC reads the spliced layout, in which the two are one net.
+
 Change 2 needs spare flops clocked by the CSR clock gate
 (``u_csr.u_csr_gate``) within reach of ``u_csr``. A spare flop on another
 clock may move its clock pin onto the nearest spare leaf of that clock. The

@@ -209,6 +209,7 @@ if {$step eq "route"} {
   set tap_penalty [dict create 2 [expr {6 * $dbu}] 3 [expr {3 * $dbu}]]
   set top_level [[$tech findLayer $top_layer] getRoutingLevel]
   set taps {}
+  set branch_of {}
   set window {}
   set channel [open $build/a1_branch_nets.txt w]
   foreach name [dict keys $tapped] {
@@ -284,6 +285,7 @@ if {$step eq "route"} {
     lappend changed $branch_name
     lappend window [list $x1 $y1 $x2 $y2]
     puts $channel "$branch_name $name"
+    dict set branch_of $branch_name $name
     puts [format "A1 ECO: %s taps %s on %s at %.3f %.3f %.3f %.3f um for %d pins" $branch_name $name \
       [$layer getName] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
       [expr {$y2 / double($dbu)}] [llength [dict get $tapped $name]]]
@@ -381,16 +383,44 @@ if {$step eq "route"} {
       }
     }
   }
-  # A marker that the passes leave on a spare's pin is given up with that
-  # spare: it is listed for the next patch, which takes another one.
+  # A marker whose two sources are a branch and the net it taps is a join:
+  # in this session they are two nets, and the splice makes them one, so it
+  # is no fault here, and sign-off DRC reads the spliced layout. Any other
+  # marker fails the stage. A marker that the passes leave on a spare's pin
+  # is given up with that spare: it is listed for the next patch, which
+  # takes another one.
   set channel [open $build/6_2_route_drc.rpt]
   set report [read $channel]
   close $channel
-  set markers [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $report]
-  if {[llength $markers]} {
+  set markers [regexp -all -inline \
+    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
+  set total [regexp -all {violation type:} $report]
+  if {[llength $markers] != 8 * $total} {
+    error "A1 ECO: read [expr {[llength $markers] / 8}] of $total markers in 6_2_route_drc.rpt"
+  }
+  set joins 0
+  set faults {}
+  foreach {whole type sources x1 y1 x2 y2 layer} $markers {
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+    set join 0
+    if {[llength $names] == 2} {
+      lassign $names first second
+      if {([dict exists $branch_of $first] && [dict get $branch_of $first] eq $second)
+          || ([dict exists $branch_of $second] && [dict get $branch_of $second] eq $first)} {
+        set join 1
+      }
+    }
+    if {$join} {
+      incr joins
+    } else {
+      lappend faults [list $type $x1 $y1 $x2 $y2 $layer]
+    }
+  }
+  puts "A1 ECO: $joins markers between a branch and the net it taps, [llength $faults] others"
+  if {[llength $faults]} {
     set avoided {}
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    foreach {match x1 y1 x2 y2} $markers {
+    foreach item $faults {
+      lassign $item type x1 y1 x2 y2
       foreach name $changed {
         foreach iterm [[$block findNet $name] getITerms] {
           set inst [$iterm getInst]
@@ -407,8 +437,8 @@ if {$step eq "route"} {
       puts $channel $name
     }
     close $channel
-    error "A1 ECO: [expr {[llength $markers] / 5}] DRC markers left after $route_iterations router passes,\
-      spares given up: [dict keys $avoided]"
+    error "A1 ECO: [llength $faults] DRC markers left after $route_iterations router passes\
+      (and $joins joins), spares given up: [dict keys $avoided]"
   }
   file rename -force $build/6_2_route_try.def $build/6_2_route.def
 }
