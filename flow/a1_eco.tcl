@@ -1,5 +1,6 @@
 source $env(PROJECT_ROOT)/flow/common.tcl
 source $project/flow/backend.tcl
+source $project/flow/a1_markers.tcl
 set step $env(ECO_STEP)
 set a0 $env(A0_DIR)
 
@@ -389,38 +390,12 @@ if {$step eq "route"} {
   # marker fails the stage. A marker that the passes leave on a spare's pin
   # is given up with that spare: it is listed for the next patch, which
   # takes another one.
-  set channel [open $build/6_2_route_drc.rpt]
-  set report [read $channel]
-  close $channel
-  set markers [regexp -all -inline \
-    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
-  set total [regexp -all {violation type:} $report]
-  if {[llength $markers] != 8 * $total} {
-    error "A1 ECO: read [expr {[llength $markers] / 8}] of $total markers in 6_2_route_drc.rpt"
-  }
-  set joins 0
-  set faults {}
-  foreach {whole type sources x1 y1 x2 y2 layer} $markers {
-    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
-    set join 0
-    if {[llength $names] == 2} {
-      lassign $names first second
-      if {([dict exists $branch_of $first] && [dict get $branch_of $first] eq $second)
-          || ([dict exists $branch_of $second] && [dict get $branch_of $second] eq $first)} {
-        set join 1
-      }
-    }
-    if {$join} {
-      incr joins
-    } else {
-      lappend faults [list $type $x1 $y1 $x2 $y2 $layer]
-    }
-  }
-  puts "A1 ECO: $joins markers between a branch and the net it taps, [llength $faults] others"
+  lassign [a1_split_joins [a1_read_markers $build/6_2_route_drc.rpt] $branch_of] joins faults
+  puts "A1 ECO: [llength $joins] markers between a branch and the net it taps, [llength $faults] others"
   if {[llength $faults]} {
     set avoided {}
     foreach item $faults {
-      lassign $item type x1 y1 x2 y2
+      lassign $item type names layer x1 y1 x2 y2
       foreach name $changed {
         foreach iterm [[$block findNet $name] getITerms] {
           set inst [$iterm getInst]
@@ -438,7 +413,7 @@ if {$step eq "route"} {
     }
     close $channel
     error "A1 ECO: [llength $faults] DRC markers left after $route_iterations router passes\
-      (and $joins joins), spares given up: [dict keys $avoided]"
+      (and [llength $joins] joins), spares given up: [dict keys $avoided]"
   }
   file rename -force $build/6_2_route_try.def $build/6_2_route.def
 }

@@ -94,7 +94,7 @@ a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100 --prefer-
 # gains a branch to its new pins. Its decoder nets in the CSR block, routed
 # again whole among held neighbors, kept 26 markers through 20 passes on R6.
 A1_BRANCH_LEVELS ?= ha_top
-$(A1_BUILD)/%/6_2_route.def: $(A1_BUILD)/%/a0_netlist.v $(A1_BUILD)/%/1_synth.v scripts/a1_patch.py flow/a1_eco.tcl $(A1_COMMON)
+$(A1_BUILD)/%/6_2_route.def: $(A1_BUILD)/%/a0_netlist.v $(A1_BUILD)/%/1_synth.v scripts/a1_patch.py flow/a1_eco.tcl flow/a1_markers.tcl $(A1_COMMON)
 	rm -f $(A1_BUILD)/$*/avoid_spares.txt
 	for attempt in $$(seq $(A1_ATTEMPTS)); do \
 		touch $(A1_BUILD)/$*/avoid_spares.txt; \
@@ -156,9 +156,15 @@ $(addprefix scan-shift-a1-,$(A1_LEVELS)): scan-shift-a1-%: $(A1_BUILD)/%/6_final
 		$(foreach level,$(call a1_scan_levels,$*),--netlist $(A1_BUILD)/own/$*/scan/$(level).v \
 		--chains $(level)=$(A0_BUILD)/$(level)/scan_chains.txt)
 
+# the route's marker reader on a report with joins and other markers, and on
+# one with a marker that it cannot read, which must stop it; no build needed
+.PHONY: a1-markers
+a1-markers:
+	tclsh tests/cases/a1_markers/check.tcl
+
 # the XOR's bad input: A0's slice with one cell moved by a site
 own-cases: a1-cases
-a1-cases:
+a1-cases: a1-markers
 	mkdir -p $(OWN_BUILD)/cases
 	$(PYTHON_EXE) scripts/gds_move_instance.py --gds $(A0_BUILD)/ha_slice/6_final.gds --top ha_slice \
 		--out $(OWN_BUILD)/cases/ha_slice_moved.gds

@@ -60,6 +60,7 @@ lane_top_bench() {
   local threads=2
   step model-check python3 scripts/model_check.py --threads $threads
   step bench-cases make bench-cases BENCH_THREADS=$threads
+  step a1-markers make a1-markers
 }
 
 lanes=(lane_order_flow lane_top_function lane_slice_flow lane_partition_function lane_top_bench)
@@ -70,7 +71,7 @@ wait
 
 # every step of every lane, in a fixed order
 steps=(lock function-ha_slice function-ha_order function-ha_top model-check entries fourstate bench-cases
-  place-ha_slice place-ha_order synth-ha_top early-ha_slice early-ha_order early-ha_top floorplan-ha_slice)
+  place-ha_slice place-ha_order synth-ha_top early-ha_slice early-ha_order early-ha_top floorplan-ha_slice a1-markers)
 passed=0
 failed=0
 failures=()
