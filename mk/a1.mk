@@ -180,3 +180,23 @@ signoff-all: $(addprefix signoff-a1-,$(A1_LEVELS)) $(addprefix xor-a1-,$(A1_LEVE
 $(addprefix signoff-a1-,$(A1_LEVELS)): signoff-a1-%: $(A1_BUILD)/%/6_final.gds $(A1_BUILD)/views/%_slow.lib
 	signoff run signoff/$*_a1.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/$*_a1 \
 		> $(FLOW_BUILD)/signoff_$*_a1.log 2>&1; status=$$?; tail -n 40 $(FLOW_BUILD)/signoff_$*_a1.log; exit $$status
+
+# Flat timing and the IR drop added across levels of A1: the A1 top and slice
+# with A0's ordering partition, as A0's own targets do, after every A1
+# sign-off run, whatever its result. Each reads what the flow and signoff
+# wrote and starts neither.
+.PHONY: a1-across flat-timing-a1 ir-total-a1
+signoff-all: a1-across
+a1-across: $(addprefix signoff-a1-,$(A1_LEVELS)) signoff-ha_order .WAIT flat-timing-a1 ir-total-a1
+
+a1_report = $(FLOW_BUILD)/signoff/$(if $(filter $(A1_LEVELS),$(1)),$(1)_a1,$(1))/report.json
+flat-timing-a1:
+	$(foreach level,ha_top ha_slice ha_order,$(call a1_netlist,$(level),$(A1_BUILD)/own/flat);)
+	python3 scripts/flat_timing.py --out $(A1_BUILD)/own/flat --threads $(OWN_THREADS) \
+		--netlist $(A1_BUILD)/own/flat/ha_top.v --spef $(dir $(call a1_database,ha_top))6_final.spef \
+		$(foreach level,ha_slice ha_order,--block $(A1_BUILD)/own/flat/$(level).v=$(dir $(call a1_database,$(level)))6_final.spef) \
+		$(foreach level,ha_top ha_slice ha_order,--report $(level)=$(call a1_report,$(level)))
+
+ir-total-a1:
+	python3 scripts/ir_total.py --top $(call a1_report,ha_top) \
+		$(foreach level,ha_slice ha_order,--partition $(call a1_report,$(level)))
