@@ -23,15 +23,102 @@ $(A1_SOURCES)/inputs.sha256: $(A1_INPUTS)
 # the level's own source list, read from the patched copy
 a1_sources = $(patsubst rtl/%,$(abspath $(A1_RTL))/%,$(FLOW_RTL_$(1)))
 
-$(A1_BUILD)/%/1_synth.v: flow/$$*/config.mk flow/synth.mk constraints/$$*_func.sdc $$(call a1_sources,$$*)
-	mkdir -p $(A1_BUILD)/$*
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
-		DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk PROJECT_ROOT=$(CURDIR) \
-		WORK_HOME=$(abspath $(A1_BUILD))/$*/orfs NUM_CORES=$(A1_CORES) \
-		DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(call a1_sources,$*)" \
-		$(abspath $(A1_BUILD))/$*/orfs/results/asap7/$*/base/1_2_yosys.v > $(A1_BUILD)/$*/1_synth.log 2>&1 \
-		|| (tail -30 $(A1_BUILD)/$*/1_synth.log; exit 1)
-	cp $(A1_BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+# Every A1 stage decides by the content of its inputs as the A0 stages do
+# (mk/stages.mk): its output depends on a stamp under the level's A1 folder,
+# which scripts/stage_hash.py rewrites only when the stage's inputs, make
+# variables or tool versions differ from those of the recorded run, or its
+# outputs from what that run wrote. Built files are named in the records by
+# their place in the build folder.
+A1_STAGES := a1_synth a1_dump a1_route a1_final a1_gds a1_views a1_signoff
+a1_stamp = $(A1_BUILD)/$(1)/stamps/$(2)
+a1_relative = $(patsubst $(abspath $(A1_RTL))/%,$(A1_RTL)/%,$(1))
+a1_stage_args = --stamp $(call a1_stamp,$(1),$(2)) --level $(1)_a1 --stage $(2) \
+	$(addprefix --output ,$(call a1.$(2).output,$(1))) \
+	$(addprefix --after ,$(call a1.$(2).after,$(1))) \
+	$(call a1.$(2).vars,$(1)) \
+	$(sort $(call a1_relative,$(call a1.$(2).needs,$(1)) $(call a1.$(2).inputs,$(1))))
+a1_stage_start = @mkdir -p $(A1_BUILD)/$(1)/stamps && { date +%s && cat $(call a1_stamp,$(1),$(2)); } > $(call a1_stamp,$(1),$(2)).start
+a1_stage_done = @$(STAGE_HASH) done --stamp $(call a1_stamp,$(1),$(2)) --level $(1)_a1 --stage $(2) \
+	$(addprefix --output ,$(call a1.$(2).output,$(1)))
+a1_common = flow/common.tcl flow/outline.tcl flow/backend.tcl flow/$(1)/settings.tcl constraints/$(1)_func.sdc
+a1_openroad_vars = --var NUM_CORES=$(A1_CORES) --var FLOW_HOME=$(FLOW_HOME) --tool 'openroad -version'
+
+a1.a1_synth.output = $(A1_BUILD)/$(1)/1_synth.v
+a1.a1_synth.needs = $(call a1_sources,$(1))
+a1.a1_synth.inputs = flow/$(1)/config.mk flow/synth.mk constraints/$(1)_func.sdc
+a1.a1_synth.vars = --var NUM_CORES=$(A1_CORES) --var 'DONT_USE_CELLS=$(FLOW_DONT_USE)' --var FLOW_HOME=$(FLOW_HOME) \
+	--tool 'yosys -V'
+
+# the routed netlist, cells and slack of A0
+a1.a1_dump.output = $(addprefix $(A1_BUILD)/$(1)/,a0_netlist.v a0_cells.tsv a0_slack.tsv)
+a1.a1_dump.needs = $(A0_BUILD)/$(1)/6_final.odb $(call a1_blocks,$(1))
+a1.a1_dump.inputs = $(A0_BUILD)/$(1)/6_final.spef flow/a1_eco.tcl flow/a1_markers.tcl $(call a1_common,$(1))
+a1.a1_dump.vars = $(a1_openroad_vars)
+a1.a1_dump.after = $(FLOW_BUILD)/$(1)/stamps/finish $(if $(filter ha_top,$(1)),$(call a1_stamp,ha_slice,a1_views))
+
+a1.a1_route.output = $(addprefix $(A1_BUILD)/$(1)/,6_2_route.def 6_1_edit.def a1_changed_nets.txt a1_branch_nets.txt)
+a1.a1_route.needs = $(A1_BUILD)/$(1)/a0_netlist.v $(A1_BUILD)/$(1)/1_synth.v
+a1.a1_route.inputs = $(addprefix $(A1_BUILD)/$(1)/,a0_cells.tsv a0_slack.tsv) $(call a1_blocks,$(1)) \
+	scripts/a1_patch.py flow/a1_eco.tcl flow/a1_markers.tcl $(call a1_common,$(1))
+a1.a1_route.vars = $(a1_openroad_vars) --var A1_ATTEMPTS=$(A1_ATTEMPTS) \
+	--var 'A1_PATCH_OPTIONS=$(call a1_patch_options,$(1))' --var A1_BRANCHES=$(call a1_branches,$(1)) \
+	--tool 'python3 --version'
+a1.a1_route.after = $(call a1_stamp,$(1),a1_dump) $(call a1_stamp,$(1),a1_synth)
+
+a1.a1_final.output = $(addprefix $(A1_BUILD)/$(1)/,6_final.odb 6_final.def 6_final.spef)
+a1.a1_final.needs = $(A1_BUILD)/$(1)/6_2_route.def
+a1.a1_final.inputs = $(addprefix $(A1_BUILD)/$(1)/,6_1_edit.def a1_changed_nets.txt a1_branch_nets.txt) \
+	scripts/def_splice.py flow/a1_eco.tcl flow/a1_markers.tcl $(call a1_blocks,$(1)) $(call a1_common,$(1))
+a1.a1_final.vars = $(a1_openroad_vars)
+a1.a1_final.after = $(call a1_stamp,$(1),a1_route)
+
+a1.a1_gds.output = $(A1_BUILD)/$(1)/6_final.gds
+a1.a1_gds.needs = $(A1_BUILD)/$(1)/6_final.odb
+a1.a1_gds.inputs = $(A1_BUILD)/$(1)/6_final.def scripts/stream_gds.py \
+	$(if $(filter ha_top,$(1)),$(foreach block,ha_slice ha_order,$(A1_BUILD)/views/$(block).lef $(A1_BUILD)/views/$(block).gds))
+a1.a1_gds.vars = --var 'STREAM_EMPTY=$(STREAM_EMPTY)' --var PLATFORM_DIR=$(PLATFORM_DIR) \
+	--tool "$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'"
+a1.a1_gds.after = $(call a1_stamp,$(1),a1_final)
+
+a1.a1_views.output = $(foreach corner,slow typical fast,$(A1_BUILD)/views/$(1)_$(corner).lib $(A1_BUILD)/views/$(1)_$(corner).clock) \
+	$(foreach view,lef gds v sdc spef,$(A1_BUILD)/views/$(1).$(view))
+a1.a1_views.needs = $(A1_BUILD)/$(1)/6_final.odb $(A1_BUILD)/$(1)/6_final.gds
+a1.a1_views.inputs = $(A1_BUILD)/$(1)/6_final.spef flow/views.tcl $(call a1_blocks,$(1)) $(call a1_common,$(1))
+a1.a1_views.vars = $(a1_openroad_vars)
+a1.a1_views.after = $(call a1_stamp,$(1),a1_gds)
+
+# the sign-off run reads every file of the checkout, like A0's, and the A0
+# database that its frozen table starts from
+a1.a1_signoff.output = $(FLOW_BUILD)/signoff/$(1)_a1/report.json $(FLOW_BUILD)/signoff_$(1)_a1.log
+a1.a1_signoff.needs = $(A1_BUILD)/$(1)/6_final.gds $(A1_BUILD)/views/$(1)_slow.lib
+a1.a1_signoff.inputs = $(A1_BUILD)/$(1)/1_synth.v $(A1_BUILD)/$(1)/6_final.odb $(A0_BUILD)/$(1)/6_final.odb \
+	$(call a1_blocks,$(1)) $(if $(filter ha_top,$(1)),$(foreach block,ha_slice ha_order,\
+	$(foreach corner,typical fast,$(A1_BUILD)/views/$(block)_$(corner).lib) $(A1_BUILD)/views/$(block).lef $(A1_BUILD)/views/$(block).gds))
+a1.a1_signoff.vars = --tracked --tool 'signoff --version'
+a1.a1_signoff.after = $(call a1_stamp,$(1),a1_views)
+
+define a1_stage_rule
+$(call a1_stamp,$(1),$(2)): $$$$(call a1.$(2).needs,$(1)) FORCE
+	+@mkdir -p $(A1_BUILD)/$(1)/stamps && $$(STAGE_HASH) check $$(call a1_stage_args,$(1),$(2))
+endef
+
+# A1 synthesis as A0's, from the patched copy and a clean start, since the
+# stock flow's own make decides by dates
+a1_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(abspath $(A1_BUILD))/$(1)/orfs NUM_CORES=$(A1_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(call a1_sources,$(1))"
+define a1_synth_rule
+$(A1_BUILD)/$(1)/1_synth.v: $(call a1_stamp,$(1),a1_synth)
+	$$(call a1_stage_start,$(1),a1_synth)
+	mkdir -p $(A1_BUILD)/$(1)
+	$$(call a1_orfs,$(1)) clean_synth > $(A1_BUILD)/$(1)/1_synth.log 2>&1
+	$$(call a1_orfs,$(1)) $$(abspath $(A1_BUILD))/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v >> $(A1_BUILD)/$(1)/1_synth.log 2>&1 \
+		|| (tail -30 $(A1_BUILD)/$(1)/1_synth.log; exit 1)
+	cp $(A1_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	$$(call a1_stage_done,$(1),a1_synth)
+endef
+$(foreach level,$(A1_LEVELS),$(eval $(call a1_synth_rule,$(level))))
 
 # the ECO's stages on the routed A0 database, one session each
 A1_LIBERTY = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(vt)VT_SS_nldm_220122 \
@@ -52,7 +139,6 @@ $(A1_PARTITION_VIEWS): $(A1_BUILD)/views/%: $(A0_BUILD)/views/%
 	cp $< $@
 
 a1_dir = $(abspath $(A1_BUILD))/$(1)
-A1_COMMON = flow/common.tcl flow/outline.tcl flow/backend.tcl flow/$$*/settings.tcl constraints/$$*_func.sdc
 a1_run = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call a1_dir,$(1)) \
 	A0_DIR=$(abspath $(A0_BUILD))/$(1) NUM_CORES=$(A1_CORES) $(4) \
 	openroad -exit -no_init -threads $(A1_CORES) -log $(call a1_dir,$(1))/$(3).log flow/$(2).tcl \
@@ -63,13 +149,7 @@ a1_stage = $(call a1_run,$(1),a1_eco,a1_eco_$(2),ECO_STEP=$(2))
 .PHONY: $(addprefix eco-a1-,$(A1_LEVELS))
 $(addprefix eco-a1-,$(A1_LEVELS)): eco-a1-%: $(A1_BUILD)/%/6_final.gds $(A1_BUILD)/views/%_slow.lib
 
-.PRECIOUS: $(A1_BUILD)/%/1_synth.v $(A1_BUILD)/%/a0_netlist.v $(A1_BUILD)/%/6_2_route.def \
-	$(A1_BUILD)/%/6_final.odb $(A1_BUILD)/%/6_final.gds
-
-# the routed netlist, cells and slack of A0
-$(A1_BUILD)/%/a0_netlist.v: $(A0_BUILD)/%/6_final.odb flow/a1_eco.tcl $$(call a1_blocks,$$*)
-	mkdir -p $(A1_BUILD)/$*
-	$(call a1_stage,$*,dump)
+.PRECIOUS: $(foreach level,$(A1_LEVELS),$(foreach stage,$(A1_STAGES),$(call a1.$(stage).output,$(level))))
 
 # The patch (the A1 netlist's cones mapped onto spares), its connections on
 # the A0 database and the route of the changed nets with every other net
@@ -77,60 +157,85 @@ $(A1_BUILD)/%/a0_netlist.v: $(A0_BUILD)/%/6_final.odb flow/a1_eco.tcl $$(call a1
 # patch is made again without it, up to three times.
 A1_ATTEMPTS ?= 3
 
-# The top's A0 layout hangs only the spare clusters next to the CSR block on
-# clk_csr, fewer flops than the CSR change adds, so a spare flop there may move
-# its clock pin onto the nearest clk_csr spare leaf. The CSR block runs at half
-# the core clock. On run R9's top the CSR change mapped onto 58 gates, 24 of
-# them inverters, with seven spares of each kind within 40 um of the CSR
-# read-data register, and took spares up to 100 um away. The top's patch
-# therefore takes, among equal routed nets, one with a pin near the targets
-# (R9's patch had tapped the AXI write-valid input at the west edge, 180 um
-# away, and placed five gates beside it), maps with ABC's area mapper too, and
-# lets NAND2, NOR2 and AOI22 spares stand in for inverters and AOI22 for NAND2
-# and NOR2: 45 gates, all within 70 um of the targets, on R9's top.
+# On the top the CSR change adds 8 flops on clk_csr and about 45 gates. The
+# A0 top has a bank of eight spare clusters at the CSR read-data register,
+# with their flops on its clock (flow/ha_top/settings.tcl), and a spare flop
+# on another clock may move its clock pin onto the nearest clk_csr spare
+# leaf. The top's patch also takes, among equal routed nets, one with a pin
+# near the targets (on run R9's top, built without the bank, the patch had
+# tapped the AXI write-valid input at the west edge, 180 um away, and placed
+# five gates beside it), maps with ABC's area mapper too, and lets NAND2,
+# NOR2 and AOI22 spares stand in for inverters and AOI22 for NAND2 and NOR2:
+# on R9's top that took the patch from 58 gates up to 100 um away to 45
+# gates within 70 um of the targets.
 a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100 --prefer-near --substitute --amap)
 
 # On the top, a routed net that the patch only loads keeps its A0 wiring and
 # gains a branch to its new pins. Its decoder nets in the CSR block, routed
 # again whole among held neighbors, kept 26 markers through 20 passes on R6.
 A1_BRANCH_LEVELS ?= ha_top
-$(A1_BUILD)/%/6_2_route.def: $(A1_BUILD)/%/a0_netlist.v $(A1_BUILD)/%/1_synth.v scripts/a1_patch.py flow/a1_eco.tcl flow/a1_markers.tcl $(A1_COMMON)
-	rm -f $(A1_BUILD)/$*/avoid_spares.txt
-	for attempt in $$(seq $(A1_ATTEMPTS)); do \
-		touch $(A1_BUILD)/$*/avoid_spares.txt; \
-		python3 scripts/a1_patch.py --old $(A1_BUILD)/$*/a0_netlist.v --new $(A1_BUILD)/$*/1_synth.v \
-			--cells $(A1_BUILD)/$*/a0_cells.tsv --slack $(A1_BUILD)/$*/a0_slack.tsv \
-			$(addprefix --liberty ,$(A1_LIBERTY) $(call a1_block_liberty,$*)) --hold scan_en=0 --ignore-port 'scan_out*' \
-			$(call a1_patch_options,$*) \
-			$$(sed 's/^/--avoid /' $(A1_BUILD)/$*/avoid_spares.txt) \
-			--out $(A1_BUILD)/$* > $(A1_BUILD)/$*/patch.log 2>&1 || { tail -n 20 $(A1_BUILD)/$*/patch.log; exit 1; }; \
-		tail -n 1 $(A1_BUILD)/$*/patch.log; \
-		$(call a1_run,$*,a1_eco,a1_eco_edit,ECO_STEP=edit A1_BRANCHES=$(if $(filter $*,$(A1_BRANCH_LEVELS)),1,0)) || exit 1; \
-		if $(call a1_stage,$*,route); then exit 0; fi; \
-		grep "A1 ECO" $(A1_BUILD)/$*/a1_eco_route.log | tail -n 1; \
+a1_branches = $(if $(filter $(1),$(A1_BRANCH_LEVELS)),1,0)
+
+define a1_eco_rules
+# the routed netlist, cells and slack of A0
+$(A1_BUILD)/$(1)/a0_netlist.v: $(call a1_stamp,$(1),a1_dump)
+	$$(call a1_stage_start,$(1),a1_dump)
+	$$(call a1_stage,$(1),dump)
+	$$(call a1_stage_done,$(1),a1_dump)
+
+$(A1_BUILD)/$(1)/6_2_route.def: $(call a1_stamp,$(1),a1_route)
+	$$(call a1_stage_start,$(1),a1_route)
+	rm -f $(A1_BUILD)/$(1)/avoid_spares.txt $(A1_BUILD)/$(1)/6_2_route.def
+	for attempt in $$$$(seq $$(A1_ATTEMPTS)); do \
+		touch $(A1_BUILD)/$(1)/avoid_spares.txt; \
+		python3 scripts/a1_patch.py --old $(A1_BUILD)/$(1)/a0_netlist.v --new $(A1_BUILD)/$(1)/1_synth.v \
+			--cells $(A1_BUILD)/$(1)/a0_cells.tsv --slack $(A1_BUILD)/$(1)/a0_slack.tsv \
+			$$(addprefix --liberty ,$$(A1_LIBERTY) $$(call a1_block_liberty,$(1))) --hold scan_en=0 --ignore-port 'scan_out*' \
+			$$(call a1_patch_options,$(1)) \
+			$$$$(sed 's/^/--avoid /' $(A1_BUILD)/$(1)/avoid_spares.txt) \
+			--out $(A1_BUILD)/$(1) > $(A1_BUILD)/$(1)/patch.log 2>&1 || { tail -n 20 $(A1_BUILD)/$(1)/patch.log; exit 1; }; \
+		tail -n 1 $(A1_BUILD)/$(1)/patch.log; \
+		$$(call a1_run,$(1),a1_eco,a1_eco_edit,ECO_STEP=edit A1_BRANCHES=$$(call a1_branches,$(1))) || exit 1; \
+		if $$(call a1_stage,$(1),route); then exit 0; fi; \
+		grep "A1 ECO" $(A1_BUILD)/$(1)/a1_eco_route.log | tail -n 1; \
 	done; exit 1
+	$$(call a1_stage_done,$(1),a1_route)
 
 # the changed nets' routes spliced into the patched DEF, and the A1 database read from it
-$(A1_BUILD)/%/6_final.odb: $(A1_BUILD)/%/6_2_route.def scripts/def_splice.py
-	python3 scripts/def_splice.py --base $(A1_BUILD)/$*/6_1_edit.def --routed $(A1_BUILD)/$*/6_2_route.def \
-		--nets $(A1_BUILD)/$*/a1_changed_nets.txt --branches $(A1_BUILD)/$*/a1_branch_nets.txt \
-		--out $(A1_BUILD)/$*/6_final.def
-	$(call a1_stage,$*,final)
+$(A1_BUILD)/$(1)/6_final.odb: $(call a1_stamp,$(1),a1_final)
+	$$(call a1_stage_start,$(1),a1_final)
+	python3 scripts/def_splice.py --base $(A1_BUILD)/$(1)/6_1_edit.def --routed $(A1_BUILD)/$(1)/6_2_route.def \
+		--nets $(A1_BUILD)/$(1)/a1_changed_nets.txt --branches $(A1_BUILD)/$(1)/a1_branch_nets.txt \
+		--out $(A1_BUILD)/$(1)/6_final.def
+	$$(call a1_stage,$(1),final)
+	$$(call a1_stage_done,$(1),a1_final)
 
-$(A1_BUILD)/%/6_final.gds: $(A1_BUILD)/%/6_final.odb scripts/stream_gds.py
-	$(PYTHON_EXE) scripts/stream_gds.py --def $(A1_BUILD)/$*/6_final.def --top $* \
-		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(STREAM_EMPTY)' \
-		$(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
-		$(call a1_stream_blocks,$*) --out $@ > $(A1_BUILD)/$*/6_final_gds.log 2>&1 \
-		|| (tail -n 20 $(A1_BUILD)/$*/6_final_gds.log; exit 1)
+$(A1_BUILD)/$(1)/6_final.gds: $(call a1_stamp,$(1),a1_gds)
+	$$(call a1_stage_start,$(1),a1_gds)
+	$$(PYTHON_EXE) scripts/stream_gds.py --def $(A1_BUILD)/$(1)/6_final.def --top $(1) \
+		--tech $$(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$$(STREAM_EMPTY)' \
+		$$(addprefix --lef ,$$(STREAM_LEFS)) $$(addprefix --gds ,$$(STREAM_GDS)) \
+		$$(call a1_stream_blocks,$(1)) --out $$@ > $(A1_BUILD)/$(1)/6_final_gds.log 2>&1 \
+		|| (tail -n 20 $(A1_BUILD)/$(1)/6_final_gds.log; exit 1)
+	$$(call a1_stage_done,$(1),a1_gds)
 
 # views, one corner a session, beside A0's under the A1 folder
-$(A1_BUILD)/views/%_slow.lib: $(A1_BUILD)/%/6_final.odb $(A1_BUILD)/%/6_final.gds flow/views.tcl
+$(A1_BUILD)/views/$(1)_slow.lib: $(call a1_stamp,$(1),a1_views)
+	$$(call a1_stage_start,$(1),a1_views)
 	mkdir -p $(A1_BUILD)/views
-	$(call a1_run,$*,views,views_fast,CORNERS=fast)
-	$(call a1_run,$*,views,views_typical,CORNERS=typical)
-	$(call a1_run,$*,views,views_slow,CORNERS=slow)
-	cp $(A1_BUILD)/$*/6_final.gds $(A1_BUILD)/views/$*.gds
+	$$(call a1_run,$(1),views,views_fast,CORNERS=fast)
+	$$(call a1_run,$(1),views,views_typical,CORNERS=typical)
+	$$(call a1_run,$(1),views,views_slow,CORNERS=slow)
+	cp $(A1_BUILD)/$(1)/6_final.gds $(A1_BUILD)/views/$(1).gds
+	$$(call a1_stage_done,$(1),a1_views)
+
+# the stage's other outputs come with its first
+$(filter-out $(A1_BUILD)/$(1)/a0_netlist.v,$(call a1.a1_dump.output,$(1))): $(A1_BUILD)/$(1)/a0_netlist.v ;
+$(filter-out $(A1_BUILD)/$(1)/6_2_route.def,$(call a1.a1_route.output,$(1))): $(A1_BUILD)/$(1)/6_2_route.def ;
+$(filter-out $(A1_BUILD)/$(1)/6_final.odb,$(call a1.a1_final.output,$(1))): $(A1_BUILD)/$(1)/6_final.odb ;
+$(filter-out $(A1_BUILD)/views/$(1)_slow.lib,$(call a1.a1_views.output,$(1))): $(A1_BUILD)/views/$(1)_slow.lib ;
+endef
+$(foreach level,$(A1_LEVELS),$(eval $(call a1_eco_rules,$(level))))
 
 # the project's own checks of A1: base layers against A0, and scan shift
 # through every chain, which the spare flops sit in already
@@ -177,9 +282,19 @@ a1-cases: a1-markers
 .PHONY: $(addprefix signoff-a1-,$(A1_LEVELS))
 signoff-all: $(addprefix signoff-a1-,$(A1_LEVELS)) $(addprefix xor-a1-,$(A1_LEVELS)) $(addprefix scan-shift-a1-,$(A1_LEVELS))
 
-$(addprefix signoff-a1-,$(A1_LEVELS)): signoff-a1-%: $(A1_BUILD)/%/6_final.gds $(A1_BUILD)/views/%_slow.lib
-	signoff run signoff/$*_a1.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/$*_a1 \
-		> $(FLOW_BUILD)/signoff_$*_a1.log 2>&1; status=$$?; tail -n 40 $(FLOW_BUILD)/signoff_$*_a1.log; exit $$status
+# A run is recorded only when signoff exits 0.
+$(addprefix signoff-a1-,$(A1_LEVELS)): signoff-a1-%: $(FLOW_BUILD)/signoff/%_a1/report.json
+	@tail -n 1 $(FLOW_BUILD)/signoff_$*_a1.log
+
+define a1_signoff_rule
+$(FLOW_BUILD)/signoff/$(1)_a1/report.json: $(call a1_stamp,$(1),a1_signoff)
+	$$(call a1_stage_start,$(1),a1_signoff)
+	signoff run signoff/$(1)_a1.toml -j $$(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/$(1)_a1 \
+		> $(FLOW_BUILD)/signoff_$(1)_a1.log 2>&1; status=$$$$?; tail -n 40 $(FLOW_BUILD)/signoff_$(1)_a1.log; exit $$$$status
+	$$(call a1_stage_done,$(1),a1_signoff)
+endef
+$(foreach level,$(A1_LEVELS),$(eval $(call a1_signoff_rule,$(level))))
+$(foreach level,$(A1_LEVELS),$(FLOW_BUILD)/signoff_$(level)_a1.log): $(FLOW_BUILD)/signoff_%_a1.log: $(FLOW_BUILD)/signoff/%_a1/report.json ;
 
 # Flat timing and the IR drop added across levels of A1: the A1 top and slice
 # with A0's ordering partition, as A0's own targets do, after every A1
@@ -200,3 +315,6 @@ flat-timing-a1:
 ir-total-a1:
 	python3 scripts/ir_total.py --top $(call a1_report,ha_top) \
 		$(foreach level,ha_slice ha_order,--partition $(call a1_report,$(level)))
+
+# the stamps last, since their prerequisites name variables defined above
+$(foreach level,$(A1_LEVELS),$(foreach stage,$(A1_STAGES),$(eval $(call a1_stage_rule,$(level),$(stage)))))

@@ -181,7 +181,14 @@ def check(args, files):
         if waiting:
             print(f'stage {label}: decided after {", ".join(waiting)} is redone', file=sys.stderr)
             return 0
-    lines = manifest(args, files)
+    try:
+        lines = manifest(args, files)
+    except FileNotFoundError as error:
+        # under make -n an input that an earlier recipe would make is missing
+        if dry_run():
+            print(f'stage {label}: decided after {files.name(str(error))} is made', file=sys.stderr)
+            return 0
+        raise
     record = read_lines(args.stamp + '.done')
     current = read_lines(args.stamp)
     output = args.output[0]
