@@ -5,7 +5,11 @@ A1_LEVELS := ha_slice ha_top
 A1_BUILD ?= $(FLOW_BUILD)/a1_flow
 A0_BUILD ?= $(FLOW_BUILD)
 A1_RTL ?= $(FLOW_BUILD)/a1/rtl
+# Threads of an A1 session: the slice's run beside the A0 flows, the top's
+# after A0's top is final, beside its sign-off run and own checks only.
 A1_CORES ?= 3
+A1_TOP_CORES ?= 6
+a1_cores = $(if $(filter ha_top,$(1)),$(A1_TOP_CORES),$(A1_CORES))
 
 .SECONDEXPANSION:
 
@@ -41,7 +45,7 @@ a1_stage_start = @mkdir -p $(A1_BUILD)/$(1)/stamps && { date +%s && cat $(call a
 a1_stage_done = @$(STAGE_HASH) done --stamp $(call a1_stamp,$(1),$(2)) --level $(1)_a1 --stage $(2) \
 	$(addprefix --output ,$(call a1.$(2).output,$(1)))
 a1_common = flow/common.tcl flow/outline.tcl flow/backend.tcl flow/$(1)/settings.tcl constraints/$(1)_func.sdc
-a1_openroad_vars = --var NUM_CORES=$(A1_CORES) --var FLOW_HOME=$(FLOW_HOME) --tool 'openroad -version'
+a1_openroad_vars = --var NUM_CORES=$(call a1_cores,$(1)) --var FLOW_HOME=$(FLOW_HOME) --tool 'openroad -version'
 
 a1.a1_synth.output = $(A1_BUILD)/$(1)/1_synth.v
 a1.a1_synth.needs = $(call a1_sources,$(1))
@@ -140,8 +144,8 @@ $(A1_PARTITION_VIEWS): $(A1_BUILD)/views/%: $(A0_BUILD)/views/%
 
 a1_dir = $(abspath $(A1_BUILD))/$(1)
 a1_run = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call a1_dir,$(1)) \
-	A0_DIR=$(abspath $(A0_BUILD))/$(1) NUM_CORES=$(A1_CORES) $(4) \
-	openroad -exit -no_init -threads $(A1_CORES) -log $(call a1_dir,$(1))/$(3).log flow/$(2).tcl \
+	A0_DIR=$(abspath $(A0_BUILD))/$(1) NUM_CORES=$(call a1_cores,$(1)) $(4) \
+	openroad -exit -no_init -threads $(call a1_cores,$(1)) -log $(call a1_dir,$(1))/$(3).log flow/$(2).tcl \
 	> $(call a1_dir,$(1))/$(3).out 2>&1 \
 	|| (grep -v STA-1 $(call a1_dir,$(1))/$(3).log | tail -n 20; exit 1)
 a1_stage = $(call a1_run,$(1),a1_eco,a1_eco_$(2),ECO_STEP=$(2))
