@@ -139,10 +139,19 @@ dates. The SDC view carries a date too, but no stage reads it. The kit's files a
 flow's scripts under ``$FLOW_HOME`` are not hashed. A change of the kit
 needs an empty build folder.
 
+The A1 stages of each changed level (``a1_synth``, ``a1_dump``,
+``a1_route``, ``a1_final``, ``a1_gds``, ``a1_views`` and ``a1_signoff``)
+decide the same way, with stamps under ``build/a1_flow/LEVEL/stamps``. The
+dump's stamp holds A0's final database and parasitics, so a new A0 layout
+redoes the A1 ECO, and the route's holds the patch script's options. Their
+threads are ``A1_CORES`` (3) for the slice and ``A1_TOP_CORES`` (6) for the
+top.
+
 Under ``make -n`` the checks still run, but they create no file and rewrite
 a stamp only where one exists. The listing shows the stages whose own inputs
 changed and names each later stage as decided after the one before it is
-redone, since only that stage's new database can tell.
+redone, since only that stage's new database can tell, or after the input
+that an earlier recipe would make (the A1 sources) is made.
 
 Adopting a build folder
 =======================
@@ -180,10 +189,12 @@ thread. The jobs fall into three phases.
 #. The top's sign-off run beside its own scripts, then flat timing and the
    IR drop added across levels, which read every level's sign-off report.
 
-The A1 jobs run among these at ``A1_CORES`` 3: the A1 synthesis of the
-slice and the top at the start, the slice's ECO and its sign-off run,
-XOR and scan shift once the A0 slice is final, and the top's once the A0
-top is.
+The A1 jobs run among these: the A1 synthesis of the slice and the top at
+the start, the slice's ECO (``A1_CORES`` 3) and its sign-off run, XOR and
+scan shift once the A0 slice is final, and the top's ECO
+(``A1_TOP_CORES`` 6), sign-off run, XOR and scan shift once the A0 top is,
+beside the A0 top's sign-off run and own scripts. Flat timing and the IR
+drop added across levels of A1 follow every A1 sign-off run.
 
 No two jobs write one file: each stage writes its own level's folder,
 ``build/views/`` holds one set of files per level, and each sign-off run and
