@@ -117,7 +117,9 @@ was when the stage started, the sha256 of each output and the time taken.
      - the cells allowed to have no layout, the platform folder, the KLayout
        version
    * - ``signoff``
-     - every file of the checkout that git tracks or would add, the built
+     - every file of the checkout that git tracks or would add but the README
+       and the run records under ``runs/`` (of which the record check reads
+       ``runs/signoff.csv``, which is kept), the built
        files that the configuration names, the ``signoff`` version
 
 A stage is redone when its inputs differ from those of its record, when an

@@ -80,11 +80,17 @@ class Files:
         return value
 
 
+# Run records and the README, which no configuration names and signoff does
+# not read; of runs/, the record check reads runs/signoff.csv alone.
+def is_record(name):
+    return name != 'runs/signoff.csv' and (name == 'README.md' or name.startswith('runs/'))
+
+
 def tracked_files():
-    # every file of the checkout that git knows or would add
+    # every file of the checkout that git knows or would add, but the records
     result = subprocess.run(['git', 'ls-files', '-z', '--cached', '--others', '--exclude-standard'],
                             capture_output=True, check=True)
-    names = sorted({name for name in result.stdout.decode().split('\0') if name})
+    names = sorted({name for name in result.stdout.decode().split('\0') if name and not is_record(name)})
     return [name for name in names if os.path.isfile(name) and not os.path.islink(name)]
 
 
