@@ -26,8 +26,9 @@ $(addprefix checks-,$(SIGNOFF_LEVELS)): checks-%: signoff-% own-built-%
 $(addprefix own-built-,$(SIGNOFF_LEVELS)): own-built-%: $(FLOW_BUILD)/%/6_final.gds .WAIT own-%
 
 # The sign-off run of a level decides by content like a flow stage: every
-# file of the checkout, since a configuration can name any of them, and the
-# built files that it reads. signoff empties its folder, so each level has
+# file of the checkout, since a configuration can name any of them, but the
+# README and the run records (scripts/stage_hash.py), and the built files
+# that it reads. signoff empties its folder, so each level has
 # its own. A run is recorded only when signoff exits 0.
 signoff_block_views = $(if $(filter ha_top,$(1)),$(foreach block,$(SIGNOFF_PARTITIONS),\
 	$(FLOW_BUILD)/views/$(block).lef $(FLOW_BUILD)/views/$(block).gds \
