@@ -74,6 +74,14 @@ stage.views.needs = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gd
 stage.views.inputs = $(FLOW_BUILD)/$(1)/6_final.spef flow/views.tcl $(call openroad_inputs,$(1))
 stage.views.after = finish gds
 
+# The top's detailed route and its ECO stage, whose reroute session routes
+# the top again, run alone once the partitions are done: TOP_ROUTE_CORES
+# threads, in their stamps too. Private, so that the stages before them keep
+# their own count.
+TOP_ROUTE_CORES ?= 12
+$(FLOW_BUILD)/ha_top/stamps/route_detail $(FLOW_BUILD)/ha_top/stamps/eco \
+$(FLOW_BUILD)/ha_top/5_2_route.odb $(FLOW_BUILD)/ha_top/5_3_eco.odb: private NUM_CORES = $(TOP_ROUTE_CORES)
+
 # clock tree and timing repair with the tree; the top then repairs hold at
 # the fast corner alone, where its divided CSR clock has its own latency
 $(FLOW_BUILD)/%/4_1_cts.odb: $(FLOW_BUILD)/%/stamps/cts
