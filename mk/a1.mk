@@ -282,9 +282,10 @@ a1-cases: a1-markers
 		--layers $(PLATFORM_DIR)/KLayout/asap7.lyp,xor,GDS XOR FAIL)
 
 # sign-off of each A1 level, with the XOR and the scan shift, as part of make
-# signoff: jobs of its sub-make, beside the A0 levels
+# signoff: jobs of its sub-make, beside the A0 levels. This file is read
+# first, so its top comes first here too (mk/signoff.mk).
 .PHONY: $(addprefix signoff-a1-,$(A1_LEVELS))
-signoff-all: $(addprefix signoff-a1-,$(A1_LEVELS)) $(addprefix xor-a1-,$(A1_LEVELS)) $(addprefix scan-shift-a1-,$(A1_LEVELS))
+signoff-all: $(addprefix signoff-a1-,ha_top ha_slice) $(addprefix xor-a1-,$(A1_LEVELS)) $(addprefix scan-shift-a1-,$(A1_LEVELS))
 
 # A run is recorded only when signoff exits 0.
 $(addprefix signoff-a1-,$(A1_LEVELS)): signoff-a1-%: $(FLOW_BUILD)/signoff/%_a1/report.json

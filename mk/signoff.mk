@@ -16,10 +16,13 @@ SIGNOFF_JOBS := 3
 signoff:
 	+$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-all
 
-# The own checks across levels read every level's sign-off report, so they
+# The top's checks come first, so that make starts the jobs on its path, the
+# partitions' flows and then the top's, ahead of the partitions' sign-off
+# runs, which lie off it. The own checks across levels read every level's
+# sign-off report, so they
 # wait for every run, whatever its result. A level's own scripts read only its
 # layout and run beside its sign-off run.
-signoff-all: $(addprefix checks-,$(SIGNOFF_LEVELS)) .WAIT flat-timing ir-total
+signoff-all: $(addprefix checks-,ha_top $(SIGNOFF_PARTITIONS)) .WAIT flat-timing ir-total
 
 $(addprefix checks-,$(SIGNOFF_LEVELS)): checks-%: signoff-% own-built-%
 
