@@ -38,3 +38,9 @@ r9,b4e688e,ha_top,ECO stage (slew split; reroute at 12 threads; 84 Vt swaps),17.
 r9,3308b8d,ha_top,finish (edge route and 13 flat swaps; R9b),25.1,0,8.7,,0,,,r9-top-signoff.rst
 r9,e65d01b,ha_top,signoff run on R9b (finish of 3308b8d),21.3,0,8.7,,0,4669.3,,r9-top-signoff.rst
 r9,e65d01b,agent,flat timing of R9b (make flat-timing),6.2,0,4.9,,,,,r9-top-signoff.rst
+r10,08f9b2d,ha_slice,make from an empty build folder (stages at 57ee3a4); signoff run,24.3,0,11.9,0,0,4264.6,52.3,r10-closing-run.rst
+r10,08f9b2d,ha_order,make from an empty build folder (stages at 57ee3a4); signoff run,6.2,0,4.9,0,0,6274.0,51.6,r10-closing-run.rst
+r10,08f9b2d,ha_slice,A1 ECO (17 spare gates and 3 spare flops; A1 stages by content at ac21726) and signoff run,4.8,0,11.9,0,0,4264.6,52.3,r10-closing-run.rst
+r10,57ee3a4,ha_top,global route,-1.6,-4.7,24.4,20,,,,r10-closing-run.rst
+r10,aecaf0b,ha_top,detailed route (12 threads),,,,20,5,,,r10-closing-run.rst
+r10,aecaf0b,ha_top,ECO stage: DRT-1231 retry routed the whole top; finish stopped,25.0,0,1.3,,211,,,r10-closing-run.rst

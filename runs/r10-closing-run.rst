@@ -1,0 +1,234 @@
+R10 closing run from an empty build folder
+==========================================
+
+The machine that held run R9's build folder was replaced, so run R10
+started ``make -k signoff`` from an empty build folder at commit
+``57ee3a4`` (12:59:58 UTC). Make was stopped and started again three times
+on the same folder, each time after a commit that changed only make rules,
+the A1 scripts or records, so that every stage already done was kept by its
+stamp:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start (UTC)
+     - commit
+     - why
+   * - 12:59:58
+     - ``57ee3a4``
+     - the closing run
+   * - 14:13:00
+     - ``ac21726``
+     - the A1 stages decide by content (``adba7fe``), with the A1 top at
+       six threads; the A1 slice, made by the date rules before, had no
+       stamps and was made again, with the same result
+   * - 14:55:55
+     - ``aecaf0b``
+     - the top's detailed route and ECO stage at twelve threads; the top's
+       detailed route had run 12 minutes at six and started over
+   * - 14:57:53
+     - ``08f9b2d``
+     - the top's checks first among the prerequisites of ``signoff-all``
+
+Each stage read its scripts as they stood when it began; the stage records
+hold the sha256 of every file read. No flow stage of A0 saw a changed
+script: the commits after ``57ee3a4`` change ``mk/``, the A1 scripts,
+``scripts/stage_hash.py``, CI and documents, none of them an input of an
+A0 flow stage. Every sign-off run ran again after the restarts, since it
+reads every tracked file.
+
+This machine ran the flow about twice as fast as R8's: the slice's
+detailed route took 1,422 s (R8: 3,399 s), ``ha_order``'s 1,877 s (4,609 s).
+
+Partitions and the A1 slice
+---------------------------
+
+Both partitions and the A1 slice came out with the figures of R8 and R9,
+and every sign-off run passes (``r10/partitions_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold
+     - IR drop
+     - utilization
+     - ``signoff run``
+   * - ``ha_slice``
+     - +24.3 ps
+     - +11.9 ps
+     - 0.55%
+     - 52.3%
+     - SIGNOFF PASS, 29 checks
+   * - ``ha_order``
+     - +6.2 ps
+     - +4.9 ps
+     - 0.45%
+     - 51.6%
+     - SIGNOFF PASS, 29 checks
+   * - ``ha_slice_a1``
+     - +4.8 ps
+     - +11.9 ps
+     - 0.55%
+     - 52.3%
+     - SIGNOFF PASS, 30 checks
+
+The own checks of both partitions pass on their final databases: SLVT
+share 17.9% and 16.0%, spares 2.41% and 2.28%, the floorplan and scan
+targets, and scan shift through four chains each (1,244 and 1,823 cycles).
+The A1 slice was made by its ECO with 17 spare gates and 3 spare flops; its
+scratch route left no marker (``A1 ECO: 0 markers between a branch and the
+net it taps, 0 others``, read by ``flow/a1_markers.tcl``), its base layers
+match A0's (``GDS XOR PASS``, 17 layers) and scan shift passes through its
+four chains. The hand-off of ``ha_slice`` and ``ha_order`` (A0) and of the
+A1 slice (``make handoff-a0-ha_slice handoff-a0-ha_order
+handoff-a1-ha_slice``, beside the top's route) passes: each SDC of both
+modes stands alone and reads back on the hand-off netlist, and the pin
+order is as in ``doc/pins``. The layouts are drawn from their GDS in
+``r10/ha_slice_routed.png``, ``r10/ha_order_routed.png`` and
+``r10/ha_slice_a1_routed.png``.
+
+The top
+-------
+
+The top's flow ran from its floorplan once both partitions' views existed
+(14:02). Its global route ended with setup -1.6 ps at SS, hold +24.4 ps
+at FF and an overflow of 20, which it hands to the detailed router (R8: 19),
+and its detailed route at twelve threads took 2,869 s to 5 markers:
+two cut-spacing markers on ``net3804`` at x = 17.5 um and three on
+``net3067`` at ``u_slice0``'s east edge, where R8's ``net1532`` had been
+(``r10/ha_top_route_eco.txt``).
+
+The ECO stage then failed to close, and the top has no final database in
+R10:
+
+#. Slew on routed wires left four load pins over 320 ps. The stage split
+   the one two-pin net, ``branch_1551``'s input (326.9 ps), with a BUFx24
+   half way along its 205 um route. The other three are three-pin nets, a
+   BUFx6f driving two partition branch buffers (``branch_828`` and
+   ``branch_452`` and two more such pairs), at 327.9 to 336.9 ps, which the
+   split does not take.
+#. The reroute session's detailed route stopped with DRT-1231 at the scan
+   enable pin of ``u_memory_request.hold_data[172]`` (at x = 247 um,
+   y = 10.8 um, far from the new buffer at 278.9, 127.4 um), a pin of a net
+   that the ECO had not touched, as in R8. The retry in the same session
+   routed the whole top again from its guides: 11,461 markers after its
+   first pass, against 372 in R9's reroute, which started from the routed
+   wires, and 211 after 65
+   passes and 48 minutes. 162 of the 211 name a clock net, 101 of those
+   beside ``VDD`` or ``VSS``; the flow's own detailed route of the same
+   database had left none on a clock net. Why the full route of the ECO
+   session treats the clock nets worse has not been read.
+#. The finish stage's edge route read those 211 markers on power, clock
+   and partition nets and stopped, so ``6_final.odb`` was not written. The
+   top's sign-off run, its own checks, flat timing, the IR drop added across
+   levels and every A1 top stage did not run; each failed at once on its
+   missing input, as they should.
+
+The ECO stage chose 95 Vt swaps on the rerouted database, which took setup
+at SS from -18.5 to +25.0 ps with hold at FF +1.3 ps; on a reroute that
+keeps every wire but the changed ones these figures would differ.
+
+What the next run needs, from these readings:
+
+* the reroute must not route the whole top again after DRT-1231: retry in
+  a new session from the database written before the first detailed route,
+  with the stopped pin's net routed again, or find why a scan enable pin of
+  an untouched flop loses its access point in the ECO session;
+* the slew split must take nets with more than one load: split the path to
+  the failing load half way and move to the new buffer every load whose
+  routed path passes that point, or size the BUFx6f drivers of the branch
+  pairs up in the flow before routing.
+
+Both are changes to ``flow/ha_top/eco_reroute.tcl`` (and the top's
+settings), so the next ``make signoff`` on this folder redoes the top from
+its ECO stage alone.
+
+Stage times
+-----------
+
+Seconds, from the stage records. The top's ECO stage includes the
+reroute's full route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``ha_slice``
+     - ``ha_order``
+     - ``ha_top``
+   * - ``synth``
+     - 54
+     - 40
+     - 24
+   * - ``floorplan``
+     - 13
+     - 13
+     - 12
+   * - ``scan_swap``
+     - 13
+     - 14
+     - 11
+   * - ``pdn``
+     - 13
+     - 13
+     - 62
+   * - ``global_place``
+     - 21
+     - 24
+     - 26
+   * - ``detail_place``
+     - 54
+     - 67
+     - 254
+   * - ``cts``
+     - 62
+     - 109
+     - 665
+   * - ``route_global``
+     - 166
+     - 299
+     - 679
+   * - ``route_detail``
+     - 1,422
+     - 1,877
+     - 2,869 (twelve threads)
+   * - ``eco``
+     - 70
+     - 1,045
+     - 3,547 (twelve threads)
+   * - ``finish``
+     - 47
+     - 65
+     - failed
+   * - ``gds``
+     - 4
+     - 6
+     -
+   * - ``views``
+     - 60
+     - 94
+     -
+   * - ``signoff``
+     - 697
+     - 870
+     -
+
+The A1 slice's stages took 48 s (synthesis), 35 s (dump), 429 s (patch and
+route), 50 s (final), 5 s (GDS), 62 s (views) and 660 s (sign-off run).
+
+The retry's incremental global route also wrote its congestion report
+(4,386 bytes of overflow markers at ``u_slice0``'s edge) into the
+checkout's root under a garbled file name instead of
+``5_3_reroute_congestion.rpt``; the file was deleted.
+
+Scheduling
+----------
+
+With three jobs, make started the partitions' sign-off runs again after the
+second restart before the top's detailed route, which waited 12 minutes for
+a slot. Listing the top first among the prerequisites of ``signoff-all``
+(``08f9b2d``) did not change that on the resumed folder: the top's stage
+checks run one after another along its chain, and make fills the free
+slots with the sign-off runs whose checks end first.

@@ -10,22 +10,29 @@ hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
 ![the top, routed](runs/r9/ha_top_routed.png)
 
-The design is **not signed off**: every A0 level ends **SIGNOFF PASS** in
-run R9, but the A1 top, the hand-off of both steppings, release 1.0 and the
-closing run from an empty build folder are not done. The RTL is frozen at commit `bddf73f`. Run R9
-(`runs/r9-top-signoff.rst`) takes the top of run R8 from its detailed route
-through the ECO stage, finish, GDS and `signoff run`, on R8's build folder.
-In R9 the slice's and `ha_order`'s complete `signoff run` end **SIGNOFF
-PASS** (29 checks each), as does the A1 slice's (30 checks), with the
-figures of R8. The top's ECO stage splits the two routed wires that were
-over the slew limit, and its finish stage routes `net1532` off
-`u_slice1`'s edge in a scratch session and swaps 13 top cells to SLVT where
-flat timing of the whole agent had less than 10 ps of setup. The top's
-complete `signoff run` on that database (R9b, commit `e65d01b`, run in a
-second worktree that kept the ECO script of commit `b4e688e`, which R9's
-ECO stage had run with) ends **SIGNOFF PASS** (30 checks).
-Flat timing of R9b meets setup (+6.2 ps at SS) and hold (+4.9 ps at FF) in
-both modes.
+The design is **not signed off**. The closing run R10
+(`runs/r10-closing-run.rst`), `make -k signoff` from an empty build folder
+on a new machine (started at commit `57ee3a4`, resumed at `08f9b2d`), built
+both partitions and the A1 slice again with the figures of R8 and R9, and
+their complete `signoff run` ends **SIGNOFF PASS** (29, 29 and 30 checks).
+The top did not finish in R10: its detailed route left 5 markers, and its
+ECO stage's reroute stopped with DRT-1231 on an untouched scan enable pin,
+retried by routing the whole top again, and left 211 markers, so the finish
+stage stopped. The top's last passing database is R9b's (below), which was
+built without the CSR spare bank that A1 needs. The A1 top, its hand-off,
+release 1.0 and the closing run's top are open. The RTL is frozen at commit
+`bddf73f`.
+
+Run R9 (`runs/r9-top-signoff.rst`) took the top of run R8 from its
+detailed route through the ECO stage, finish, GDS and `signoff run`, on
+R8's build folder. The top's ECO stage split the two routed wires that
+were over the slew limit, and its finish stage routed `net1532` off
+`u_slice1`'s edge in a scratch session and swapped 13 top cells to SLVT
+where flat timing of the whole agent had less than 10 ps of setup. The
+top's complete `signoff run` on that database (R9b, commit `e65d01b`, run
+in a second worktree that kept the ECO script of commit `b4e688e`, which
+R9's ECO stage had run with) ends **SIGNOFF PASS** (30 checks). Flat timing
+of R9b meets setup (+6.2 ps at SS) and hold (+4.9 ps at FF) in both modes.
 
 ## Targets and measured results
 
@@ -38,7 +45,10 @@ each recorded under `runs/` (R4: `runs/r4-routed-agent.rst`, R5:
 build folder, and R9: `runs/r9-top-signoff.rst`, the top's ECO stage at
 commit `b4e688e`, its finish stage at commit `3308b8d` and its `signoff run`
 at commit `e65d01b` (R9b), the partitions' `signoff run` at commits
-`b4e688e` (`ha_slice`) and `cbfd029` (`ha_order`, A1 slice)); "top" means the top's own `signoff run`, which
+`b4e688e` (`ha_slice`) and `cbfd029` (`ha_order`, A1 slice), and R10:
+`runs/r10-closing-run.rst`, the partitions' and the A1 slice's flows from
+an empty build folder with their `signoff run` at commit `08f9b2d`, with
+the same figures as R8 and R9); "top" means the top's own `signoff run`, which
 times the partitions by their timing views, and "flat" the project's flat
 timing of the whole agent (`make flat-timing`).
 
@@ -49,7 +59,7 @@ timing of the whole agent (`make flat-timing`).
 | data lines per 1000 cycles | at least 500 | 500 | top bench, workload |
 | uncontested request to decision | at most 7 cycles | 6 | top bench, latency |
 | last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +24.3 ps (R4, R8, R9); `ha_order` +6.2 ps (R5, R8, R9); top +21.3 ps in its own run (R9b); flat +6.2 ps (R9b, worst inside `ha_order`; -15.3 ps on 19 endpoints in R9a before the flat swaps) | R4, R5, R8, R9 |
+| setup at SS, both modes | no negative slack | slice +24.3 ps (R4, R8, R9, R10); `ha_order` +6.2 ps (R5, R8, R9, R10); top +21.3 ps in its own run (R9b); flat +6.2 ps (R9b, worst inside `ha_order`; -15.3 ps on 19 endpoints in R9a before the flat swaps) | R4, R5, R8, R9 |
 | hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +8.7 ps at FF in its own run (R9b); flat met in both modes at SS and FF, worst +4.9 ps inside `ha_order` (R9b) | R4, R5, R9 |
 | slew, capacitance, fanout | Liberty and SDC limits | every level clean (R9b; the top's two branch buffer inputs of R7 and R8, 415 and 391 ps, split by the ECO stage) | R4, R5, R9 |
 | clock slew at TT | at most 60 ps | both partitions and the top met (R9b) | R4, R5, R9 |
@@ -111,13 +121,19 @@ Closed:
 - the top's complete `signoff run` in both modes: **SIGNOFF PASS** (30 checks) on R9b, with setup +21.3 ps at SS, hold +8.7 ps at FF, IR drop 2.13% (VDD) and 2.33% (VSS), DRC clean on the 181 windows drawn and LVS clean
 - run R9 (`runs/r9-top-signoff.rst`): the partitions' and the A1 slice's `signoff run` again **SIGNOFF PASS**; the IR drop added across levels 2.68% on VDD and 2.84% on VSS against 3% (`make ir-total`); the top's own checks on R9b (SLVT 4.2%, spares 2.05%, floorplan and scan targets, scan shift through eight chains in 4,663 cycles) pass
 - CI from a clean clone with an empty HOME at commit `e84ee8e`: 15 of 15 steps in 723 s, beside R9's sign-off runs, and at commit `982127c` in 786 s
+- the top's bank of eight spare clusters at the CSR read-data register (`u_csr.axi_rdata`), with their flops on the CSR clock, and the A1 patch's near-net, substitute and area-mapper options: on R9's top, built without the bank, the patch went from 58 gates up to 180 um away to 45 gates within 70 um of its targets (commit `57ee3a4`)
+- the A1 scratch route's markers read by `flow/a1_markers.tcl`, which stops on a marker it cannot read and counts a marker between a branch and the net it taps as a join, not a fault; `make a1-markers` runs its cases (a report with joins in either order and other markers, and one with an unreadable marker, which must stop it), also in CI
+- every A1 stage decides by content like the A0 stages (`doc/flow.rst`), so a fresh checkout on a kept build folder no longer redoes the A1 ECO; flat timing and the IR drop added across levels of A1 (`make flat-timing-a1`, `make ir-total-a1`) run in `make signoff` after the A1 sign-off runs
+- run R10 from an empty build folder on a new machine: `ha_slice`, `ha_order` and the A1 slice **SIGNOFF PASS** (29, 29 and 30 checks) with the figures of R8 and R9, their own checks, the A1 slice's XOR and scan shift, and the hand-off of both partitions (A0) and the A1 slice passing (`runs/r10-closing-run.rst`)
+- CI from a clean clone with an empty HOME at commit `45cf447`: 16 of 16 steps in 422 s, beside R10
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
-- the A1 top: on a copy of R8's routed top the patch maps onto 58 spare gates and 8 spare flops, but the CSR block has too few spares near it, so the patch reaches spares up to 100 um away, into the west band; the route then held the wiring of a 234 by 158 um window and left 65 markers after seven passes, and the try was stopped after 2.5 hours (`runs/r9-top-signoff.rst`). A patch that stays near the CSR block needs more spare clusters there in A0, or fewer, larger spare gates. The A1 top's sign-off, hand-off views of A1 and release 1.0 are not done
+- the top in the closing run R10: its ECO stage met four load pins over the slew limit after routing, of which it splits only the one on a two-pin net; the other three (327.9 to 336.9 ps against 320 ps) are three-pin nets from a BUFx6f to two partition branch buffers. Its reroute then stopped with DRT-1231 on the scan enable pin of a flop that the ECO had not touched, and the retry in the same session routed the whole top from its guides and left 211 markers after 65 passes, 162 of them on clock nets, so the finish stage stopped and the top has no R10 database. The fixes go in `flow/ha_top/eco_reroute.tcl` (a retry in a new session from the database before the route, and a split for nets with more loads), which redoes the top from its ECO stage alone
+- the A1 top: not run on a top with the CSR spare bank, since R10's top did not finish. On R9's top without the bank the patch took 45 gates and 8 flops within 70 um of the CSR block, and the route held 8,650 nets in a 105 x 78 um window and stopped at 97 markers after 8 passes, about 45 of them joins (`signoff/pending`). The A1 top's sign-off, its XOR and scan shift, flat timing and IR of A1, the hand-off of the top in both steppings and release 1.0 are not done
 - the hand-off: on R9 the partitions' A0 hand-off passes (standalone SDC of both modes read back, pin order as in `doc/pins`), and the top's stopped for want of its views, whose stage had not run (`runs/r9/handoff_a0_r9.txt`); A1's needs the A1 top
-- the ECO stage's reroute session routes the whole top again (78 minutes in R9, 372 markers after its first pass), and a DRT-1231 stop would make its retry route the whole top once more; a retry in a new session has not been tried
-- the closing `make signoff` from an empty build folder has not run. R9 ran on R8's build folder, the top's finish and sign-off in a second worktree (`runs/r9-top-signoff.rst`), and scripts of the top's ECO stage changed after it ran (commit `303b7c4`), so the next `make signoff` redoes the top from its ECO stage
+- the ECO stage's reroute session routes the whole top again (78 minutes in R9, 372 markers after its first pass), and after a DRT-1231 stop its retry routes it from its guides (R10: 11,461 markers after the first pass, 211 left); a retry in a new session has not been tried
+- the closing `make signoff`: R10 started it from an empty build folder and ended at the top's finish stage (above); on the kept folder the next `make signoff` redoes the top from its ECO stage once `flow/ha_top/eco_reroute.tcl` changes
 
 Mutants that survive the benches were each searched for an effect at the
 ports, and none was found. In `ha_slice`, the `head_taken` flags of the entry
@@ -161,13 +177,17 @@ Known weaknesses:
   change of either needs an empty build folder. Detailed routing has not
   been compared between two runs (run B1), so a redone detailed route may
   carry every stage after it along
-- the A1 ECO's targets (`mk/a1.mk`) decide by file dates, not content, so
-  a fresh checkout makes the A1 slice's ECO and its sign-off run again
 - the top's global route allows overflow in up to ten rounds and would hand
   any that is left to the detailed router; run R4's ended with none, and
   R7's and R8's with 19 cells, in R8 at the east edge of the western
   slice column (x = 152.8 to 156.8 um, y = 101 to 175 um) and at
-  `u_slice2`'s west edge
+  `u_slice2`'s west edge, and R10's with 20
+- `make signoff` with three jobs keeps no slot for the top's path on a
+  resumed build folder: in R10 the partitions' sign-off runs took every
+  slot and the top's detailed route waited 12 minutes
+- the ECO reroute's retry after DRT-1231 wrote its incremental global
+  route's congestion report into the checkout's root under a garbled file
+  name (R10); nothing reads it, and it was deleted
 - the finish stage's flat swaps change Vt alone, so a path whose top cells
   are all SLVT already would need sizing, which changes footprints and needs
   routing; the finish stage's edge route obstructs M7 over the partitions in
@@ -192,7 +212,7 @@ Icarus Verilog, KLayout and python3, and `rumur` for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at every level, the model check, the four-state simulation, the slice bench at 24 and 48 entries, the bench cases, the flow of both partitions through placement and of the top through synthesis, `signoff run --early` at every level and the floorplan check of the slice, in five lanes side by side on 15 threads |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at every level, the model check, the four-state simulation, the slice bench at 24 and 48 entries, the bench cases, the flow of both partitions through placement and of the top through synthesis, `signoff run --early` at every level, the floorplan check of the slice and the A1 route's marker cases, in five lanes side by side on 15 threads |
 | `make model` | both Murphi models with rumur, and the broken variants that must fail |
 | `make fourstate` | the four-state simulation and its self-test |
 | `make entries` | the slice bench at `ENTRIES` 24 and 48 |
@@ -211,6 +231,8 @@ Icarus Verilog, KLayout and python3, and `rumur` for the protocol models.
 | `make a1-sources` | the A1 RTL and benches in `build/a1/`: a copy of `rtl/` and `tb/` with the patches in `eco/a1/` applied, made again when a source or patch changes |
 | `make eco-a1-LEVEL` | the A1 ECO of one level on its routed A0 database: A1 synthesis, the patch mapped onto spares, the changed nets routed, database, GDS and views into `build/a1_flow/` |
 | `make xor-a1-LEVEL`, `make scan-shift-a1-LEVEL` | the XOR of every layer below M1 against A0, and the scan shift through every chain of A1 |
+| `make flat-timing-a1`, `make ir-total-a1` | flat timing of the A1 top with the A1 slice and A0's `ha_order`, and the IR drop added across the A1 levels' sign-off reports |
+| `make a1-markers` | the cases of the A1 route's marker reader, with no build needed |
 
 `build/` holds every generated file and is never committed.
 
