@@ -105,12 +105,20 @@ $(FLOW_BUILD)/%/5_2_route.odb: $(FLOW_BUILD)/%/stamps/route_detail
 	|| grep -q "route stage: 5_2_route.odb written" $(call flow_dir,$*)/route_detail.log
 	$(call stage_done,$*,route_detail)
 
-# the top's reroute session runs through a script that retries its detailed
-# route where the router stops on a pin without an access point
-eco_reroute = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call flow_dir,$(1)) NUM_CORES=$(NUM_CORES) \
-	ECO_STEP=reroute openroad -exit -no_init -threads $(NUM_CORES) -log $(call flow_dir,$(1))/eco_reroute.log \
-	flow/ha_top/eco_reroute.tcl > $(call flow_dir,$(1))/eco_reroute.out 2>&1 \
-	|| (grep -v STA-1 $(call flow_dir,$(1))/eco_reroute.log | tail -n 20; exit 1)
+# The top's reroute session runs through a script that lists the net of a
+# pin where the router stops without an access point (DRT-1231) and fails;
+# the session then runs again from the start with that net routed again too,
+# at most five times, each new run with one more net listed.
+eco_reroute = cd $(CURDIR) && rm -f $(call flow_dir,$(1))/5_3_reroute_retry.txt && \
+	for attempt in 1 2 3 4 5; do \
+		LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call flow_dir,$(1)) NUM_CORES=$(NUM_CORES) \
+		ECO_STEP=reroute openroad -exit -no_init -threads $(NUM_CORES) -log $(call flow_dir,$(1))/eco_reroute_$$attempt.log \
+		flow/ha_top/eco_reroute.tcl > $(call flow_dir,$(1))/eco_reroute_$$attempt.out 2>&1 && break; \
+		grep -v STA-1 $(call flow_dir,$(1))/eco_reroute_$$attempt.log | tail -n 5; \
+		if [ $$attempt -lt 5 ] && [ -f $(call flow_dir,$(1))/5_3_reroute_retry.txt ] \
+			&& [ $$(sort -u $(call flow_dir,$(1))/5_3_reroute_retry.txt | wc -l) -ge $$attempt ]; then continue; fi; \
+		exit 1; \
+	done
 
 # ECO on the routed database: its parasitics in a session of their own; at
 # the top, slew repair and the nets shorted at partition edges routed again in

@@ -2,9 +2,9 @@
 # with its detailed route retried where the router stops on a pin without
 # an access point. On a routed database the router can stop with DRT-1231
 # at a pin of a net that the ECO did not touch (run R8: a scan enable pin
-# of a slice flop, eight minutes in). That net loses its wire too, is
-# routed globally again, and the detailed route starts over, at most five
-# times.
+# of a slice flop, eight minutes in; R10: a scan enable pin in
+# u_memory_request). That net is listed, and make runs the session again,
+# in which it loses its wire too, at most five times.
 #
 # Slew repair then adds buffers on routed wires. repair_design judges a wire
 # by its own estimate of the route, so it left the two branch buffer inputs
@@ -111,23 +111,53 @@ proc point_along {path fraction} {
     if {$length >= $remaining && $length > 0} {
       set part [expr {double($remaining) / $length}]
       return [list $total [expr {round([lindex $a 0] + $part * ([lindex $b 0] - [lindex $a 0]))}] \
-        [expr {round([lindex $a 1] + $part * ([lindex $b 1] - [lindex $a 1]))}]]
+        [expr {round([lindex $a 1] + $part * ([lindex $b 1] - [lindex $a 1]))}] $a $b]
     }
     set remaining [expr {$remaining - $length}]
   }
-  return [list $total {*}[lindex $path end]]
+  return [list $total {*}[lindex $path end] [lindex $path end-1] [lindex $path end]]
+}
+
+# Whether a path passes the segment from a to b, either way.
+proc path_has_segment {path a b} {
+  foreach p [lrange $path 0 end-1] q [lrange $path 1 end] {
+    if {($p eq $a && $q eq $b) || ($p eq $b && $q eq $a)} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc repair_design {args} {
   global build
-  repair_design_stock {*}$args
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # the nets of pins that a router of an earlier session could not reach
+  # lose their wires too, with the incremental route's callbacks set up
+  if {[file exists $build/5_3_reroute_retry.txt]} {
+    set channel [open $build/5_3_reroute_retry.txt]
+    set retry [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+    set channel [open $build/5_3_eco.rpt a]
+    foreach name $retry {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "ECO: no net $name to route again"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts $channel "reroute: $name routed again after DRT-1231 in an earlier session"
+    }
+    close $channel
+  }
+  repair_design_stock {*}$args
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
   set channel [open $build/5_3_eco.rpt a]
   set count 0
+  set split {}
   foreach {line pin limit slew} [regexp -all -line -inline {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $text] {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -146,8 +176,12 @@ proc repair_design {args} {
         incr others
       }
     }
-    if {[llength $drivers] != 1 || $others || [llength [$net getBTerms]]} {
-      puts $channel "slew on wire: $pin at $slew ps left, [$net getName] is not a two-pin net"
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+      puts $channel "slew on wire: $pin at $slew ps left, [$net getName] has no single driver or reaches a port"
+      continue
+    }
+    if {[dict exists $split [$net getName]]} {
+      puts $channel "slew on wire: $pin at $slew ps, [$net getName] split already"
       continue
     }
     if {[$net getSigType] eq "CLOCK"} {
@@ -160,55 +194,74 @@ proc repair_design {args} {
       puts $channel "slew on wire: $pin at $slew ps left, no routed path on [$net getName]"
       continue
     }
-    lassign [point_along $path 0.5] total x y
+    lassign [point_along $path 0.5] total x y a b
+    # On a net with more loads, the new buffer also takes every load whose
+    # routed path from the driver passes the split point (run R10: three
+    # three-pin nets from a BUFx6f to two partition branch buffers).
+    set loads [list $pin]
+    set beyond 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $load || [$iterm isOutputSignal]} {
+        continue
+      }
+      if {[path_has_segment [routed_path $net $driver $iterm] $a $b]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        incr beyond
+      }
+    }
+    if {[llength [lsearch -all -regexp [lrange $loads 1 end] {[\\\[\]]}]]} {
+      puts $channel "slew on wire: $pin at $slew ps left, a load past the split of [$net getName] has an escaped name"
+      continue
+    }
+    dict set split [$net getName] 1
     set cell [[$driver getInst] getMaster]
     if {![string match BUF* [$cell getName]]} {
       set cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
     }
     set name eco_slew_[incr count]
-    insert_buffer -buffer_cell [$cell getName] -net [$net getName] -load_pins [list $pin] \
+    insert_buffer -buffer_cell [$cell getName] -net [$net getName] -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
-    puts $channel [format "slew on wire: %s at %.1f ps (limit %.1f), %s from %s (%s) routed %.1f um, %s (%s) at %.2f %.2f um" \
+    puts $channel [format "slew on wire: %s at %.1f ps (limit %.1f), %s from %s (%s) routed %.1f um, %s (%s) at %.2f %.2f um, %d other loads of %d moved to it" \
       $pin $slew $limit [$net getName] [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] \
       [expr {double($total) / $dbu}] \
-      $name [$cell getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      $name [$cell getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $beyond $others]
   }
   close $channel
 }
 
+# A DRT-1231 stop ends the session: the pin's net is listed, and make runs
+# the session again, which routes that net again with the ECO's own. A
+# retry in the same session routed the whole top from its guides in run R10
+# (11,461 markers after its first pass, 211 left after 65).
 proc detailed_route {args} {
   global build
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route_once {*}$args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {![llength $pins] || $attempt >= 5} {
-      error $message
-    }
-
-    global_route -start_incremental
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for the pin $pin that the router could not reach"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set channel [open $build/5_3_eco.rpt a]
-      puts $channel "reroute: DRT-1231 at $pin, its net [$net getName] routed again"
-      close $channel
-    }
-    global_route -end_incremental -congestion_report_file $build/5_3_reroute_congestion.rpt
+  utl::teeStringBegin
+  set failed [catch {detailed_route_once {*}$args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {![llength $pins]} {
+    error $message
+  }
+  set retry [open $build/5_3_reroute_retry.txt a]
+  set channel [open $build/5_3_eco.rpt a]
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for the pin $pin that the router could not reach"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts $retry [$net getName]
+    puts $channel "reroute: DRT-1231 at $pin, its net [$net getName] to be routed again in a new session"
+  }
+  close $retry
+  close $channel
+  error "ECO: DRT-1231, the session is run again"
 }
 
 source $env(PROJECT_ROOT)/flow/eco.tcl
