@@ -24,6 +24,13 @@ set ::wire_op_path {0 1 2 3}
 set ::wire_op_point {4 5}
 set ::wire_op_end 12
 
+# order of two points by their distance from a third
+proc along {origin p q} {
+  set dp [expr {abs([lindex $p 0] - [lindex $origin 0]) + abs([lindex $p 1] - [lindex $origin 1])}]
+  set dq [expr {abs([lindex $q 0] - [lindex $origin 0]) + abs([lindex $q 1] - [lindex $origin 1])}]
+  expr {$dp < $dq ? -1 : ($dp > $dq ? 1 : 0)}
+}
+
 # The routed path of a net's wire from one pin to another, as a list of
 # {x y} points in database units, vias dropped. Empty if the wire does not
 # join them.
@@ -34,7 +41,7 @@ proc routed_path {net from_iterm to_iterm} {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set neighbours {}
+  set segments {}
   set previous ""
   while {1} {
     set op [$decoder next]
@@ -46,10 +53,37 @@ proc routed_path {net from_iterm to_iterm} {
     } elseif {$op in $::wire_op_point} {
       set point [lrange [$decoder getPoint] 0 1]
       if {$previous ne "" && $point ne $previous} {
-        dict lappend neighbours $previous $point
-        dict lappend neighbours $point $previous
+        lappend segments [list $previous $point]
       }
       set previous $point
+    }
+  }
+  # A branch may start on the inside of another path's segment, where a via
+  # lands on it (run R10: net2799 had no path from its driver to one load
+  # without this), so each segment is cut at every end point that lies on it.
+  set points {}
+  foreach segment $segments {
+    foreach point $segment {
+      dict set points $point 1
+    }
+  }
+  set neighbours {}
+  foreach segment $segments {
+    lassign $segment a b
+    lassign $a ax ay
+    lassign $b bx by
+    set cuts [list $a $b]
+    foreach point [dict keys $points] {
+      lassign $point px py
+      if {($ax == $bx && $px == $ax && $py > min($ay, $by) && $py < max($ay, $by))
+          || ($ay == $by && $py == $ay && $px > min($ax, $bx) && $px < max($ax, $bx))} {
+        lappend cuts $point
+      }
+    }
+    set cuts [lsort -command [list along $a] $cuts]
+    foreach p [lrange $cuts 0 end-1] q [lrange $cuts 1 end] {
+      dict lappend neighbours $p $q
+      dict lappend neighbours $q $p
     }
   }
   if {![dict size $neighbours]} {
