@@ -141,9 +141,23 @@ What the next run needs, from these readings:
   routed path passes that point, or size the BUFx6f drivers of the branch
   pairs up in the flow before routing.
 
-Both are changes to ``flow/ha_top/eco_reroute.tcl`` (and the top's
-settings), so the next ``make signoff`` on this folder redoes the top from
-its ECO stage alone.
+Both went into ``flow/ha_top/eco_reroute.tcl`` and ``mk/backend.mk``
+(commits ``caf670e`` and ``48991e0``), and the top's ECO stage ran again on
+R10's routed top (``make gds-ha_top`` at ``48991e0``, 17:15 UTC; excerpts in
+``r10/ha_top_eco_retry.txt``):
+
+* The split now also moves every load whose routed path passes the split
+  point, and a routed path now crosses a branch that starts where a via
+  lands inside another segment: without that, ``net2799`` had shown no
+  path from its driver to ``branch_794``. All four pins over the limit got
+  a buffer half way along their routes; on the three-pin nets the other
+  branch buffer lay before the split point and stayed on the driver.
+* The first reroute session stopped again with DRT-1231 at the same scan
+  enable pin, at 60% of the first pass. It listed the pin's net
+  (``net4353``) and ended; make ran the session again, in which that net
+  lost its wire with the ECO's own, and the second session's route went
+  536, 299, 305, then 8 markers after its fourth pass and 5 from its 25th,
+  the same five as the flow's detailed route.
 
 Stage times
 -----------

@@ -74,7 +74,12 @@ foreach name $changed {
   if {[llength [$net getBTerms]]} {
     error "edge route: $name reaches a port"
   }
+  # the window also takes the net's last route, which the new one tends to
+  # follow (run R10: net3804 was routed outside a window of its cells alone)
   if {[$net getWire] ne "NULL"} {
+    foreach item [wire_shapes [$net getWire]] {
+      lappend boxes [lrange $item 1 4]
+    }
     odb::dbWire_destroy [$net getWire]
   }
   foreach iterm [$net getITerms] {
