@@ -100,8 +100,8 @@ two cut-spacing markers on ``net3804`` at x = 17.5 um and three on
 ``net3067`` at ``u_slice0``'s east edge, where R8's ``net1532`` had been
 (``r10/ha_top_route_eco.txt``).
 
-The ECO stage then failed to close, and the top has no final database in
-R10:
+In R10's first pass the ECO stage then failed to close, and the finish
+stage stopped:
 
 #. Slew on routed wires left four load pins over 320 ps. The stage split
    the one two-pin net, ``branch_1551``'s input (326.9 ps), with a BUFx24
@@ -157,13 +157,33 @@ R10's routed top (``make gds-ha_top`` at ``48991e0``, 17:15 UTC; excerpts in
   (``net4353``) and ended; make ran the session again, in which that net
   lost its wire with the ECO's own, and the second session's route went
   536, 299, 305, then 8 markers after its fourth pass and 5 from its 25th,
-  the same five as the flow's detailed route.
+  the same five as the flow's detailed route. The ECO's 95 Vt swaps took
+  setup at SS from -14.8 to +24.5 ps with hold at FF +2.1 ps.
+* The finish stage's edge route of ``net3804`` and ``net3067`` first left
+  ``net3804`` routed outside its window of held wiring (the nets' cells and
+  8 um), and the stage stopped. The window now also takes the nets' last
+  routes (``e32cf88``); the stage ran again (18:10 UTC), routed both nets
+  with no marker, and wrote the top's final database and GDS
+  (``r10/ha_top_finish.txt``, ``r10/ha_top_routed.png``).
+* Its flat swaps found setup -7.8 ps at SS on 14 endpoints of the whole
+  agent and swapped 6 cells to SLVT (five ``wire171x`` buffers and
+  ``branch_1126``) with no gain; flat hold at FF is +0.9 ps (func) and
+  +2.1 ps (shift). The failing paths have not been read.
+* On that database the own checks pass: SLVT share 4.5%, spares 2.21%
+  (756 of 34,172 instances), the floorplan and scan targets with the ring
+  tracks; ``signoff run --only electrical`` passes 13 of 13 items, so no
+  pin is over the slew or capacitance limit, and ``--only slack,corners``
+  passes with setup +24.5 ps and hold +2.1 ps, timing the partitions by
+  their views.
+
+The top's complete ``signoff run``, its scan shift and views, flat timing,
+the IR drop added across levels and every A1 top stage have not run on it.
 
 Stage times
 -----------
 
-Seconds, from the stage records. The top's ECO stage includes the
-reroute's full route.
+Seconds, from the stage records (the top's first ECO pass from its first
+record, since replaced).
 
 .. list-table::
    :header-rows: 1
@@ -211,15 +231,15 @@ reroute's full route.
    * - ``eco``
      - 70
      - 1,045
-     - 3,547 (twelve threads)
+     - 3,547 (first pass), 2,778 (second, two reroute sessions; twelve threads)
    * - ``finish``
      - 47
      - 65
-     - failed
+     - 524 (after the stop of the first pass)
    * - ``gds``
      - 4
      - 6
-     -
+     - 24
    * - ``views``
      - 60
      - 94

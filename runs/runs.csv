@@ -44,3 +44,6 @@ r10,08f9b2d,ha_slice,A1 ECO (17 spare gates and 3 spare flops; A1 stages by cont
 r10,57ee3a4,ha_top,global route,-1.6,-4.7,24.4,20,,,,r10-closing-run.rst
 r10,aecaf0b,ha_top,detailed route (12 threads),,,,20,5,,,r10-closing-run.rst
 r10,aecaf0b,ha_top,ECO stage: DRT-1231 retry routed the whole top; finish stopped,25.0,0,1.3,,211,,,r10-closing-run.rst
+r10,48991e0,ha_top,ECO stage again: four slew splits; DRT-1231 retried in a new session,24.5,0,2.1,,5,,,r10-closing-run.rst
+r10,e32cf88,ha_top,finish (edge route of 2 nets; 6 flat swaps); signoff run --only electrical and slack,24.5,0,2.1,,0,,,r10-closing-run.rst
+r10,e32cf88,agent,flat setup in the finish stage's swaps (func at SS),-7.8,,0.9,,,,,r10-closing-run.rst

@@ -8,17 +8,22 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![the top, routed](runs/r9/ha_top_routed.png)
+![the top, routed](runs/r10/ha_top_routed.png)
 
 The design is **not signed off**. The closing run R10
 (`runs/r10-closing-run.rst`), `make -k signoff` from an empty build folder
 on a new machine (started at commit `57ee3a4`, resumed at `08f9b2d`), built
 both partitions and the A1 slice again with the figures of R8 and R9, and
 their complete `signoff run` ends **SIGNOFF PASS** (29, 29 and 30 checks).
-The top did not finish in R10: its detailed route left 5 markers, and its
-ECO stage's reroute stopped with DRT-1231 on an untouched scan enable pin,
-retried by routing the whole top again, and left 211 markers, so the finish
-stage stopped. The top's last passing database is R9b's (below), which was
+The top did not finish in R10's first pass: its ECO stage's reroute stopped
+with DRT-1231 on an untouched scan enable pin, retried by routing the whole
+top again, and left 211 markers, so the finish stage stopped. After fixes
+to the ECO stage's slew split and retry and to the finish stage's edge
+route, the top's ECO stage and finish ran again on R10's routed top: the
+edge route left no marker, no pin is over the slew limit
+(`signoff run --only electrical`), the top's own timing meets setup
+(+24.5 ps) and hold (+2.1 ps) (`--only slack,corners`), and flat setup is -7.8 ps at SS on 14
+endpoints. Its complete `signoff run` has not run. The top's last passing database is R9b's (below), which was
 built without the CSR spare bank that A1 needs. The A1 top, its hand-off,
 release 1.0 and the closing run's top are open. The RTL is frozen at commit
 `bddf73f`.
@@ -129,11 +134,11 @@ Closed:
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
-- the top in the closing run R10: its ECO stage met four load pins over the slew limit after routing, of which it splits only the one on a two-pin net; the other three (327.9 to 336.9 ps against 320 ps) are three-pin nets from a BUFx6f to two partition branch buffers. Its reroute then stopped with DRT-1231 on the scan enable pin of a flop that the ECO had not touched, and the retry in the same session routed the whole top from its guides and left 211 markers after 65 passes, 162 of them on clock nets, so the finish stage stopped and the top has no R10 database. The fixes go in `flow/ha_top/eco_reroute.tcl` (a retry in a new session from the database before the route, and a split for nets with more loads), which redoes the top from its ECO stage alone
+- the top in the closing run R10: the ECO stage's first run split only one of four load pins over the slew limit (the others are three-pin nets), and its reroute stopped with DRT-1231 on an untouched scan enable pin; the same-session retry routed the whole top from its guides and left 211 markers, so the finish stage stopped. With the split for nets with more loads, the retry in a new session (commits `caf670e`, `48991e0`) and the edge route's window widened to the nets' last routes (`e32cf88`), the ECO stage and finish ran again on R10's routed top: all four pins split, the second reroute session ended with the five markers of the flow's route, the edge route left none, and the ECO's swaps took setup at SS to +24.5 ps. On the final database `signoff run --only electrical` and `--only slack,corners` (setup +24.5 ps, hold +2.1 ps) pass, as do SLVT share (4.5%), spares (2.21%) and the floorplan check; flat setup is -7.8 ps at SS on 14 endpoints, which 6 flat swaps did not change, and the failing paths have not been read. The top's complete `signoff run`, scan shift, views, flat timing in full and IR on that database have not run (`runs/r10-closing-run.rst`)
 - the A1 top: not run on a top with the CSR spare bank, since R10's top did not finish. On R9's top without the bank the patch took 45 gates and 8 flops within 70 um of the CSR block, and the route held 8,650 nets in a 105 x 78 um window and stopped at 97 markers after 8 passes, about 45 of them joins (`signoff/pending`). The A1 top's sign-off, its XOR and scan shift, flat timing and IR of A1, the hand-off of the top in both steppings and release 1.0 are not done
 - the hand-off: on R9 the partitions' A0 hand-off passes (standalone SDC of both modes read back, pin order as in `doc/pins`), and the top's stopped for want of its views, whose stage had not run (`runs/r9/handoff_a0_r9.txt`); A1's needs the A1 top
-- the ECO stage's reroute session routes the whole top again (78 minutes in R9, 372 markers after its first pass), and after a DRT-1231 stop its retry routes it from its guides (R10: 11,461 markers after the first pass, 211 left); a retry in a new session has not been tried
-- the closing `make signoff`: R10 started it from an empty build folder and ended at the top's finish stage (above); on the kept folder the next `make signoff` redoes the top from its ECO stage once `flow/ha_top/eco_reroute.tcl` changes
+- the ECO stage's reroute session routes the whole top again (78 minutes in R9, 372 markers after its first pass); a DRT-1231 stop now ends the session and make runs it again with the stopped pin's net routed too (R10: once, at the same scan enable pin as the first run), but why that untouched pin loses its access point in the ECO session has not been found
+- the closing `make signoff`: R10 started it from an empty build folder; its top has reached its finish stage with the later scripts above, and its sign-off run, the A1 top and the cross-level checks remain. On the kept folder the next `make signoff` goes on from the top's finish stage, and redoes the sign-off runs whose tracked inputs changed
 
 Mutants that survive the benches were each searched for an effect at the
 ports, and none was found. In `ha_slice`, the `head_taken` flags of the entry
