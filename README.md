@@ -130,7 +130,7 @@ Closed:
 - the A1 scratch route's markers read by `flow/a1_markers.tcl`, which stops on a marker it cannot read and counts a marker between a branch and the net it taps as a join, not a fault; `make a1-markers` runs its cases (a report with joins in either order and other markers, and one with an unreadable marker, which must stop it), also in CI
 - every A1 stage decides by content like the A0 stages (`doc/flow.rst`), so a fresh checkout on a kept build folder no longer redoes the A1 ECO; flat timing and the IR drop added across levels of A1 (`make flat-timing-a1`, `make ir-total-a1`) run in `make signoff` after the A1 sign-off runs
 - run R10 from an empty build folder on a new machine: `ha_slice`, `ha_order` and the A1 slice **SIGNOFF PASS** (29, 29 and 30 checks) with the figures of R8 and R9, their own checks, the A1 slice's XOR and scan shift, and the hand-off of both partitions (A0) and the A1 slice passing (`runs/r10-closing-run.rst`)
-- CI from a clean clone with an empty HOME at commit `45cf447`: 16 of 16 steps in 422 s, beside R10
+- CI from a clean clone with an empty HOME at commit `45cf447`: 16 of 16 steps in 422 s, beside R10, and at commits `874efac` and `48991e0` in 406 and 436 s; later commits change the top's finish script and records, which CI does not run
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
