@@ -1,15 +1,19 @@
 source $env(PROJECT_ROOT)/flow/common.tcl
 
 # Scratch session of the top's finish stage. The nets that the router left
-# shorted are routed again here with every other net held as special wiring,
-# and their new wiring goes back into the database by finish_edge.tcl, since
-# a detailed route on the whole top walks every net (78 minutes in run R9).
+# shorted, or the two nets of a buffer that the stage resized, are routed
+# again here with every other net held as special wiring, and their new
+# wiring goes back into the database by finish_edge.tcl, since a detailed
+# route on the whole top walks every net (78 minutes in run R9). The
+# session's files start with its tag: 5_4_edge for the nets with markers,
+# 5_4_resize_N for the nets of the Nth resized buffer.
 read_physical_views
-read_def $build/5_4_edge.def
+set tag $env(EDGE_TAG)
+read_def $build/$tag.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set channel [open $build/5_4_edge_nets.txt]
+set channel [open $build/${tag}_nets.txt]
 set changed [split [string trim [read $channel]] \n]
 close $channel
 
@@ -94,7 +98,7 @@ set x_high [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {lind
 set y_high [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin)}]
 
 # held wiring
-set patches [wire_patches $build/5_4_edge.def]
+set patches [wire_patches $build/$tag.def]
 set held 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -165,10 +169,10 @@ puts [format "edge route: window %.1f %.1f %.1f %.1f um, %d nets held, %d partit
   [expr {$y_high / double($dbu)}] $held $blocked [llength $changed]]
 
 set_routing_layers -signal M2-$top_layer
-global_route -congestion_report_file $build/5_4_edge_congestion.rpt
-detailed_route -output_drc $build/5_4_edge_drc.rpt -verbose 1 -droute_end_iter 20
+global_route -congestion_report_file $build/${tag}_congestion.rpt
+detailed_route -output_drc $build/${tag}_drc.rpt -verbose 1 -droute_end_iter 20
 
-set channel [open $build/5_4_edge_drc.rpt]
+set channel [open $build/${tag}_drc.rpt]
 set markers [regexp -all {violation type:} [read $channel]]
 close $channel
 if {$markers} {
@@ -177,9 +181,9 @@ if {$markers} {
 
 # Each net's wiring as decoder operations, for the finish session. The
 # router's patches (RECT) come from the DEF, each as a path of its own.
-write_def $build/5_4_edge_routed.def
-set patches [wire_patches $build/5_4_edge_routed.def]
-set channel [open $build/5_4_edge_wires.txt w]
+write_def $build/${tag}_routed.def
+set patches [wire_patches $build/${tag}_routed.def]
+set channel [open $build/${tag}_wires.txt w]
 foreach name $changed {
   set net [$block findNet $name]
   set wire [$net getWire]

@@ -7,6 +7,8 @@ set mode $env(FLAT_MODE)
 set corner $env(FLAT_CORNER)
 set step $env(SWAP_STEP)
 set swap_file $env(SWAP_FILE)
+set resize_file $env(RESIZE_FILE)
+set room_file $env(ROOM_FILE)
 set margin $env(SWAP_MARGIN)
 set platform $env(FLOW_HOME)/platforms/asap7
 
@@ -70,6 +72,45 @@ proc path_cells {path_end} {
   return $cells
 }
 
+# A top buffer whose nets touch no partition and no port: the finish stage
+# can give it a larger footprint and route its two nets again in a scratch
+# session (flow/ha_top/edge_route.tcl), which serves only such nets.
+proc resizable {cell} {
+  if {[string first / [get_full_name $cell]] >= 0} {
+    return 0
+  }
+  if {![regexp {^BUFx\d+f?_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name]]} {
+    return 0
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return 0
+    }
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      return 0
+    }
+    foreach other [get_pins -of_objects $net] {
+      if {[get_property $other is_hierarchical]
+          || [string first / [get_full_name [get_cells -of_objects $other]]] >= 0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# the larger buffers that have room near each top buffer, from the finish
+# session (flow/ha_top/finish_edge.tcl)
+set room {}
+set channel [open $room_file]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line ne ""} {
+    dict set room [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $channel
+
 if {$step eq "choose"} {
   # Rounds of swaps on every top cell of the paths within the margin, until
   # none is left or no top cell on them can go faster.
@@ -111,40 +152,111 @@ if {$step eq "choose"} {
   }
   close $channel
   puts [format "FLAT SWAP after: setup %.1f ps, %d cells" [worst_slack -max] [dict size $swaps]]
-} else {
-  # Hold with the swaps made. A swapped cell on a path that misses hold goes
-  # back to its former cell, and the figures are given again.
-  set channel [open $swap_file]
-  set lines [split [string trim [read $channel]] \n]
-  close $channel
-  set swaps {}
-  foreach line $lines {
-    if {$line eq ""} {
-      continue
+
+  # Where Vt alone leaves paths within the margin, the top buffers on them
+  # whose nets stay inside the top take a larger size, one at a time, the
+  # size that gains most first (run R10: the chain of wire buffers that
+  # carries req_valid[3] to u_slice3 was SLVT throughout and 7.8 ps short at
+  # SS). Each costs a scratch route, so there are four at most.
+  set resizes {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set before [worst_slack -max]
+    if {$before >= $margin} {
+      break
     }
-    lassign $line name before after
-    set cell [get_cells $name]
-    replace_cell $cell [lindex [get_lib_cells */$after] 0]
-    dict set swaps $name [list $before $after]
+    set best ""
+    set best_slack [expr {$before + 1.0}]
+    # the candidates by name first: a timing update frees the path ends
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $margin -sort_by_slack] {
+      foreach cell [path_cells $path_end] {
+        set name [get_full_name $cell]
+        if {![dict exists $candidates $name] && ![dict exists $resizes $name] && [dict exists $room $name]
+            && [resizable $cell]} {
+          dict set candidates $name 1
+        }
+      }
+    }
+    foreach name [dict keys $candidates] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      regexp {_ASAP7_75t_(\w+)$} $master -> vt
+      foreach size [dict get $room $name] {
+        set larger [lindex [get_lib_cells -quiet */${size}_ASAP7_75t_$vt] 0]
+        if {$larger eq ""} {
+          error "flat resizes: no Liberty cell ${size}_ASAP7_75t_$vt"
+        }
+        replace_cell $cell $larger
+        set slack [worst_slack -max]
+        if {$slack > $best_slack} {
+          set best_slack $slack
+          set best [list $name $master [get_name $larger]]
+        }
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best name master larger
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+    dict set resizes $name [list $master $larger]
+    puts [format "FLAT RESIZE round %d: %s %s -> %s, setup %.1f ps on %d endpoints" $round $name $master \
+      $larger [worst_slack -max] [sta::endpoint_violation_count max]]
+  }
+  set channel [open $resize_file w]
+  dict for {name item} $resizes {
+    puts $channel [list $name {*}$item]
+  }
+  close $channel
+  puts [format "FLAT RESIZE after: setup %.1f ps, %d cells" [worst_slack -max] [dict size $resizes]]
+} else {
+  # Hold with the swaps and resizes made. A changed cell on a path that
+  # misses hold goes back to its former cell, and the figures are given again.
+  set changes {}
+  foreach file [list $swap_file $resize_file] {
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    foreach line $lines {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line name before after
+      set cell [get_cells $name]
+      replace_cell $cell [lindex [get_lib_cells */$after] 0]
+      dict set changes $file $name [list $before $after]
+    }
   }
   puts [format "FLAT SWAP %s %s: hold %.1f ps, setup %.1f ps" $mode $corner [worst_slack -min] [worst_slack -max]]
+  # the cells by name first: a timing update frees the path ends
   set back {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     foreach cell [path_cells $path_end] {
-      set name [get_full_name $cell]
-      if {[dict exists $swaps $name] && ![dict exists $back $name]} {
+      dict set back [get_full_name $cell] 0
+    }
+  }
+  foreach name [dict keys $back] {
+    dict unset back $name
+    foreach file [dict keys $changes] {
+      if {[dict exists $changes $file $name]} {
         dict set back $name 1
-        replace_cell $cell [lindex [get_lib_cells */[lindex [dict get $swaps $name] 0]] 0]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex [dict get $changes $file $name] 0]] 0]
       }
     }
   }
-  set channel [open $swap_file w]
-  dict for {name item} $swaps {
-    if {![dict exists $back $name]} {
-      puts $channel [list $name {*}$item]
+  foreach file [list $swap_file $resize_file] {
+    set channel [open $file w]
+    if {[dict exists $changes $file]} {
+      dict for {name item} [dict get $changes $file] {
+        if {![dict exists $back $name]} {
+          puts $channel [list $name {*}$item]
+        }
+      }
     }
+    close $channel
   }
-  close $channel
-  puts [format "FLAT SWAP %s %s: %d swaps taken back, hold %.1f ps, setup %.1f ps" $mode $corner \
+  puts [format "FLAT SWAP %s %s: %d swaps or resizes taken back, hold %.1f ps, setup %.1f ps" $mode $corner \
     [dict size $back] [worst_slack -min] [worst_slack -max]]
 }
