@@ -29,6 +29,15 @@ set cap_margin 20
 # threads; it took two hours on 6 (run R4).
 set route_threads 12
 
+# Setup margin of the repair at global route (flow/route.tcl). Flat timing of
+# the whole agent read the worst boundary path 32 ps worse at SS than the
+# top's own run through the partitions' views (run R10: u_intake into
+# u_slice3's request skid, -7.8 ps flat against +24.5 ps here), and the
+# finish stage's Vt swaps found every top cell on it SLVT already, so the
+# top repairs with sizing and buffering up to 40 ps while its cells can still
+# move.
+set route_setup_margin 40.0
+
 # setup repair keeps the partitions' branch buffers (detail_place.tcl)
 set setup_sequence "sizeup,swap,buffer,vt_swap"
 
