@@ -3,10 +3,20 @@ source $project/flow/backend.tcl
 source $project/flow/a1_markers.tcl
 set step $env(ECO_STEP)
 set a0 $env(A0_DIR)
+set route_mode [expr {[info exists env(A1_ROUTE)] ? $env(A1_ROUTE) : "held"}]
 
 # The router moves regular wires that it was not asked to touch, so the
 # changed nets are routed in a scratch session read from the DEF, with the
-# other nets held there as special wiring, and spliced into the patched DEF.
+# other nets held there as special wiring, and spliced into the patched DEF
+# (route mode "held"). At the top, that scratch route left markers in the
+# dense CSR block twice (run R9: 97 after 8 passes on a 105 x 78 um window;
+# run R10: 306 after 20 passes on a 47 x 37 um window), since no held wire
+# may give way to a new pin. There the route mode is "incremental": the
+# edits are made in the routed A0 database itself inside an incremental
+# global route, and the detailed router may move other wires as an ECO
+# round does. The respin stays metal-only: no instance moves and no layer
+# below M1 changes, which the XOR of the base layers and the [frozen] check
+# read.
 
 # routed nets of the A0 level, its cells, and the slack and arrival of each
 # net's driver at the slow corner
@@ -59,8 +69,10 @@ proc find_object {kind name} {
   return $object
 }
 
-if {$step eq "edit"} {
-  read_db $a0/6_final.odb
+# The patch's connections on the loaded database: the changed nets, the nets
+# that lost a pin, and the pins that each net gained.
+proc apply_patch_edits {} {
+  global build
   set block [ord::get_db_block]
   set changed {}
   set lost {}
@@ -98,6 +110,13 @@ if {$step eq "edit"} {
     dict lappend gained [$net getName] [list $name $pin]
     $inst setDoNotTouch $kept
   }
+  return [list $changed $lost $gained [llength $edits]]
+}
+
+if {$step eq "edit"} {
+  read_db $a0/6_final.odb
+  set block [ord::get_db_block]
+  lassign [apply_patch_edits] changed lost gained edit_count
 
   # With branches, a routed A0 net that only gains pins keeps its wiring and
   # only a branch to the new pins is routed, since the A0 route of a net among
@@ -123,7 +142,7 @@ if {$step eq "edit"} {
   }
   close $whole
   close $tapped
-  puts "A1 ECO: [llength $edits] edits, [dict size $changed] nets changed,\
+  puts "A1 ECO: $edit_count edits, [dict size $changed] nets changed,\
     [expr {[dict size $changed] - $kept_nets}] to route whole, $kept_nets to keep with a branch to their new pins"
   write_db $build/6_1_edit.odb
   write_def $build/6_1_edit.def
@@ -179,9 +198,86 @@ proc wire_patches {def} {
   return $patches
 }
 
+# Incremental route in the A0 database: the patch's nets lose their wires
+# inside an incremental global route, so that the global router guides
+# them again, and the detailed router starts from every other net's A0
+# wiring. A stop with DRT-1231 on a pin that the patch did not touch lists
+# that pin's net (as the A0 top's ECO reroute does, flow/ha_top/eco_reroute.tcl),
+# and the next attempt routes it again too.
+if {$step eq "route" && $route_mode eq "incremental"} {
+  read_db $a0/6_final.odb
+  read_clocked_constraints
+  set_parasitic_estimates
+  set_backend_dont_use
+  set block [ord::get_db_block]
+  set extra {}
+  if {[file exists $build/a1_reroute_extra.txt]} {
+    set channel [open $build/a1_reroute_extra.txt]
+    set extra [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+  }
+  global_route -start_incremental
+  lassign [apply_patch_edits] changed lost gained edit_count
+  set destroyed 0
+  foreach name [concat [dict keys $changed] $extra] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [find_object Net $name]
+    if {$net eq "NULL"} {
+      error "A1 ECO: no net $name to route again"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "A1 ECO: incremental route of [dict size $changed] changed nets and [llength $extra] listed after\
+    DRT-1231, $destroyed wires removed, at [clock format [clock seconds] -format %T]"
+  global_route -end_incremental -congestion_report_file $build/6_2_congestion.rpt
+  set_routing_layers -signal M2-$top_layer
+  puts "A1 ECO: global route done at [clock format [clock seconds] -format %T]"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/6_2_route_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
+      error $message
+    }
+    set channel [open $build/a1_reroute_extra.txt a]
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [find_object Inst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "A1 ECO: no instance for the pin $pin that the router could not reach"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts $channel [$net getName]
+      puts "A1 ECO: DRT-1231 at $pin, its net [$net getName] to be routed again in the next attempt"
+    }
+    close $channel
+    error "A1 ECO: DRT-1231, the route is tried again"
+  }
+  puts "A1 ECO: detailed route done at [clock format [clock seconds] -format %T]"
+  if {![design_is_routed]} {
+    error "A1 ECO: unrouted nets remain"
+  }
+  set markers [a1_read_markers $build/6_2_route_drc.rpt]
+  if {[llength $markers]} {
+    foreach item [lrange $markers 0 19] {
+      puts "A1 ECO marker: $item"
+    }
+    error "A1 ECO: [llength $markers] DRC markers left after the incremental route"
+  }
+  set channel [open $build/a1_branch_nets.txt w]
+  close $channel
+  write_def $build/6_2_route.def
+}
+
 # Scratch session: every routed net but the changed ones becomes special
 # wiring with its shapes as they are, so the router sees them as fixed.
-if {$step eq "route"} {
+if {$step eq "route" && $route_mode eq "held"} {
   read_physical_views
   read_def $build/6_1_edit.def
   set block [ord::get_db_block]

@@ -66,14 +66,14 @@ a1.a1_route.inputs = $(addprefix $(A1_BUILD)/$(1)/,a0_cells.tsv a0_slack.tsv) $(
 	scripts/a1_patch.py flow/a1_eco.tcl flow/a1_markers.tcl $(call a1_common,$(1))
 a1.a1_route.vars = $(a1_openroad_vars) --var A1_ATTEMPTS=$(A1_ATTEMPTS) \
 	--var 'A1_PATCH_OPTIONS=$(call a1_patch_options,$(1))' --var A1_BRANCHES=$(call a1_branches,$(1)) \
-	--tool 'python3 --version'
+	--var A1_ROUTE=$(call a1_route_mode,$(1)) --tool 'python3 --version'
 a1.a1_route.after = $(call a1_stamp,$(1),a1_dump) $(call a1_stamp,$(1),a1_synth)
 
 a1.a1_final.output = $(addprefix $(A1_BUILD)/$(1)/,6_final.odb 6_final.def 6_final.spef)
 a1.a1_final.needs = $(A1_BUILD)/$(1)/6_2_route.def
 a1.a1_final.inputs = $(addprefix $(A1_BUILD)/$(1)/,6_1_edit.def a1_changed_nets.txt a1_branch_nets.txt) \
 	scripts/def_splice.py flow/a1_eco.tcl flow/a1_markers.tcl $(call a1_blocks,$(1)) $(call a1_common,$(1))
-a1.a1_final.vars = $(a1_openroad_vars)
+a1.a1_final.vars = $(a1_openroad_vars) --var A1_ROUTE=$(call a1_route_mode,$(1))
 a1.a1_final.after = $(call a1_stamp,$(1),a1_route)
 
 a1.a1_gds.output = $(A1_BUILD)/$(1)/6_final.gds
@@ -178,7 +178,12 @@ a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100 --prefer-
 # gains a branch to its new pins. Its decoder nets in the CSR block, routed
 # again whole among held neighbors, kept 26 markers through 20 passes on R6.
 A1_BRANCH_LEVELS ?= ha_top
-a1_branches = $(if $(filter $(1),$(A1_BRANCH_LEVELS)),1,0)
+# Levels whose changed nets are routed in the A0 database itself, where the
+# router may move other wires (flow/a1_eco.tcl); the others route them in a
+# scratch session among held wiring. Branches serve the held route only.
+A1_INCREMENTAL_LEVELS ?= ha_top
+a1_route_mode = $(if $(filter $(1),$(A1_INCREMENTAL_LEVELS)),incremental,held)
+a1_branches = $(if $(filter $(1),$(A1_BRANCH_LEVELS)),$(if $(filter incremental,$(call a1_route_mode,$(1))),0,1),0)
 
 define a1_eco_rules
 # the routed netlist, cells and slack of A0
@@ -189,9 +194,10 @@ $(A1_BUILD)/$(1)/a0_netlist.v: $(call a1_stamp,$(1),a1_dump)
 
 $(A1_BUILD)/$(1)/6_2_route.def: $(call a1_stamp,$(1),a1_route)
 	$$(call a1_stage_start,$(1),a1_route)
-	rm -f $(A1_BUILD)/$(1)/avoid_spares.txt $(A1_BUILD)/$(1)/6_2_route.def
+	rm -f $(A1_BUILD)/$(1)/avoid_spares.txt $(A1_BUILD)/$(1)/a1_reroute_extra.txt $(A1_BUILD)/$(1)/6_2_route.def
 	for attempt in $$$$(seq $$(A1_ATTEMPTS)); do \
-		touch $(A1_BUILD)/$(1)/avoid_spares.txt; \
+		touch $(A1_BUILD)/$(1)/avoid_spares.txt $(A1_BUILD)/$(1)/a1_reroute_extra.txt; \
+		listed=$$$$(cat $(A1_BUILD)/$(1)/avoid_spares.txt $(A1_BUILD)/$(1)/a1_reroute_extra.txt | md5sum); \
 		python3 scripts/a1_patch.py --old $(A1_BUILD)/$(1)/a0_netlist.v --new $(A1_BUILD)/$(1)/1_synth.v \
 			--cells $(A1_BUILD)/$(1)/a0_cells.tsv --slack $(A1_BUILD)/$(1)/a0_slack.tsv \
 			$$(addprefix --liberty ,$$(A1_LIBERTY) $$(call a1_block_liberty,$(1))) --hold scan_en=0 --ignore-port 'scan_out*' \
@@ -200,17 +206,23 @@ $(A1_BUILD)/$(1)/6_2_route.def: $(call a1_stamp,$(1),a1_route)
 			--out $(A1_BUILD)/$(1) > $(A1_BUILD)/$(1)/patch.log 2>&1 || { tail -n 20 $(A1_BUILD)/$(1)/patch.log; exit 1; }; \
 		tail -n 1 $(A1_BUILD)/$(1)/patch.log; \
 		$$(call a1_run,$(1),a1_eco,a1_eco_edit,ECO_STEP=edit A1_BRANCHES=$$(call a1_branches,$(1))) || exit 1; \
-		if $$(call a1_stage,$(1),route); then exit 0; fi; \
+		if $$(call a1_run,$(1),a1_eco,a1_eco_route,ECO_STEP=route A1_ROUTE=$$(call a1_route_mode,$(1))); then exit 0; fi; \
 		grep "A1 ECO" $(A1_BUILD)/$(1)/a1_eco_route.log | tail -n 1; \
+		if [ "$$$$(cat $(A1_BUILD)/$(1)/avoid_spares.txt $(A1_BUILD)/$(1)/a1_reroute_extra.txt | md5sum)" = "$$$$listed" ]; then \
+			echo "A1 ECO: no spare given up and no net listed, so another attempt would repeat this one"; exit 1; fi; \
 	done; exit 1
 	$$(call a1_stage_done,$(1),a1_route)
 
 # the changed nets' routes spliced into the patched DEF, and the A1 database read from it
 $(A1_BUILD)/$(1)/6_final.odb: $(call a1_stamp,$(1),a1_final)
 	$$(call a1_stage_start,$(1),a1_final)
-	python3 scripts/def_splice.py --base $(A1_BUILD)/$(1)/6_1_edit.def --routed $(A1_BUILD)/$(1)/6_2_route.def \
-		--nets $(A1_BUILD)/$(1)/a1_changed_nets.txt --branches $(A1_BUILD)/$(1)/a1_branch_nets.txt \
-		--out $(A1_BUILD)/$(1)/6_final.def
+	if [ "$(call a1_route_mode,$(1))" = incremental ]; then \
+		cp $(A1_BUILD)/$(1)/6_2_route.def $(A1_BUILD)/$(1)/6_final.def; \
+	else \
+		python3 scripts/def_splice.py --base $(A1_BUILD)/$(1)/6_1_edit.def --routed $(A1_BUILD)/$(1)/6_2_route.def \
+			--nets $(A1_BUILD)/$(1)/a1_changed_nets.txt --branches $(A1_BUILD)/$(1)/a1_branch_nets.txt \
+			--out $(A1_BUILD)/$(1)/6_final.def; \
+	fi
 	$$(call a1_stage,$(1),final)
 	$$(call a1_stage_done,$(1),a1_final)
 
