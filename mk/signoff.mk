@@ -57,3 +57,15 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: $(FLOW_BUILD)/signoff/%/repo
 # file is committed, since every sign-off run of the top includes it.
 bumps: $(FLOW_BUILD)/ha_top/6_final.odb
 	openroad -exit -no_init -python scripts/bump_sources.py --odb $< --out signoff/ha_top_bumps.toml
+
+# Release 1.0: the release bars of each configuration, where nothing may be
+# open, after that configuration's own sign-off run, each in a folder of its
+# own. Not part of make signoff: each is a whole sign-off run again.
+RELEASE_CONFIGS := ha_slice ha_order ha_top ha_slice_a1 ha_top_a1
+.PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
+release: $(addprefix release-,$(RELEASE_CONFIGS))
+release_after = $(if $(filter %_a1,$(1)),signoff-a1-$(patsubst %_a1,%,$(1)),signoff-$(1))
+$(foreach config,$(RELEASE_CONFIGS),$(eval release-$(config): $(call release_after,$(config))))
+$(addprefix release-,$(RELEASE_CONFIGS)): release-%:
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/release/$* \
+		> $(FLOW_BUILD)/release_$*.log 2>&1; status=$$?; tail -n 40 $(FLOW_BUILD)/release_$*.log; exit $$status
