@@ -89,7 +89,22 @@ edge, in one router session on the whole top. Its finish stage then routes
 any net that the last detailed route left with a marker in a scratch
 session, with every other net held, and swaps top cells to SLVT of the same
 footprint where flat timing of the whole agent (``sta`` on every level's
-netlist and parasitics) leaves less than 10 ps of setup at SS.
+netlist and parasitics) leaves less than 10 ps of setup at SS. Where the
+swaps leave paths within that margin, it gives up to four top buffers whose
+nets touch no partition and no port a larger size, chosen on flat timing
+among the sizes that have free sites within 3 um, places each at the nearest
+such sites and routes its two nets in a scratch session of their own.
+
+The top repairs setup at global route to a margin of 40 ps
+(``route_setup_margin`` in ``flow/ha_top/settings.tcl``), since flat timing
+read its worst boundary path 32 ps worse than its own timing through the
+partitions' views (run R10).
+
+The A1 ECO routes the patch's nets of the slice in a scratch session with
+every other net held as special wiring. At the top it routes them in the
+A0 database itself (``A1_INCREMENTAL_LEVELS``): the edits are made inside
+an incremental global route, and the detailed router may move other wires,
+as in an ECO round; no instance moves and no layer below M1 changes.
 
 How a stage decides
 ===================
