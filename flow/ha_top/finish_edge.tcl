@@ -62,64 +62,38 @@ proc swap_on_flat_timing {} {
   set swap_file $build/5_4_flat_swaps.txt
   set resize_file $build/5_4_flat_resizes.txt
   set room_file $build/5_4_flat_room.txt
+  set hold_file $build/5_4_flat_holds.txt
+  file delete $hold_file
   set buffers [write_resize_room $room_file]
   set log [open $build/5_4_edge.rpt a]
   puts $log "flat resizes: $buffers top buffers have room for a larger size within the reach"
-  foreach {step mode corner} {choose func slow check func fast check shift fast} {
+  foreach {step mode corner} {choose func slow check func fast check shift fast verify func slow} {
     set ::env(FLAT_MODE) $mode
     set ::env(FLAT_CORNER) $corner
     set ::env(SWAP_STEP) $step
     set ::env(SWAP_FILE) $swap_file
     set ::env(RESIZE_FILE) $resize_file
     set ::env(ROOM_FILE) $room_file
+    set ::env(HOLD_FILE) $hold_file
     set ::env(SWAP_MARGIN) 10
+    set ::env(HOLD_TARGET) 1.0
     set ::env(FLAT_NETLISTS) $netlists
     set ::env(FLAT_SPEFS) $spefs
     exec sta -exit -no_init -threads $::env(NUM_CORES) $project/flow/ha_top/flat_swaps.tcl \
       > $build/5_4_flat_${step}_${mode}_$corner.log 2>@1
     set channel [open $build/5_4_flat_${step}_${mode}_$corner.log]
     foreach line [split [read $channel] \n] {
-      if {[string match "FLAT SWAP*" $line] || [string match "FLAT RESIZE*" $line]} {
+      if {[string match "FLAT SWAP*" $line] || [string match "FLAT RESIZE*" $line] || [string match "FLAT HOLD*" $line]} {
         puts $log $line
       }
     }
     close $channel
   }
 
-  set channel [open $swap_file]
-  set lines [split [string trim [read $channel]] \n]
-  close $channel
-  set count 0
-  foreach line $lines {
-    if {$line eq ""} {
-      continue
-    }
-    lassign $line name before after
-    set inst [find_instance $name]
-    set old [$inst getMaster]
-    set master [[ord::get_db] findMaster $after]
-    if {[$old getName] ne $before || $master eq "NULL"} {
-      error "flat swaps: $name is [$old getName], not $before, or no $after"
-    }
-
-    # a swap keeps the footprint, so every wire stays
-    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
-      error "flat swaps: $before and $after differ in size"
-    }
-    foreach mterm [$old getMTerms] {
-      set other [$master findMTerm [$mterm getName]]
-      if {$other eq "NULL" || [[$mterm getBBox] xMin] != [[$other getBBox] xMin]
-          || [[$mterm getBBox] yMin] != [[$other getBBox] yMin]
-          || [[$mterm getBBox] xMax] != [[$other getBBox] xMax]
-          || [[$mterm getBBox] yMax] != [[$other getBBox] yMax]} {
-        error "flat swaps: pin [$mterm getName] differs between $before and $after"
-      }
-    }
-    $inst swapMaster $master
-    puts $log "flat swap: [$inst getName] $before -> $after"
-    incr count
+  foreach {file kind} [list $swap_file "flat swap" $hold_file "flat hold swap"] {
+    set count [apply_vt_swaps $file $kind $log]
+    puts $log "${kind}s: $count cells swapped on the routed database"
   }
-  puts $log "flat swaps: $count cells swapped on the routed database"
 
   # resized buffers, each placed at the nearest free sites and its nets
   # routed again with every other wire held
@@ -159,6 +133,45 @@ proc swap_on_flat_timing {} {
   }
   puts $log "flat resizes: $count buffers resized on the routed database"
   close $log
+}
+
+# Vt swaps of a file on the routed database: each keeps the footprint and
+# the pins, so every wire stays. Returns their count.
+proc apply_vt_swaps {file kind log} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name before after
+    set inst [find_instance $name]
+    set old [$inst getMaster]
+    set master [[ord::get_db] findMaster $after]
+    if {[$old getName] ne $before || $master eq "NULL"} {
+      error "$kind: $name is [$old getName], not $before, or no $after"
+    }
+
+    # a swap keeps the footprint, so every wire stays
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+      error "$kind: $before and $after differ in size"
+    }
+    foreach mterm [$old getMTerms] {
+      set other [$master findMTerm [$mterm getName]]
+      if {$other eq "NULL" || [[$mterm getBBox] xMin] != [[$other getBBox] xMin]
+          || [[$mterm getBBox] yMin] != [[$other getBBox] yMin]
+          || [[$mterm getBBox] xMax] != [[$other getBBox] xMax]
+          || [[$mterm getBBox] yMax] != [[$other getBBox] yMax]} {
+        error "$kind: pin [$mterm getName] differs between $before and $after"
+      }
+    }
+    $inst swapMaster $master
+    puts $log "$kind: [$inst getName] $before -> $after"
+    incr count
+  }
+  return $count
 }
 
 # A resized buffer stays within this reach of its old place, so that flat

@@ -9,6 +9,8 @@ set step $env(SWAP_STEP)
 set swap_file $env(SWAP_FILE)
 set resize_file $env(RESIZE_FILE)
 set room_file $env(ROOM_FILE)
+set hold_file $env(HOLD_FILE)
+set hold_target $env(HOLD_TARGET)
 set margin $env(SWAP_MARGIN)
 set platform $env(FLOW_HOME)/platforms/asap7
 
@@ -59,6 +61,51 @@ proc slvt_of {cell} {
     return ""
   }
   return [get_name [lindex $faster 0]]
+}
+
+# The slower Vt cells of the same size for a top cell in SLVT or LVT,
+# slowest last
+proc slower_of {cell} {
+  set name [get_full_name $cell]
+  if {[string first / $name] >= 0} {
+    return {}
+  }
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+    return {}
+  }
+  set slower {}
+  foreach other [expr {$vt eq "SL" ? {L R} : {R}}] {
+    set lib_cell [get_lib_cells -quiet */${stem}$other]
+    if {[llength $lib_cell]} {
+      lappend slower [get_name [lindex $lib_cell 0]]
+    }
+  }
+  return $slower
+}
+
+# cell changes of a file: a dictionary of names to {before after}
+proc read_changes {path} {
+  set changes {}
+  if {![file exists $path]} {
+    return $changes
+  }
+  set channel [open $path]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line ne ""} {
+      dict set changes [lindex $line 0] [lrange $line 1 2]
+    }
+  }
+  close $channel
+  return $changes
+}
+
+proc write_changes {path changes} {
+  set channel [open $path w]
+  dict for {name item} $changes {
+    puts $channel [list $name {*}$item]
+  }
+  close $channel
 }
 
 proc path_cells {path_end} {
@@ -211,9 +258,40 @@ if {$step eq "choose"} {
   }
   close $channel
   puts [format "FLAT RESIZE after: setup %.1f ps, %d cells" [worst_slack -max] [dict size $resizes]]
+} elseif {$step eq "verify"} {
+  # Setup with every change made, the hold swaps included. A hold swap on a
+  # path that misses setup goes back to its former cell.
+  foreach file [list $swap_file $resize_file $hold_file] {
+    dict for {name item} [read_changes $file] {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $item 1]] 0]
+    }
+  }
+  set holds [read_changes $hold_file]
+  puts [format "FLAT HOLD verify %s %s: setup %.1f ps with %d hold swaps" $mode $corner [worst_slack -max] \
+    [dict size $holds]]
+  set back {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach cell [path_cells $path_end] {
+      dict set back [get_full_name $cell] 1
+    }
+  }
+  set taken 0
+  foreach name [dict keys $back] {
+    if {[dict exists $holds $name]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex [dict get $holds $name] 0]] 0]
+      dict unset holds $name
+      incr taken
+    }
+  }
+  write_changes $hold_file $holds
+  puts [format "FLAT HOLD verify %s %s: %d hold swaps taken back, setup %.1f ps" $mode $corner $taken [worst_slack -max]]
 } else {
   # Hold with the swaps and resizes made. A changed cell on a path that
   # misses hold goes back to its former cell, and the figures are given again.
+  set holds [read_changes $hold_file]
+  dict for {name item} $holds {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $item 1]] 0]
+  }
   set changes {}
   foreach file [list $swap_file $resize_file] {
     set channel [open $file]
@@ -259,4 +337,55 @@ if {$step eq "choose"} {
   }
   puts [format "FLAT SWAP %s %s: %d swaps or resizes taken back, hold %.1f ps, setup %.1f ps" $mode $corner \
     [dict size $back] [worst_slack -min] [worst_slack -max]]
+
+  # Hold below the target: top cells on the failing paths go to a slower Vt
+  # of the same footprint, one a round, the one that gains most, and of equal
+  # gains the one nearest the endpoint, which the fewest paths share (run
+  # R11: mem_req_ready into u_memory_request's output skid, -0.3 ps at FF,
+  # through SLVT cells that the top's setup repair had chosen). Setup at SS
+  # is read again in the verify step.
+  for {set round 1} {$round <= 8} {incr round} {
+    set before [worst_slack -min]
+    if {$before >= $hold_target} {
+      break
+    }
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                        -slack_max $hold_target -sort_by_slack] {
+      foreach cell [lreverse [path_cells $path_end]] {
+        set name [get_full_name $cell]
+        if {![dict exists $candidates $name] && ![dict exists $holds $name]
+            && ![dict exists $changes $swap_file $name] && ![dict exists $changes $resize_file $name]
+            && [llength [slower_of $cell]]} {
+          dict set candidates $name 1
+        }
+      }
+    }
+    set best ""
+    set best_slack [expr {$before + 0.1}]
+    foreach name [dict keys $candidates] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      foreach slower [slower_of $cell] {
+        replace_cell $cell $slower
+        set slack [worst_slack -min]
+        if {$slack > $best_slack} {
+          set best_slack $slack
+          set best [list $name $master [lindex [split $slower /] end]]
+        }
+      }
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best name master slower
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$slower] 0]
+    dict set holds $name [list $master $slower]
+    puts [format "FLAT HOLD %s %s round %d: %s %s -> %s, hold %.1f ps" $mode $corner $round $name $master $slower \
+      [worst_slack -min]]
+  }
+  write_changes $hold_file $holds
+  puts [format "FLAT HOLD %s %s after: hold %.1f ps, setup %.1f ps, %d hold swaps" $mode $corner \
+    [worst_slack -min] [worst_slack -max] [dict size $holds]]
 }
