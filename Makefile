@@ -1,5 +1,8 @@
 LEVELS := ha_slice ha_order ha_top
 SIGNOFF_CORES ?= 4
+# the top's sign-off runs, which lie on the critical path of make signoff
+TOP_SIGNOFF_CORES ?= 6
+signoff_cores = $(if $(filter ha_top%,$(1)),$(TOP_SIGNOFF_CORES),$(SIGNOFF_CORES))
 
 .PHONY: all ci test bench mutants early lock model model-check clean
 

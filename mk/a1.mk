@@ -6,9 +6,10 @@ A1_BUILD ?= $(FLOW_BUILD)/a1_flow
 A0_BUILD ?= $(FLOW_BUILD)
 A1_RTL ?= $(FLOW_BUILD)/a1/rtl
 # Threads of an A1 session: the slice's run beside the A0 flows, the top's
-# after A0's top is final, beside its sign-off run and own checks only.
+# after A0's top is final, beside its sign-off run and own checks only. The
+# top's incremental route walks the whole top in its first pass.
 A1_CORES ?= 3
-A1_TOP_CORES ?= 6
+A1_TOP_CORES ?= 10
 a1_cores = $(if $(filter ha_top,$(1)),$(A1_TOP_CORES),$(A1_CORES))
 
 .SECONDEXPANSION:
@@ -306,7 +307,7 @@ $(addprefix signoff-a1-,$(A1_LEVELS)): signoff-a1-%: $(FLOW_BUILD)/signoff/%_a1/
 define a1_signoff_rule
 $(FLOW_BUILD)/signoff/$(1)_a1/report.json: $(call a1_stamp,$(1),a1_signoff)
 	$$(call a1_stage_start,$(1),a1_signoff)
-	signoff run signoff/$(1)_a1.toml -j $$(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/$(1)_a1 \
+	signoff run signoff/$(1)_a1.toml -j $$(call signoff_cores,$(1)_a1) --out $(FLOW_BUILD)/signoff/$(1)_a1 \
 		> $(FLOW_BUILD)/signoff_$(1)_a1.log 2>&1; status=$$$$?; tail -n 40 $(FLOW_BUILD)/signoff_$(1)_a1.log; exit $$$$status
 	$$(call a1_stage_done,$(1),a1_signoff)
 endef

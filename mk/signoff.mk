@@ -4,7 +4,10 @@ SIGNOFF_PARTITIONS := ha_slice ha_order
 # Jobs of make signoff. With NUM_CORES 6 a flow job, SIGNOFF_CORES 4 a
 # sign-off run and OWN_THREADS 4 an own check, no three jobs take more than
 # 15 threads: the partitions' flows and the top's synthesis first, then the
-# top's flow beside the partitions' sign-off runs.
+# top's flow beside the partitions' sign-off runs. Once the A0 top is final,
+# its sign-off run (TOP_SIGNOFF_CORES 6), its own checks and the A1 top's
+# ECO (A1_TOP_CORES 10) take up to 20 threads for about an hour, since the
+# A1 top's route and sign-off run lie on the critical path.
 SIGNOFF_JOBS := 3
 
 .PHONY: signoff signoff-all bumps $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix checks-,$(SIGNOFF_LEVELS)) \
@@ -46,7 +49,7 @@ stage.signoff.after = gds $(if $(filter ha_top,$(1)),,views)
 
 $(FLOW_BUILD)/signoff/%/report.json: $(FLOW_BUILD)/%/stamps/signoff
 	$(call stage_start,$*,signoff)
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/$* \
+	signoff run signoff/$*.toml -j $(call signoff_cores,$*) --out $(FLOW_BUILD)/signoff/$* \
 		> $(FLOW_BUILD)/signoff_$*.log 2>&1; status=$$?; tail -n 40 $(FLOW_BUILD)/signoff_$*.log; exit $$status
 	$(call stage_done,$*,signoff)
 
@@ -67,5 +70,5 @@ release: $(addprefix release-,$(RELEASE_CONFIGS))
 release_after = $(if $(filter %_a1,$(1)),signoff-a1-$(patsubst %_a1,%,$(1)),signoff-$(1))
 $(foreach config,$(RELEASE_CONFIGS),$(eval release-$(config): $(call release_after,$(config))))
 $(addprefix release-,$(RELEASE_CONFIGS)): release-%:
-	signoff run signoff/$*.toml --release -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/release/$* \
+	signoff run signoff/$*.toml --release -j $(call signoff_cores,$*) --out $(FLOW_BUILD)/release/$* \
 		> $(FLOW_BUILD)/release_$*.log 2>&1; status=$$?; tail -n 40 $(FLOW_BUILD)/release_$*.log; exit $$status
