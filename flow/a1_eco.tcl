@@ -144,6 +144,12 @@ if {$step eq "edit"} {
   close $tapped
   puts "A1 ECO: $edit_count edits, [dict size $changed] nets changed,\
     [expr {[dict size $changed] - $kept_nets}] to route whole, $kept_nets to keep with a branch to their new pins"
+  # A DEF carries no core area: the final step takes A0's back from here,
+  # since the top's rows end short of it (run R11: 424.980 against 424.998 um)
+  set core [$block getCoreArea]
+  set channel [open $build/a0_core.txt w]
+  puts $channel [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  close $channel
   write_db $build/6_1_edit.odb
   write_def $build/6_1_edit.def
 }
@@ -521,6 +527,11 @@ if {$step eq "final"} {
   read_physical_views
   read_def $build/6_final.def
   set block [ord::get_db_block]
+  set channel [open $build/a0_core.txt]
+  set core [odb::Rect]
+  $core init {*}[string trim [read $channel]]
+  close $channel
+  $block setCoreArea $core
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {([string match spare_* $name] && ![string match *_flop $name] && ![string match *_clock_gate $name])

@@ -61,7 +61,7 @@ a1.a1_dump.inputs = $(A0_BUILD)/$(1)/6_final.spef flow/a1_eco.tcl flow/a1_marker
 a1.a1_dump.vars = $(a1_openroad_vars)
 a1.a1_dump.after = $(FLOW_BUILD)/$(1)/stamps/finish $(if $(filter ha_top,$(1)),$(call a1_stamp,ha_slice,a1_views))
 
-a1.a1_route.output = $(addprefix $(A1_BUILD)/$(1)/,6_2_route.def 6_1_edit.def a1_changed_nets.txt a1_branch_nets.txt)
+a1.a1_route.output = $(addprefix $(A1_BUILD)/$(1)/,6_2_route.def 6_1_edit.def a1_changed_nets.txt a1_branch_nets.txt a0_core.txt)
 a1.a1_route.needs = $(A1_BUILD)/$(1)/a0_netlist.v $(A1_BUILD)/$(1)/1_synth.v
 a1.a1_route.inputs = $(addprefix $(A1_BUILD)/$(1)/,a0_cells.tsv a0_slack.tsv) $(call a1_blocks,$(1)) \
 	scripts/a1_patch.py flow/a1_eco.tcl flow/a1_markers.tcl $(call a1_common,$(1))
@@ -72,7 +72,7 @@ a1.a1_route.after = $(call a1_stamp,$(1),a1_dump) $(call a1_stamp,$(1),a1_synth)
 
 a1.a1_final.output = $(addprefix $(A1_BUILD)/$(1)/,6_final.odb 6_final.def 6_final.spef)
 a1.a1_final.needs = $(A1_BUILD)/$(1)/6_2_route.def
-a1.a1_final.inputs = $(addprefix $(A1_BUILD)/$(1)/,6_1_edit.def a1_changed_nets.txt a1_branch_nets.txt) \
+a1.a1_final.inputs = $(addprefix $(A1_BUILD)/$(1)/,6_1_edit.def a1_changed_nets.txt a1_branch_nets.txt a0_core.txt) \
 	scripts/def_splice.py flow/a1_eco.tcl flow/a1_markers.tcl $(call a1_blocks,$(1)) $(call a1_common,$(1))
 a1.a1_final.vars = $(a1_openroad_vars) --var A1_ROUTE=$(call a1_route_mode,$(1))
 a1.a1_final.after = $(call a1_stamp,$(1),a1_route)
