@@ -47,3 +47,13 @@ r10,aecaf0b,ha_top,ECO stage: DRT-1231 retry routed the whole top; finish stoppe
 r10,48991e0,ha_top,ECO stage again: four slew splits; DRT-1231 retried in a new session,24.5,0,2.1,,5,,,r10-closing-run.rst
 r10,e32cf88,ha_top,finish (edge route of 2 nets; 6 flat swaps); signoff run --only electrical and slack,24.5,0,2.1,,0,,,r10-closing-run.rst
 r10,e32cf88,agent,flat setup in the finish stage's swaps (func at SS),-7.8,,0.9,,,,,r10-closing-run.rst
+r11,96631fb,ha_slice,make from an empty build folder (stages at 1ec0333); signoff run and signoff run --release,24.3,0,11.9,0,0,4264.6,52.3,r11-closing-run.rst
+r11,96631fb,ha_order,make from an empty build folder (stages at 1ec0333); signoff run and signoff run --release,6.2,0,4.9,0,0,6274.0,51.6,r11-closing-run.rst
+r11,96631fb,ha_slice,A1 ECO (17 spare gates and 3 spare flops); signoff run and signoff run --release,4.8,0,11.9,0,0,4264.6,52.3,r11-closing-run.rst
+r11,540ed84,ha_top,global route with a 40 ps setup margin,31.5,0,24.4,20,,,,r11-closing-run.rst
+r11,540ed84,ha_top,detailed route (12 threads),,,,20,2,,,r11-closing-run.rst
+r11,540ed84,ha_top,ECO stage: four slew splits; DRT-1231 retried in a new session; one Vt swap,27.8,0,1.9,,2,,,r11-closing-run.rst
+r11,1ec0333,agent,flat timing after the first finish run (one resize; func at SS and FF),6.2,,-0.3,,,,,r11-closing-run.rst
+r11,96631fb,ha_top,finish again (flat hold swap); signoff run,35.1,0,1.9,,0,4671.3,,r11-closing-run.rst
+r11,96631fb,agent,flat timing of the final databases (make flat-timing; both modes),6.2,0,1.9,,,,,r11-closing-run.rst
+r11,96631fb,ha_top,A1 ECO (44 spare gates and 8 spare flops; incremental route 0 markers); signoff run fails frozen outline and axi_wdata slew,,,,,0,,,r11-closing-run.rst
