@@ -135,7 +135,38 @@ pass, power 178.5 mW. Its own checks pass: SLVT share 5.1%, spares 756 of
 tracks, and scan shift through all eight chains (4,664 cycles). Layout:
 ``r11/ha_top_routed.png``.
 
-PLACEHOLDER_FLAT
+Across levels
+~~~~~~~~~~~~~
+
+Once every sign-off run had ended, make ran the checks across levels
+(``r11/across_levels.txt``): flat timing of the whole agent passes 8 of 8
+checks, with setup +6.2 ps at SS in func (worst inside ``ha_order``, from
+``u_write``'s skid into an SRAM's write data) and +335.5 ps in shift, and
+hold +1.9 ps at FF in both modes (``g_partition_input[2]`` into
+``u_memory_request.hold_data[185]``); the IR drop added across levels is
+2.677% (VDD) and 2.839% (VSS) against 3%.
+
+``make -n signoff`` in a second worktree at ``96631fb`` on R11's build
+folder, after the run, found 54 of the 55 stages that it checks
+unchanged; the other is the A1 top's sign-off run, which failed and so has no
+record (``r11/dry_run_96631fb.txt``): every stage of A0 ran from that
+commit's content.
+
+The hand-off of the top in both steppings passes (``make handoff-a0-ha_top
+handoff-a1-ha_top`` after ``make views-ha_top``; ``r11/ha_top_handoff.txt``):
+each SDC of both modes stands alone and reads back on the hand-off netlist,
+the abstract leaves the 2,240 reserved M7 tracks open, and the pin order is
+as in ``doc/pins/ha_top.csv``. A1's is taken from the A1 top below, whose
+sign-off run fails.
+
+Release runs
+~~~~~~~~~~~~
+
+``make release-ha_slice release-ha_order release-ha_slice_a1 release-ha_top``
+ran ``signoff run --release`` on each configuration after its sign-off run,
+each in its own folder: **SIGNOFF PASS** for ``ha_slice`` (29 checks),
+``ha_order`` (29), ``ha_slice_a1`` (30) and ``ha_top`` (30), each report
+marked as a release run (``r11/release.txt``). The A1 top's has not run.
 
 The A1 top
 ----------
@@ -155,7 +186,46 @@ which a metal-only respin allows; the held route of R9 and R10 had kept
 every other wire and left 97 and 306 markers. The A1 top's base layers
 match A0's (``GDS XOR PASS``, 17 layers).
 
-PLACEHOLDER_A1
+Its complete ``signoff run`` (``r11/ha_top_a1_signoff.txt``) passes 28
+checks, among them equivalence with the A1 RTL, the A1 bench, mutants and
+gate-level simulation, timing in both modes at every corner (setup
++37.2 ps at SS, hold +1.9 ps at FF), IR (the same drops as A0), DRC on the
+181 windows drawn and LVS by tracing, and fails three:
+
+* ``frozen``, item ``outline``: the core area was 424.998 um wide in A0 and
+  424.980 um in A1. The A1 database is read from a DEF, which holds no core
+  area, so ``read_def`` took it from the rows, and the top's rows end 18 nm
+  short of A0's core. The final step now sets A0's core area again
+  (``bbe9697``); the same lines, run by hand on R11's A1 DEF outside the
+  build, gave a database on which ``signoff run --only frozen`` passes 7 of
+  7 items (``r11/a1_top_frozen_trial.txt``). The A1 top has not been made
+  again with it.
+* ``electrical``: six pins over the 320 ps slew limit at SS, four of them
+  the B1 pins of ``spare_101_ao22``, ``spare_102_ao22``, ``spare_105_ao22``
+  and ``spare_106_ao22`` (514 to 680 ps) and two the ports
+  ``axi_wdata[5]`` and ``axi_wdata[7]`` (364 and 341 ps), and the item
+  ``port_buffers``: the four ports meet those gates with no buffer between.
+  A0 leaves ``axi_wdata[7:4]`` unread, with no input buffer, at the west
+  edge (x = 0, y = 78 to 82 um), and the patch joins each port straight to
+  its spare gate in the CSR block, about 245 um away. The patch needs a tap
+  through spare inverter pairs near each port and along the way; this has
+  not been written.
+* ``record``: ``runs/signoff.csv`` held no figures of ``ha_top_a1``. A run
+  with ``--record`` and ``--only`` on the checks that give the main figures
+  followed (below).
+
+Flat timing of the A1 agent (the A1 top and slices with A0's ``ha_order``,
+``make flat-timing-a1``) passes 8 of 8 checks: setup +6.2 ps at SS, hold
++4.2 ps at FF in func and +4.8 ps in shift; the IR drop added across the A1
+levels is 2.68% (VDD) and 2.84% (VSS) (``make ir-total-a1``). Scan shift
+passes through all eight chains of the A1 top (4,664 cycles).
+
+``signoff run signoff/ha_top_a1.toml --only
+bench,size,design,structure,placement,routing,power,slack,exceptions,constrained
+--record`` then wrote the A1 top's 18 main figures to ``runs/signoff.csv``
+(10 checks passed), so that the record check of the A1 top's next run
+compares them. The core area among them (85,954 um2) comes from the
+database whose outline fails; A0's is 85,958 um2, within the check's 2%.
 
 Stage times
 -----------
@@ -239,3 +309,14 @@ the top's finish stage was recorded and started it again. After the last
 restart make filled its three slots with the partitions' sign-off runs
 again, whose stamps the commits had changed, and the top's finish stage
 waited 11 minutes for a slot, as in R10.
+
+Work lost to the restarts: the restart at 23:22 stopped the top's first
+sign-off run, on the final database before the hold swap, after every check
+up to ``ir`` had passed (732 s), and the A1 top's first route, on the same
+database, before its first pass ended; both ran again on the new final
+database. At 21:52 a separate ``make release-...`` checked the stamp of
+``ha_order``'s sign-off run while an edit of ``mk/a1.mk`` lay uncommitted
+in the checkout, and began that run again, which emptied its folder; it was
+stopped, and the restarted ``make signoff`` ran it once more. After that,
+tracked files changed in the checkout only once every running make had
+passed the stamp checks that read them.

@@ -65,3 +65,21 @@ ha_top,setup_slack_ns,0.021343
 ha_top,synth_cells,18024
 ha_top,timed_endpoints,23174
 ha_top,wire_length_um,592770
+ha_top_a1,bench_ack_to_data_cycles,9
+ha_top_a1,bench_decision_cycles,6
+ha_top_a1,bench_hdr_per_kcycle,1000
+ha_top_a1,bench_line_per_kcycle,500
+ha_top_a1,bench_req_per_kcycle,1000
+ha_top_a1,cell_area_um2,4671.33
+ha_top_a1,core_area_um2,85954.2
+ha_top_a1,die_area_um2,88150
+ha_top_a1,excepted_endpoints,52
+ha_top_a1,exceptions,11
+ha_top_a1,hold_slack_ns,0.001932
+ha_top_a1,max_delays_ns,11.111
+ha_top_a1,period_ns,1.111
+ha_top_a1,power_mw,178.545
+ha_top_a1,setup_slack_ns,0.037192
+ha_top_a1,synth_cells,18025
+ha_top_a1,timed_endpoints,23206
+ha_top_a1,wire_length_um,593898

@@ -8,52 +8,42 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![the top, routed](runs/r10/ha_top_routed.png)
+![the top, routed](runs/r11/ha_top_routed.png)
 
-The design is **not signed off**. The closing run R10
-(`runs/r10-closing-run.rst`), `make -k signoff` from an empty build folder
-on a new machine (started at commit `57ee3a4`, resumed at `08f9b2d`), built
-both partitions and the A1 slice again with the figures of R8 and R9, and
-their complete `signoff run` ends **SIGNOFF PASS** (29, 29 and 30 checks).
-The top did not finish in R10's first pass: its ECO stage's reroute stopped
-with DRT-1231 on an untouched scan enable pin, retried by routing the whole
-top again, and left 211 markers, so the finish stage stopped. After fixes
-to the ECO stage's slew split and retry and to the finish stage's edge
-route, the top's ECO stage and finish ran again on R10's routed top: the
-edge route left no marker, no pin is over the slew limit
-(`signoff run --only electrical`), the top's own timing meets setup
-(+24.5 ps) and hold (+2.1 ps) (`--only slack,corners`), and flat setup is -7.8 ps at SS on 14
-endpoints. Its complete `signoff run` has not run. The top's last passing database is R9b's (below), which was
-built without the CSR spare bank that A1 needs. The A1 top, its hand-off,
-release 1.0 and the closing run's top are open. The RTL is frozen at commit
-`bddf73f`.
-
-Run R9 (`runs/r9-top-signoff.rst`) took the top of run R8 from its
-detailed route through the ECO stage, finish, GDS and `signoff run`, on
-R8's build folder. The top's ECO stage split the two routed wires that
-were over the slew limit, and its finish stage routed `net1532` off
-`u_slice1`'s edge in a scratch session and swapped 13 top cells to SLVT
-where flat timing of the whole agent had less than 10 ps of setup. The
-top's complete `signoff run` on that database (R9b, commit `e65d01b`, run
-in a second worktree that kept the ECO script of commit `b4e688e`, which
-R9's ECO stage had run with) ends **SIGNOFF PASS** (30 checks). Flat timing
-of R9b meets setup (+6.2 ps at SS) and hold (+4.9 ps at FF) in both modes.
+The A0 design is **signed off at every level** by its sign-off runs:
+the closing run R11 (`runs/r11-closing-run.rst`), `make -k signoff` from
+an empty build folder on a new machine (started at commit `1ec0333`,
+resumed at `95153c7` and `96631fb`), built every level, and the complete
+`signoff run` of `ha_slice`, `ha_order` and `ha_top` ends **SIGNOFF PASS**
+(29, 29 and 30 checks), with the A1 slice's at 30. The top repaired setup
+at global route to a 40 ps margin, which took the boundary path that
+failed flat timing in R10 (-7.8 ps) into the margin, and its finish stage
+resized one wire buffer and swapped one cell to RVT for flat hold.
+Flat timing of the whole agent meets setup (+6.2 ps at SS, inside
+`ha_order`) and hold (+1.9 ps at FF) in both modes, the IR drop added
+across levels is 2.68% (VDD) and 2.84% (VSS) against 3%, and the own checks
+of every level pass. Every stage's recorded inputs are those of commit
+`96631fb`, the closing commit of A0 (`make -n signoff` there lists no
+stage to redo but the A1 top's failed sign-off run), and `signoff run
+--release` passes on `ha_slice`, `ha_order`, `ha_top` and the A1 slice.
+The A1 top was made by its ECO on the final A0 top, with an incremental
+route that left no marker and base layers that match A0's, but
+its `signoff run` fails on three items, each in `signoff/pending`: the
+outline (the A1 database, read from its DEF, lost 18 nm of A0's core area;
+fixed at `bbe9697` and tried, not yet rebuilt), and slew and port buffers
+on `axi_wdata[7:4]`, which the patch joins from the west edge straight to
+spare gates 245 um away. Release 1.0 is therefore not made. The
+RTL is frozen at commit `bddf73f`.
 
 ## Targets and measured results
 
 The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at commit `34d4df9`, whose RTL is that of
-the freeze. The layout figures come from the runs named in the last column,
-each recorded under `runs/` (R4: `runs/r4-routed-agent.rst`, R5:
-`runs/r5-agent-signoff.rst`, R7: `runs/r7-top-rebuild.rst`, R8:
-`runs/r8-rebuild.rst`, every level built again by `make` from an empty
-build folder, and R9: `runs/r9-top-signoff.rst`, the top's ECO stage at
-commit `b4e688e`, its finish stage at commit `3308b8d` and its `signoff run`
-at commit `e65d01b` (R9b), the partitions' `signoff run` at commits
-`b4e688e` (`ha_slice`) and `cbfd029` (`ha_order`, A1 slice), and R10:
-`runs/r10-closing-run.rst`, the partitions' and the A1 slice's flows from
-an empty build folder with their `signoff run` at commit `08f9b2d`, with
-the same figures as R8 and R9); "top" means the top's own `signoff run`, which
+the freeze; every later complete `signoff run` repeats them. The layout
+figures come from run R11 (`runs/r11-closing-run.rst`): every level built
+by `make -k signoff` from an empty build folder, with the partitions' and
+the top's `signoff run` at commit `96631fb`. Earlier runs are recorded
+under `runs/` (R4 to R10). "top" means the top's own `signoff run`, which
 times the partitions by their timing views, and "flat" the project's flat
 timing of the whole agent (`make flat-timing`).
 
@@ -64,15 +54,16 @@ timing of the whole agent (`make flat-timing`).
 | data lines per 1000 cycles | at least 500 | 500 | top bench, workload |
 | uncontested request to decision | at most 7 cycles | 6 | top bench, latency |
 | last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +24.3 ps (R4, R8, R9, R10); `ha_order` +6.2 ps (R5, R8, R9, R10); top +21.3 ps in its own run (R9b); flat +6.2 ps (R9b, worst inside `ha_order`; -15.3 ps on 19 endpoints in R9a before the flat swaps) | R4, R5, R8, R9 |
-| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +8.7 ps at FF in its own run (R9b); flat met in both modes at SS and FF, worst +4.9 ps inside `ha_order` (R9b) | R4, R5, R9 |
-| slew, capacitance, fanout | Liberty and SDC limits | every level clean (R9b; the top's two branch buffer inputs of R7 and R8, 415 and 391 ps, split by the ECO stage) | R4, R5, R9 |
-| clock slew at TT | at most 60 ps | both partitions and the top met (R9b) | R4, R5, R9 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS) (R9b); added across levels 2.68% (VDD) and 2.84% (VSS) against 3% (`make ir-total`, R9b) | R4, R5, R9 |
-| DRC and LVS | clean | both partitions clean; top clean on the 181 of 903 windows that the run drew, LVS clean (R9b); the router's markers on `net1532` of R7 and R8 gone (R9) | R4, R5, R9 |
-| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 4.2% (1,436 of 34,121, R9b), routed | R4, R5, R9 |
-| utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | R4, R8 |
-| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.05% (700 of 34,126, R9b), routed; every kind within 20 um of every cell (farthest 15.6 um at the top) | R4, R5, R9 (`make own`) |
+| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +6.2 ps; top +35.1 ps in its own run; flat +6.2 ps (worst inside `ha_order`); A1 slice +4.8 ps | R11 |
+| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +1.9 ps at FF in its own run; flat +1.9 ps at FF in both modes (`mem_req_ready` into the output skid after the finish stage's hold swap, -0.3 ps before it); A1 slice +11.9 ps | R11 |
+| slew, capacitance, fanout | Liberty and SDC limits | every A0 level and the A1 slice clean; the A1 top has 6 pins over the slew limit at SS on `axi_wdata[7:4]` (`signoff/pending`) | R11 |
+| clock slew at TT | at most 60 ps | every level met | R11 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS); added across levels 2.68% (VDD) and 2.84% (VSS) (`make ir-total`) | R11 |
+| DRC and LVS | clean | both partitions clean; top clean on the 181 of 903 windows that the run drew, LVS by tracing clean | R11 |
+| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 5.1%, routed | R11 |
+| utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | R11 |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.21% (756 of 34,202), routed; every kind within 20 um of every cell | R11 (`make own`) |
+| A1 base layers | XOR clean against A0 | slice and top: 17 layers, no difference | R11 |
 | coverage | at least 90% lines and branches | 100% at every level | bench run above |
 
 ## Cell counts and sizes
@@ -132,13 +123,17 @@ Closed:
 - run R10 from an empty build folder on a new machine: `ha_slice`, `ha_order` and the A1 slice **SIGNOFF PASS** (29, 29 and 30 checks) with the figures of R8 and R9, their own checks, the A1 slice's XOR and scan shift, and the hand-off of both partitions (A0) and the A1 slice passing (`runs/r10-closing-run.rst`)
 - CI from a clean clone with an empty HOME at commit `45cf447`: 16 of 16 steps in 422 s, beside R10, and at commits `874efac` and `48991e0` in 406 and 436 s; later commits change the top's finish script and records, which CI does not run
 
+- the top's setup repair at global route to a 40 ps margin, for the 32 ps by which flat timing read its worst boundary path worse than its own timing through the views (R10); the finish stage's resize of top buffers on flat timing where no faster Vt is left, each placed within 3 um and its two nets routed in a scratch session, and its flat hold repair by Vt swaps to a slower flavor with setup at SS read again (`doc/flow.rst`)
+- run R11 from an empty build folder on a new machine (`runs/r11-closing-run.rst`): **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29) and `ha_top` (30), and for the A1 slice (30); flat timing of the whole agent passes 8 of 8 checks (setup +6.2 ps at SS, hold +1.9 ps at FF, both modes), the IR drop added across levels 2.68% (VDD) and 2.84% (VSS), and the own checks of every level (SLVT share, spares, floorplan and scan targets, scan shift through every chain); closing commit of A0 `96631fb`
+- `signoff run --release` (`make release-CONFIG`, each in its own folder): **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29), `ha_top` (30) and `ha_slice_a1` (30) on R11 (`runs/r11/release.txt`)
+- the A1 top's ECO on R11's final top, with the patch's nets routed in the A0 database by an incremental route that may move other wires: no marker after 14 passes, 633 other nets' wiring changed, base layers XOR clean (17 layers); the same mode on the A1 slice as a trial: no marker, XOR clean
+- the hand-off of both partitions (A0) and the A1 slice again on R11 (`runs/r11/partitions_signoff.txt`), and of the top in both steppings (`runs/r11/ha_top_handoff.txt`): each SDC of both modes stands alone and reads back on the hand-off netlist, and each pin order is as in `doc/pins`; A1's top from the A1 top database that fails its sign-off run
+
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
-- the top in the closing run R10: the ECO stage's first run split only one of four load pins over the slew limit (the others are three-pin nets), and its reroute stopped with DRT-1231 on an untouched scan enable pin; the same-session retry routed the whole top from its guides and left 211 markers, so the finish stage stopped. With the split for nets with more loads, the retry in a new session (commits `caf670e`, `48991e0`) and the edge route's window widened to the nets' last routes (`e32cf88`), the ECO stage and finish ran again on R10's routed top: all four pins split, the second reroute session ended with the five markers of the flow's route, the edge route left none, and the ECO's swaps took setup at SS to +24.5 ps. On the final database `signoff run --only electrical` and `--only slack,corners` (setup +24.5 ps, hold +2.1 ps) pass, as do SLVT share (4.5%), spares (2.21%) and the floorplan check; flat setup is -7.8 ps at SS on 14 endpoints, which 6 flat swaps did not change, and the failing paths have not been read. The top's complete `signoff run`, scan shift, views, flat timing in full and IR on that database have not run (`runs/r10-closing-run.rst`)
-- the A1 top: not run on a top with the CSR spare bank, since R10's top did not finish. On R9's top without the bank the patch took 45 gates and 8 flops within 70 um of the CSR block, and the route held 8,650 nets in a 105 x 78 um window and stopped at 97 markers after 8 passes, about 45 of them joins (`signoff/pending`). The A1 top's sign-off, its XOR and scan shift, flat timing and IR of A1, the hand-off of the top in both steppings and release 1.0 are not done
-- the hand-off: on R9 the partitions' A0 hand-off passes (standalone SDC of both modes read back, pin order as in `doc/pins`), and the top's stopped for want of its views, whose stage had not run (`runs/r9/handoff_a0_r9.txt`); A1's needs the A1 top
-- the ECO stage's reroute session routes the whole top again (78 minutes in R9, 372 markers after its first pass); a DRT-1231 stop now ends the session and make runs it again with the stopped pin's net routed too (R10: once, at the same scan enable pin as the first run), but why that untouched pin loses its access point in the ECO session has not been found
-- the closing `make signoff`: R10 started it from an empty build folder; its top has reached its finish stage with the later scripts above, and its sign-off run, the A1 top and the cross-level checks remain. On the kept folder the next `make signoff` goes on from the top's finish stage, and redoes the sign-off runs whose tracked inputs changed
+- the A1 top's `signoff run` on R11 fails three items (`signoff/pending`): the outline, since the A1 database read from its DEF took its core area from rows that end 18 nm short of A0's (fixed at `bbe9697`, which passed `--only frozen` on R11's A1 top, not yet rebuilt), and slew (514 to 680 ps at SS against 320) and port buffers on `axi_wdata[7:4]`, which the patch joins from the west edge straight to spare AO22 pins in the CSR block 245 um away; the patch needs a tap through spare inverter pairs near each port and along the way. Its other 28 checks pass (setup +37.2 ps at SS, hold +1.9 ps at FF), as do scan shift through its eight chains, flat timing of the A1 agent (8 of 8 checks) and the IR drop added across the A1 levels (2.68% and 2.84%) (`runs/r11/ha_top_a1_signoff.txt`, `runs/r11/across_levels.txt`)
+- release 1.0: not made while the A1 top fails; `signoff run --release` passes on the four other configurations and has not run on `ha_top_a1`
+- the ECO stage's reroute session stops with DRT-1231 at the same scan enable pin (`u_memory_request.hold_data[172]`) on every run from R8 on and is run again with that net rerouted; why the pin loses its access point has not been found
 
 Mutants that survive the benches were each searched for an effect at the
 ports, and none was found. In `ha_slice`, the `head_taken` flags of the entry
@@ -193,11 +188,21 @@ Known weaknesses:
 - the ECO reroute's retry after DRT-1231 wrote its incremental global
   route's congestion report into the checkout's root under a garbled file
   name (R10); nothing reads it, and it was deleted
-- the finish stage's flat swaps change Vt alone, so a path whose top cells
-  are all SLVT already would need sizing, which changes footprints and needs
-  routing; the finish stage's edge route obstructs M7 over the partitions in
-  its window, so it serves only nets with no pin on a partition and stops on
-  any other
+- the finish stage resizes only top buffers whose nets touch no partition
+  and no port, at most four, and judges them on the parasitics from before
+  the move; in R11 flat timing on the final parasitics confirmed the one
+  resize. Its edge route obstructs M7 over the partitions in its window, so
+  it serves only nets with no pin on a partition and stops on any other
+- the finish stage's flat hold repair reads setup again at SS in func only;
+  setup in shift at SS is read by `make flat-timing` afterwards (+335.5 ps
+  in R11)
+- the flat timing margin of the top: its setup repair at global route made
+  527 cells faster in Vt to a 40 ps margin, which took the input paths of
+  `mem_req_ready` to the edge of hold at FF (-0.3 ps flat before the finish
+  stage's hold swap, +1.9 ps after); the top's own hold at FF is +1.9 ps
+- the A1 top's incremental route moved the wiring of 633 nets outside the
+  patch (of 36,259); every metal and via layer may differ from A0's, which a
+  metal-only respin allows, but the masks that change are not limited
 - OpenROAD left the detailed routing stage with status 1 after writing its
   database in run R4; the stage counts as done when the script's last line
   is in its log
@@ -227,6 +232,7 @@ Icarus Verilog, KLayout and python3, and `rumur` for the protocol models.
 | `make views-LEVEL` | clock tree, global and detailed routing, the ECO stage, fill, GDS and the hand-off views of one level into `build/views/` |
 | `make picture-LEVEL` | picture of a routed level from its GDS |
 | `make signoff` (with `-k`) | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts, in three jobs (`doc/flow.rst`); a stage or run whose inputs are unchanged is not redone |
+| `make release` | `signoff run --release` (the release bars; nothing may be open) on each of the five configurations after its own sign-off run, each into `build/release/CONFIG`; `make release-CONFIG` for one |
 | `make adopt-LEVEL STAGE=stage` | records a level's outputs up to that stage as made from the current inputs, runs nothing and does not check that they were; once, for a build folder made before stamps existed |
 | `make own` | the project's own checks on every routed level: SLVT share, clock report, spares, floorplan and scan targets (the top's M7 ring tracks among them), scan shift, flat timing (setup and hold in both modes at SS and FF), IR drop added across levels and the four-state simulation; `make own-cases` runs each once on a bad input |
 | `make handoff` | every level of A0 and A1 built, then the hand-off of each into `build/handoff/a0/views` and `build/handoff/a1/views`: GDS, LEF (the top's with the ring's M7 tracks open), Liberty and SPEF per corner, netlist, an SDC per mode that stands alone, checked and read back on the hand-off netlist, and the pin order checked against `doc/pins` |
