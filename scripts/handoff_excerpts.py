@@ -101,9 +101,12 @@ def log_excerpt(path, start, verdict_pattern):
     return lines[first:end + 1]
 
 
+HEADER = "# written by scripts/handoff_excerpts.py (make handoff-excerpts) from the sign-off reports and logs in the build folder"
+
+
 def write(path, lines):
     with open(path, "w") as channel:
-        channel.write("\n".join(lines).rstrip() + "\n")
+        channel.write("\n".join([HEADER] + lines).rstrip() + "\n")
     print(f"wrote {path}")
 
 
