@@ -129,7 +129,7 @@ Closed:
 - the A1 top's ECO on R11's final top, with the patch's nets routed in the A0 database by an incremental route that may move other wires: no marker after 14 passes, 633 other nets' wiring changed, base layers XOR clean (17 layers); the same mode on the A1 slice as a trial: no marker, XOR clean
 - the hand-off of both partitions (A0) and the A1 slice again on R11 (`runs/r11/partitions_signoff.txt`), and of the top in both steppings (`runs/r11/ha_top_handoff.txt`): each SDC of both modes stands alone and reads back on the hand-off netlist, and each pin order is as in `doc/pins`; A1's top from the A1 top database that fails its sign-off run
 - the timing and IR results of A0 and A1 and the A1 base-layer XOR as short excerpts in `runs/handoff/` (`make handoff-excerpts` on R11; the A1 top's marked as failing)
-- CI from a clean clone with an empty HOME at commit `5f0e02a`: 16 of 16 steps in 442 s, beside R11's last runs, and at commit `4e3d4fc` in 312 s
+- CI from a clean clone with an empty HOME at commit `5f0e02a`: 16 of 16 steps in 442 s, beside R11's last runs,, at commit `4e3d4fc` in 312 s and at `e00a38b` in 290 s; later commits change the README only
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
