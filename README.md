@@ -135,7 +135,7 @@ Open (each miss of a run stands in `signoff/pending` with its figure):
 
 - the A1 top's `signoff run` on R11 fails three items (`signoff/pending`): the outline, since the A1 database read from its DEF took its core area from rows that end 18 nm short of A0's (fixed at `bbe9697`, which passed `--only frozen` on R11's A1 top, not yet rebuilt), and slew (514 to 680 ps at SS against 320) and port buffers on `axi_wdata[7:4]`, which the patch joins from the west edge straight to spare AO22 pins in the CSR block 245 um away; the patch needs a tap through spare inverter pairs near each port and along the way. Its other 28 checks pass (setup +37.2 ps at SS, hold +1.9 ps at FF), as do scan shift through its eight chains, flat timing of the A1 agent (8 of 8 checks) and the IR drop added across the A1 levels (2.68% and 2.84%) (`runs/r11/ha_top_a1_signoff.txt`, `runs/r11/across_levels.txt`)
 - release 1.0: not made while the A1 top fails; `signoff run --release` passes on the four other configurations and has not run on `ha_top_a1`
-- the ECO stage's reroute session stops with DRT-1231 at the same scan enable pin (`u_memory_request.hold_data[172]`) on every run from R8 on and is run again with that net rerouted; why the pin loses its access point has not been found
+- a detailed route on a routed database stops with DRT-1231 at a scan enable pin that nothing touched (the top's ECO reroute: a slice flop's in R8, `u_memory_request.hold_data[172]`'s in R10 and R11; the A1 slice's incremental route trial: `net1056`'s), and is run again in a new session with that net routed too; why the pin loses its access point has not been found
 
 Mutants that survive the benches were each searched for an effect at the
 ports, and none was found. In `ha_slice`, the `head_taken` flags of the entry
