@@ -64,7 +64,8 @@ a1.a1_dump.after = $(FLOW_BUILD)/$(1)/stamps/finish $(if $(filter ha_top,$(1)),$
 a1.a1_route.output = $(addprefix $(A1_BUILD)/$(1)/,6_2_route.def 6_1_edit.def a1_changed_nets.txt a1_branch_nets.txt a0_core.txt)
 a1.a1_route.needs = $(A1_BUILD)/$(1)/a0_netlist.v $(A1_BUILD)/$(1)/1_synth.v
 a1.a1_route.inputs = $(addprefix $(A1_BUILD)/$(1)/,a0_cells.tsv a0_slack.tsv) $(call a1_blocks,$(1)) \
-	scripts/a1_patch.py flow/a1_eco.tcl flow/a1_markers.tcl $(call a1_common,$(1))
+	scripts/a1_patch.py flow/a1_eco.tcl flow/a1_markers.tcl $(call a1_common,$(1)) \
+	$(if $(filter ha_top,$(1)),doc/pins/ha_top.csv)
 a1.a1_route.vars = $(a1_openroad_vars) --var A1_ATTEMPTS=$(A1_ATTEMPTS) \
 	--var 'A1_PATCH_OPTIONS=$(call a1_patch_options,$(1))' --var A1_BRANCHES=$(call a1_branches,$(1)) \
 	--var A1_ROUTE=$(call a1_route_mode,$(1)) --tool 'python3 --version'
@@ -173,7 +174,11 @@ A1_ATTEMPTS ?= 3
 # NOR2 and AOI22 spares stand in for inverters and AOI22 for NAND2 and NOR2:
 # on R9's top that took the patch from 58 gates up to 100 um away to 45
 # gates within 70 um of the targets.
-a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100 --prefer-near --substitute --amap)
+# A port that A0 leaves unread (the top's axi_wdata[7:4]) reaches the patch
+# through a chain of spare inverters from its pin, whose place the committed
+# pin order gives.
+a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100 --prefer-near --substitute --amap \
+	--pins doc/pins/ha_top.csv)
 
 # On the top, a routed net that the patch only loads keeps its A0 wiring and
 # gains a branch to its new pins. Its decoder nets in the CSR block, routed

@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import gzip
+import heapq
 import math
 import random
 import re
@@ -24,6 +25,7 @@ SPARE_KINDS = {
 SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
 MAPPING_BUFFER = "BUFx2_ASAP7_75t_R"
 SUBSTITUTE_PENALTY = 10.0
+STAGE_LENGTH = 15.0
 SCAN_PINS = {"SE", "SI"}
 GENERATED = re.compile(r"^_\d+_$")
 IGNORED_PORTS = []
@@ -497,6 +499,9 @@ def main():
                         help="let a gate take a spare of a richer kind with inputs joined or left tied low")
     parser.add_argument("--amap", action="store_true",
                         help="also map with ABC's area mapper, and take the mapping with the fewest gates")
+    parser.add_argument("--pins", help="pin order of the level (scripts/pin_order.py), where its ports lie")
+    parser.add_argument("--port-hop", type=float, default=60.0,
+                        help="longest wire of a chain of spare inverters from an unread port, um")
     parser.add_argument("--delay", type=int, default=1111, help="ABC's delay target, ps")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -1201,14 +1206,150 @@ def main():
             gate_point[name] = (placed[spare][1], placed[spare][2], spare)
             gate_pins[name] = pins
 
-    # the connections
+    # A port that the routed level leaves unread has no input buffer, and its
+    # pin lies at the die's edge, often far from the patch (on run R11's top,
+    # AXI write data bits 245 um from the CSR block, whose spare AO22 inputs
+    # then saw 514 to 680 ps of slew). Such a port reaches the patch through a
+    # chain of an even number of spare inverters: the first a real inverter
+    # near the pin, so that the port meets a buffer stage, the others spares
+    # that serve as inverters. The chain is the shortest path from the pin to
+    # the gates that it feeds through free spares no more than --port-hop um
+    # apart (hardened blocks leave gaps without spares, so a straight line
+    # would not do), each stage counted as STAGE_LENGTH um more and a
+    # substitute as SUBSTITUTE_PENALTY um more; a chain of an odd count takes
+    # one more spare where it lengthens the chain least.
     edits = []
+    chain_out = {}
+    unread = {}
+    for net, key in sorted(by_port.items()):
+        item = cut[key]
+        if item[0] == "net" and item[1] in old.inputs and not old.loads.get(item[1]) \
+                and old.driver.get(item[1]) is None:
+            unread[net] = item[1]
+    port_points = {}
+    if unread:
+        if not arguments.pins:
+            fail(f"ports {' '.join(sorted(unread.values()))} are unread in the routed level: give --pins")
+        outline = None
+        for line in Path(arguments.pins).read_text().splitlines():
+            found = re.match(r"# outline ([\d.]+) x ([\d.]+) um", line)
+            if found:
+                outline = (float(found.group(1)), float(found.group(2)))
+            if line.startswith("#") or line.startswith("edge,") or not line.strip():
+                continue
+            edge, _, pin_name, _, _, offset = line.split(",")
+            if outline is None:
+                fail(f"{arguments.pins} gives no outline before its pins")
+            offset = float(offset)
+            port_points[pin_name] = {"west": (0.0, offset), "east": (outline[0], offset),
+                                     "south": (offset, 0.0), "north": (offset, outline[1])}[edge]
+
+    def chain_nodes():
+        """Free spares that serve as an inverter: name, point, pin map, extra length."""
+        nodes = []
+        for kind, pins in substitutes[inverter] if arguments.substitute else [(inverter, {"A": ["A"]})]:
+            for name, x, y in spares[kind]:
+                if name not in taken:
+                    nodes.append((name, (x, y), pins, 0.0 if kind == inverter else SUBSTITUTE_PENALTY))
+        return nodes
+
+    def span(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    def chain_path(start, end, hop):
+        """Shortest chain from a port's pin to a point, or None."""
+        nodes = chain_nodes()
+        best = {"port": 0.0}
+        before = {}
+        queue = [(0.0, "port")]
+        points = {"port": start, "end": end}
+        for name, point, pins, extra in nodes:
+            points[name] = point
+        extras = {name: extra for name, point, pins, extra in nodes}
+        while queue:
+            cost, here = heapq.heappop(queue)
+            if here == "end":
+                break
+            if cost > best.get(here, math.inf):
+                continue
+            following = [("end", 0.0)] if here != "port" else []
+            following += [(name, extras[name] + STAGE_LENGTH) for name, point, pins, extra in nodes
+                          if here != "port" or extra == 0.0]
+            for name, extra in following:
+                length = span(points[here], points[name])
+                if length > hop or name == here:
+                    continue
+                if cost + length + extra < best.get(name, math.inf):
+                    best[name] = cost + length + extra
+                    before[name] = here
+                    heapq.heappush(queue, (best[name], name))
+        if "end" not in before:
+            return None
+        path = []
+        here = before["end"]
+        while here != "port":
+            path.append(here)
+            here = before[here]
+        path.reverse()
+        if len(path) % 2:
+            # one more spare where it adds the least length, never ahead of the first
+            hops = [start] + [points[name] for name in path] + [end]
+            extra = None
+            for name, point, pins, added in nodes:
+                if name in path:
+                    continue
+                for position in range(1, len(hops) - 1):
+                    first, second = hops[position], hops[position + 1]
+                    if span(first, point) > hop or span(point, second) > hop:
+                        continue
+                    cost = span(first, point) + span(point, second) - span(first, second) + added
+                    if extra is None or cost < extra[0]:
+                        extra = (cost, position, name)
+            if extra is None:
+                return None
+            path.insert(extra[1], extra[2])
+        return path
+
+    pin_maps = {name: pins for name, point, pins, extra in chain_nodes()}
+    for index, (net, port_name) in enumerate(sorted(unread.items(), key=lambda item: item[1])):
+        if port_name not in port_points:
+            fail(f"port {port_name} is not in {arguments.pins}")
+        start = port_points[port_name]
+        ends = [gate_point[user][:2] for user in users[net] if user in gate_point]
+        ends += [point for point in fixed_loads.get(net, []) if point]
+        if not ends:
+            fail(f"port {port_name} feeds no gate of the patch")
+        end = (sum(point[0] for point in ends) / len(ends), sum(point[1] for point in ends) / len(ends))
+        hop = arguments.port_hop
+        path = chain_path(start, end, hop)
+        if path is None:
+            fail(f"no chain of free spares at most {hop} um apart from port {port_name} to ({end[0]:.1f}, {end[1]:.1f})")
+        previous = port_name
+        point = start
+        for stage, spare in enumerate(path):
+            taken[spare] = f"chain of {port_name}"
+            output = f"a1_eco_port{index}_{stage}"
+            edits.append(("net", output))
+            for spare_pin in pin_maps[spare]["A"]:
+                edits.append(("connect", spare, spare_pin, previous))
+            edits.append(("connect", spare, "Y", output))
+            note(f"port {port_name} stage {stage}: {spare} ({placed[spare][0]}) at "
+                 f"({placed[spare][1]:.1f}, {placed[spare][2]:.1f}), {span(point, placed[spare][1:]):.1f} um from the last")
+            previous = output
+            point = placed[spare][1:]
+        chain_out[net] = previous
+        note(f"port {port_name} at ({start[0]:.1f}, {start[1]:.1f}) reaches the patch at ({end[0]:.1f}, {end[1]:.1f}) "
+             f"through {len(path)} inverters, last {span(point, end):.1f} um away")
+
+    # the connections
     net_names = {}
     count = 0
 
     def routed_net(net):
         """Name of the database net that carries a net of the mapped patch."""
         nonlocal count
+        if net in chain_out:
+            return chain_out[net]
         if net in by_port:
             item = cut[by_port[net]]
             if item[0] == "net":
