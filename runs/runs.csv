@@ -57,3 +57,10 @@ r11,1ec0333,agent,flat timing after the first finish run (one resize; func at SS
 r11,96631fb,ha_top,finish again (flat hold swap); signoff run,35.1,0,1.9,,0,4671.3,,r11-closing-run.rst
 r11,96631fb,agent,flat timing of the final databases (make flat-timing; both modes),6.2,0,1.9,,,,,r11-closing-run.rst
 r11,96631fb,ha_top,A1 ECO (44 spare gates and 8 spare flops; incremental route 0 markers); signoff run fails frozen outline and axi_wdata slew,,,,,0,,,r11-closing-run.rst
+r12,8211cd1,ha_slice,make -k signoff from an empty build folder; signoff run (identical to R11 byte for byte),24.3,0,11.9,,0,4264.6,52.3,r12-release-run.rst
+r12,8211cd1,ha_order,make -k signoff from an empty build folder; signoff run (identical to R11 byte for byte),6.2,0,4.9,,0,6274.0,51.6,r12-release-run.rst
+r12,8211cd1,ha_slice_a1,A1 ECO (17 spare gates and 3 spare flops); signoff run,4.8,0,11.9,,0,4264.6,,r12-release-run.rst
+r12,8211cd1,ha_top,route; ECO stage (DRT-1231 retried); finish (one resize; one hold swap); signoff run,36.2,0,2.0,,0,4671.3,,r12-release-run.rst
+r12,8211cd1,ha_top,A1 ECO (44 spare gates and 8 spare flops; 24 spares in port chains; incremental route 0 markers); signoff run fails electrical slew on 5 pins,35.4,0,2.0,,0,4671.3,,r12-release-run.rst
+r12,8211cd1,agent,flat timing A1 (make flat-timing-a1; both modes),6.2,0,4.8,,,,,r12-release-run.rst
+r12,8211cd1,agent,flat timing of the final databases (make flat-timing; both modes),6.2,0,2.0,,,,,r12-release-run.rst

@@ -8,63 +8,88 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![the top, routed](runs/r11/ha_top_routed.png)
+![the top, routed](runs/r12/ha_top_routed.png)
 
-The A0 design is **signed off at every level** by its sign-off runs:
-the closing run R11 (`runs/r11-closing-run.rst`), `make -k signoff` from
-an empty build folder on a new machine (started at commit `1ec0333`,
-resumed at `95153c7` and `96631fb`), built every level, and the complete
-`signoff run` of `ha_slice`, `ha_order` and `ha_top` ends **SIGNOFF PASS**
-(29, 29 and 30 checks), with the A1 slice's at 30. The top repaired setup
-at global route to a 40 ps margin, which took the boundary path that
-failed flat timing in R10 (-7.8 ps) into the margin, and its finish stage
-resized one wire buffer and swapped one cell to RVT for flat hold.
-Flat timing of the whole agent meets setup (+6.2 ps at SS, inside
-`ha_order`) and hold (+1.9 ps at FF) in both modes, the IR drop added
-across levels is 2.68% (VDD) and 2.84% (VSS) against 3%, and the own checks
-of every level pass. Every stage's recorded inputs are those of commit
-`96631fb`, the closing commit of A0 (`make -n signoff` there lists no
-stage to redo but the A1 top's failed sign-off run), and `signoff run
---release` passes on `ha_slice`, `ha_order`, `ha_top` and the A1 slice.
-The A1 top was made by its ECO on the final A0 top, with an incremental
-route that left no marker and base layers that match A0's, but
-its `signoff run` fails on three items, each in `signoff/pending`: the
-outline (the A1 database, read from its DEF, lost 18 nm of A0's core area;
-fixed at `bbe9697` and tried, not yet rebuilt), and slew and port buffers
-on `axi_wdata[7:4]`, which the patch joins from the west edge straight to
-spare gates 245 um away. Release 1.0 is therefore not made. The
-RTL is frozen at commit `bddf73f`.
+Release 1.0 is **not made**. Its run, R12 (`runs/r12-release-run.rst`),
+is `make -k signoff` from an empty build folder, every stage and sign-off
+run of it from the content of commit `8211cd1` (started at `eb8f146`,
+whose A0 scripts are the same, and restarted at `8211cd1` before the A1
+top's route). A0 is **signed off at every level**: the complete `signoff
+run` of `ha_slice`, `ha_order` and `ha_top` ends **SIGNOFF PASS** (29, 29
+and 30 checks), and `signoff run --release` passes on `ha_slice`,
+`ha_order` and `ha_top`. Flat timing of the whole agent and the IR
+drop added across levels pass (flat setup +6.2 ps at SS, hold +2.0 ps at FF in both modes; IR 2.68% VDD and 2.84% VSS against 3%). In A1 the slice ends **SIGNOFF
+PASS** (30 checks, `--release` too) and the top's base layers match A0's
+(XOR clean, 17 layers), but the A1 top's `signoff run` fails two checks: `record`, since
+`runs/signoff.csv` lacks its aspect ratio, and `electrical`, with five pins over the 320 ps slew limit at SS, four on the
+output net of the spare flop `spare_101_flop` (an `SDFHx1` that the patch
+takes for a new register and loads with two spare NOR2 inputs up to 25 um
+away; 370 to 375 ps on 20.8 fF) and one on an A0 net that the A1 route
+changed (`net2883` into `branch_771`, 325 ps). The four ports that R11's
+A1 top failed on are mended: each now reaches the patch through six spare
+inverters (`port_buffers` passes). Both open items are in `signoff/pending`
+and in the release notes below. The RTL is frozen at commit `bddf73f`.
+
+## Release 1.0 notes
+
+Release 1.0 is the commit whose single `make signoff` from an empty build
+folder signs off every level of both steppings. Run R12 at `8211cd1` is
+its candidate; it is not made.
+
+| configuration | `signoff run` (R12) | `signoff run --release` (R12) |
+|---|---|---|
+| `ha_slice` (A0) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `ha_order` (A0 and A1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `ha_top` (A0) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| `ha_slice_a1` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| `ha_top_a1` | SIGNOFF FAIL: `electrical`, `record` (29 pass) | SIGNOFF FAIL: `electrical` (30 pass) |
+
+Not signed off:
+
+- `ha_top_a1`, `electrical`: five pins over the slew limit (370 to 375 ps
+  on the output net of the spare flop that the CSR patch takes for
+  `u_csr.sticky_q[5]`, whose wire the A1 route lengthened from R11's 61 um
+  to 107 um, and 325 ps on the A0 net `net2883`, which the A1 route
+  changed), against 320 ps
+- `ha_top_a1`, `record`: its aspect ratio is not yet in `runs/signoff.csv`
+
+What R12 shows besides: A1's base layers match A0's at both changed levels,
+scan shift passes through every chain of both steppings, flat timing and
+the IR drop added across levels pass for A0 and for A1, and the hand-off
+views of every level of both steppings pass their checks (the A1 top's
+on its R12 database, which fails its sign-off run).
 
 ## Targets and measured results
 
 The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at commit `34d4df9`, whose RTL is that of
 the freeze; every later complete `signoff run` repeats them. The layout
-figures come from run R11 (`runs/r11-closing-run.rst`): every level built
-by `make -k signoff` from an empty build folder, with the partitions' and
-the top's `signoff run` at commit `96631fb`. Earlier runs are recorded
-under `runs/` (R4 to R10). "top" means the top's own `signoff run`, which
-times the partitions by their timing views, and "flat" the project's flat
-timing of the whole agent (`make flat-timing`).
+figures come from run R12 (`runs/r12-release-run.rst`): every level of A0
+and A1 built by `make -k signoff` from an empty build folder, with every
+stage and `signoff run` from the content of commit `8211cd1`. Earlier runs
+are recorded under `runs/` (R4 to R11). "top" means the top's own `signoff
+run`, which times the partitions by their timing views, and "flat" the
+project's flat timing of the whole agent (`make flat-timing`, and `make
+flat-timing-a1` for the A1 top and slices with A0's `ha_order`).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| requests accepted per 1000 cycles | at least 1000 | 1000 | top bench, workload |
-| response headers per 1000 cycles | at least 1000 | 1000 | top bench, workload |
-| data lines per 1000 cycles | at least 500 | 500 | top bench, workload |
-| uncontested request to decision | at most 7 cycles | 6 | top bench, latency |
-| last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +6.2 ps; top +35.1 ps in its own run; flat +6.2 ps (worst inside `ha_order`); A1 slice +4.8 ps | R11 |
-| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +1.9 ps at FF in its own run; flat +1.9 ps at FF in both modes (`mem_req_ready` into the output skid after the finish stage's hold swap, -0.3 ps before it); A1 slice +11.9 ps | R11 |
-| slew, capacitance, fanout | Liberty and SDC limits | every A0 level and the A1 slice clean; the A1 top has 6 pins over the slew limit at SS on `axi_wdata[7:4]` (`signoff/pending`) | R11 |
-| clock slew at TT | at most 60 ps | every level met | R11 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS); added across levels 2.68% (VDD) and 2.84% (VSS) (`make ir-total`) | R11 |
-| DRC and LVS | clean | both partitions clean; top clean on the 181 of 903 windows that the run drew, LVS by tracing clean | R11 |
-| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 5.1%, routed | R11 |
-| utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | R11 |
-| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.21% (756 of 34,202), routed; every kind within 20 um of every cell | R11 (`make own`) |
-| A1 base layers | XOR clean against A0 | slice and top: 17 layers, no difference | R11 |
-| coverage | at least 90% lines and branches | 100% at every level | bench run above |
+| target | specification | A0, measured | A1, measured | run |
+|---|---|---|---|---|
+| requests accepted per 1000 cycles | at least 1000 | 1000 | 1000 | top bench, workload |
+| response headers per 1000 cycles | at least 1000 | 1000 | 1000 | top bench, workload |
+| data lines per 1000 cycles | at least 500 | 500 | 500 | top bench, workload |
+| uncontested request to decision | at most 7 cycles | 6 | 6 | top bench, latency |
+| last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | as A0 | top bench, latency |
+| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +6.2 ps; top +36.2 ps in its own run; flat +6.2 ps (worst inside `ha_order`) | slice +4.8 ps; top +35.4 ps in its own run; flat +6.2 ps | R12 |
+| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +2.0 ps at FF in its own run; flat +2.0 ps at FF in both modes (after the finish stage's hold swap) | slice +11.9 ps; top +2.0 ps at FF in its own run; flat +4.8 ps at FF (func), +4.9 ps (shift) | R12 |
+| slew, capacitance, fanout | Liberty and SDC limits | every level clean (top's worst slew 298.6 ps at SS) | slice clean; **top: 5 pins over the slew limit at SS** (370 to 375 ps on `spare_101_flop`'s output net, 325 ps at `branch_771/A`; `signoff/pending`) | R12 |
+| clock slew at TT | at most 60 ps | every level met (top 55.1 ps) | every level met | R12 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS); added across levels 2.68% (VDD) and 2.84% (VSS) (`make ir-total`) | slice 0.55%; top 2.13% and 2.33%; added across levels 2.68% and 2.84% (`make ir-total-a1`) | R12 |
+| DRC and LVS | clean | both partitions clean; top clean on the 181 of 903 windows that the run drew, LVS by tracing clean | slice clean; top clean on the 181 of 903 windows drawn, LVS by tracing clean | R12 |
+| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 5.1%, routed | no cell's Vt changes | R12 |
+| utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | as A0 (no cell added) | R12 |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.21% (756 of 34,202), routed; every kind within 20 um of every cell | the patches take 20 spares of the slice and 76 of the top | R12 (`make own`) |
+| A1 base layers | XOR clean against A0 | | slice and top: 17 layers, no difference | R12 |
+| coverage | at least 90% lines and branches | 100% at every level | 100% at both A1 levels | bench runs |
 
 ## Cell counts and sizes
 
@@ -131,11 +156,17 @@ Closed:
 - the timing and IR results of A0 and A1 and the A1 base-layer XOR as short excerpts in `runs/handoff/` (`make handoff-excerpts` on R11; the A1 top's marked as failing)
 - CI from a clean clone with an empty HOME at commit `5f0e02a`: 16 of 16 steps in 442 s, beside R11's last runs,, at commit `4e3d4fc` in 312 s and at `e00a38b` in 290 s; later commits change the README only
 
+- the A1 top's port chains: each port that A0 leaves unread (`axi_wdata[7:4]`) reaches the patch through an even chain of spares that serve as inverters, the first a real `INVx1` near the pin, on the shortest path through free spares at most 60 um apart, with the pins' places from `doc/pins/ha_top.csv` (commit `8211cd1`); in R12 each port took six spares, and the A1 top's `port_buffers` item and the slew of every chain pin pass
+- run R12 from an empty build folder (`runs/r12-release-run.rst`), every stage and sign-off run from the content of `8211cd1`: **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29), `ha_top` (30) and `ha_slice_a1` (30), with the partitions' GDS and DEF identical to R11's byte for byte; the A1 top's `frozen` check passes 7 of 7 (the outline item of R11 mended); the own checks of every level, the A1 XOR of both levels and the A1 scan shift pass; flat timing of the whole agent 8 of 8 checks in A0 and in A1, and the IR drop added across levels 2.68% (VDD) and 2.84% (VSS) in both
+- `signoff run --release`: **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29), `ha_slice_a1` (30) and `ha_top` (30) on R12 (`runs/r12/release.txt`)
+- the hand-off of every A0 level and of the A1 slice on R12 (`runs/r12/partitions_signoff.txt`, `runs/r12/ha_top_signoff.txt`): each SDC of both modes stands alone and reads back on the hand-off netlist, and each pin order is as in `doc/pins`
+- CI from a clean clone with an empty HOME at commit `8211cd1`: 16 of 16 steps in 380 s, beside R12
+
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
-- the A1 top's `signoff run` on R11 fails three items (`signoff/pending`): the outline, since the A1 database read from its DEF took its core area from rows that end 18 nm short of A0's (fixed at `bbe9697`, which passed `--only frozen` on R11's A1 top, not yet rebuilt), and slew (514 to 680 ps at SS against 320) and port buffers on `axi_wdata[7:4]`, which the patch joins from the west edge straight to spare AO22 pins in the CSR block 245 um away; the patch needs a tap through spare inverter pairs near each port and along the way. Its other 28 checks pass (setup +37.2 ps at SS, hold +1.9 ps at FF), as do scan shift through its eight chains, flat timing of the A1 agent (8 of 8 checks) and the IR drop added across the A1 levels (2.68% and 2.84%) (`runs/r11/ha_top_a1_signoff.txt`, `runs/r11/across_levels.txt`)
-- release 1.0: not made while the A1 top fails; `signoff run --release` passes on the four other configurations and has not run on `ha_top_a1`
-- a detailed route on a routed database stops with DRT-1231 at a scan enable pin that nothing touched (the top's ECO reroute: a slice flop's in R8, `u_memory_request.hold_data[172]`'s in R10 and R11; the A1 slice's incremental route trial: `net1056`'s), and is run again in a new session with that net routed too; why the pin loses its access point has not been found
+- the A1 top's `signoff run` on R12 fails `electrical` and `record` (both in `signoff/pending`); its other 29 checks pass, `frozen` and `port_buffers` among them. `record`: `runs/signoff.csv` holds no `aspect_ratio` of the A1 top (written by a partial `--record` run after R12 and put back, since every sign-off stage reads that file). `electrical`: five pins over the 320 ps slew limit at SS in both modes. Four are on `spare_101_flop_scan`, the output of the spare flop `spare_101_flop` (`SDFHx1`, taken for `u_csr.sticky_q[5]`), which A0 routes 0.6 fF to the hold buffer `hold9097` beside it and the patch also takes to `spare_104_nor/A` (7 um away) and `spare_42_nor/A` (25 um): R11's route gave that net 61 um of wire (13.2 fF) and passed, R12's incremental route 107 um, most on M4, M5 and M7 (20.8 fF), 370 to 375 ps. The fifth is `branch_771/A` on the A0 net `net2883` (325 ps; A0's worst slew is 298.6 ps), whose extracted capacitance differs from A0's (37.2 against 37.5 fF), so the A1 route changed it or its driver's input. The patch needs a stronger or nearer driver for the flop's loads (a spare inverter beside the flop, or a larger spare flop) and a check of the changed nets' slew before sign-off
+- release 1.0: not made while the A1 top fails; `signoff run --release` on `ha_top_a1` fails the same item (`runs/r12/release.txt`)
+- a detailed route on a routed database stops with DRT-1231 at a scan enable pin that nothing touched (the top's ECO reroute: a slice flop's in R8, `u_memory_request.hold_data[172]`'s in R10, R11 and R12; the A1 slice's incremental route trial: `net1056`'s), and is run again in a new session with that net routed too; why the pin loses its access point has not been found
 
 Mutants that survive the benches were each searched for an effect at the
 ports, and none was found. In `ha_slice`, the `head_taken` flags of the entry
@@ -205,6 +236,16 @@ Known weaknesses:
 - the A1 top's incremental route moved the wiring of 633 nets outside the
   patch (of 36,259); every metal and via layer may differ from A0's, which a
   metal-only respin allows, but the masks that change are not limited
+- the A1 incremental route rewires as it must around the patch, which in
+  R12 took the spare flop net of the CSR patch from R11's 61 um to 107 um
+  of wire and changed an A0 net's slew from under 298.6 ps to 325 ps; the
+  patch is placed before routing and nothing reads the changed nets' slew
+  before the sign-off run
+- two top-level `signoff run`s at once need up to about 35 GB of the
+  machine's 47 GB; with three (R12: the top's sign-off run and both tops'
+  release runs) the kernel stopped the first release run of `ha_top` for
+  lack of memory, and the release runs were started again one beside the
+  sign-off run, with the kernel told to stop them first
 - OpenROAD left the detailed routing stage with status 1 after writing its
   database in run R4; the stage counts as done when the script's last line
   is in its log
