@@ -160,7 +160,7 @@ Closed:
 - run R12 from an empty build folder (`runs/r12-release-run.rst`), every stage and sign-off run from the content of `8211cd1`: **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29), `ha_top` (30) and `ha_slice_a1` (30), with the partitions' GDS and DEF identical to R11's byte for byte; the A1 top's `frozen` check passes 7 of 7 (the outline item of R11 mended); the own checks of every level, the A1 XOR of both levels and the A1 scan shift pass; flat timing of the whole agent 8 of 8 checks in A0 and in A1, and the IR drop added across levels 2.68% (VDD) and 2.84% (VSS) in both
 - `signoff run --release`: **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29), `ha_slice_a1` (30) and `ha_top` (30) on R12 (`runs/r12/release.txt`)
 - the hand-off of every A0 level and of the A1 slice on R12 (`runs/r12/partitions_signoff.txt`, `runs/r12/ha_top_signoff.txt`): each SDC of both modes stands alone and reads back on the hand-off netlist, and each pin order is as in `doc/pins`
-- CI from a clean clone with an empty HOME at commit `8211cd1`: 16 of 16 steps in 380 s, beside R12
+- CI from a clean clone with an empty HOME at commit `8211cd1`: 16 of 16 steps in 380 s, beside R12, and at `5948a96` (R12's record) in 303 s
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
