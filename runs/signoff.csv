@@ -65,13 +65,14 @@ ha_top,setup_slack_ns,0.021343
 ha_top,synth_cells,18024
 ha_top,timed_endpoints,23174
 ha_top,wire_length_um,592770
+ha_top_a1,aspect_ratio,2.09756
 ha_top_a1,bench_ack_to_data_cycles,9
 ha_top_a1,bench_decision_cycles,6
 ha_top_a1,bench_hdr_per_kcycle,1000
 ha_top_a1,bench_line_per_kcycle,500
 ha_top_a1,bench_req_per_kcycle,1000
 ha_top_a1,cell_area_um2,4671.33
-ha_top_a1,core_area_um2,85954.2
+ha_top_a1,core_area_um2,85957.9
 ha_top_a1,die_area_um2,88150
 ha_top_a1,excepted_endpoints,52
 ha_top_a1,exceptions,11

@@ -27,8 +27,9 @@ takes for a new register and loads with two spare NOR2 inputs up to 25 um
 away; 370 to 375 ps on 20.8 fF) and one on an A0 net that the A1 route
 changed (`net2883` into `branch_771`, 325 ps). The four ports that R11's
 A1 top failed on are mended: each now reaches the patch through six spare
-inverters (`port_buffers` passes). Both open items are in `signoff/pending`
-and in the release notes below. The RTL is frozen at commit `bddf73f`.
+inverters (`port_buffers` passes). Both items are in the release notes below. `signoff/pending` is emptied
+for run R13, and `runs/signoff.csv` now holds the A1 top's aspect ratio,
+recorded by a partial `signoff run --record` on R12's A1 top database. The RTL is frozen at commit `bddf73f`.
 
 ## Release 1.0 notes
 
