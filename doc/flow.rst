@@ -106,6 +106,27 @@ A0 database itself (``A1_INCREMENTAL_LEVELS``): the edits are made inside
 an incremental global route, and the detailed router may move other wires,
 as in an ECO round; no instance moves and no layer below M1 changes.
 
+The top's patch gives a spare flop's loads farther than 10 um from it
+(``--flop-reach``) the flop's value through a buffer of free spares: an
+AO22 with its A pair on the flop's output and its B pair on the cluster's
+tie-low net, or two spares that serve as inverters, the first within 10 um
+of the flop. The flop, an ``SDFHx1`` whose only output also feeds its scan
+successor, then drives its near loads and the buffer alone (run R12: the
+output net of ``u_csr.sticky_q[5]``'s flop, loaded 25 um away and routed to
+107 um, read 375 ps of slew at SS). Where no free spare lies within reach,
+the flop drives its loads itself and the patch report says so.
+
+Both A1 routes end with a slew reading: the routed level is extracted with
+the kit's cut resistances (the platform's ``setRC.tcl``; the technology LEF
+has none, and sign-off's extraction applies them), and every pin is held
+to its Liberty limit at SS and FF. On R12's A1 top the reading gave the five
+pins and slews that its sign-off run gave, to the hundredth of a
+picosecond (``make slew-a1-ha_top``, which stops on them). In the
+incremental route a miss gives up each spare that drives a patch net over
+the limit and lists each A0 net over it to be routed again whole, and the
+route is tried again (``A1_ATTEMPTS``); the final stage, which the held
+route reaches, stops on a miss.
+
 How a stage decides
 ===================
 

@@ -204,6 +204,106 @@ proc wire_patches {def} {
   return $patches
 }
 
+# The kit's resistance of each cut layer, which the technology LEF leaves out
+# and sign-off's extraction applies (the platform's setRC.tcl gives it in
+# kilohms). Without it the A1 top's extraction read 265 ps of slew at
+# branch_771/A, where run R12's sign-off read 325 ps: the A1 route had taken
+# that net onto M2 and M3 with many vias.
+proc set_kit_cut_resistance {} {
+  global platform
+  set channel [open $platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {match via kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+    set layer [$tech findLayer $via]
+    if {$layer eq "NULL"} {
+      error "A1 ECO: the kit's cut layer $via is not in the technology"
+    }
+    $layer setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "A1 ECO: no cut resistance read from $platform/setRC.tcl"
+  }
+}
+
+# Pins over the Liberty slew limit on the routed level, extracted as the
+# final step extracts: a list of pin, slew and limit in ps, from the
+# timer's report, which is kept as REPORT. A line of the report's table that
+# does not read stops the stage.
+proc a1_slew_violators {report} {
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set found {}
+  set table 0
+  foreach line $lines {
+    if {[regexp {^-+$} [string trim $line]]} {
+      set table 1
+      continue
+    }
+    if {[string trim $line] eq "" || [regexp {^max slew|^Pin } [string trim $line]]} {
+      set table 0
+      continue
+    }
+    if {!$table} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$} [string trim $line] -> pin limit slew slack]} {
+      error "A1 ECO: unread line in the slew report $report: $line"
+    }
+    lappend found [list $pin $slew $limit]
+  }
+  return [lsort -unique $found]
+}
+
+# After a slew miss of the incremental route: each spare that drives a patch
+# net (one of CHANGED) over the limit is given up for the next attempt, and
+# each A0 net over it, which the route moved, is listed to be routed again
+# whole, as after DRT-1231. The stage then stops.
+proc a1_slew_remedy {over changed} {
+  global build
+  set avoided {}
+  set listed {}
+  foreach item $over {
+    lassign $item pin slew limit
+    puts "A1 ECO: slew $slew ps at $pin (limit $limit ps)"
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [find_object Inst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "A1 ECO: no instance for the pin $pin over the slew limit"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[dict exists $changed [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match spare_* [[$iterm getInst] getName]]} {
+          dict set avoided [[$iterm getInst] getName] 1
+        }
+      }
+    } else {
+      dict set listed [$net getName] 1
+    }
+  }
+  set channel [open $build/avoid_spares.txt a]
+  foreach name [dict keys $avoided] {
+    puts $channel $name
+  }
+  close $channel
+  set channel [open $build/a1_reroute_extra.txt a]
+  foreach name [dict keys $listed] {
+    puts $channel $name
+  }
+  close $channel
+  error "A1 ECO: [llength $over] pins over the slew limit after the route; spares given up: [dict keys $avoided];\
+    A0 nets to route again: [dict keys $listed]"
+}
+
 # Incremental route in the A0 database: the patch's nets lose their wires
 # inside an incremental global route, so that the global router guides
 # them again, and the detailed router starts from every other net's A0
@@ -278,7 +378,26 @@ if {$step eq "route" && $route_mode eq "incremental"} {
   }
   set channel [open $build/a1_branch_nets.txt w]
   close $channel
-  write_def $build/6_2_route.def
+
+  # The routed DEF is written ahead of extraction, which drops the router's
+  # patches, and takes its final name only when no pin is over the slew
+  # limit at any corner, extracted with the kit's cut resistances as the
+  # final step does. On a miss, a spare that drives a patch net over the limit is
+  # given up for the next attempt, and an A0 net over it (moved by this
+  # route) is listed to be routed again whole, as after DRT-1231.
+  write_def $build/6_2_route_try.def
+  set_kit_cut_resistance
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_2_route.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/6_2_route.spef
+  }
+  set over [a1_slew_violators $build/6_2_route_slew.rpt]
+  if {[llength $over]} {
+    a1_slew_remedy $over $changed
+  }
+  puts "A1 ECO: no pin over the slew limit at [join $corners {, }], with the kit's cut resistances"
+  file rename -force $build/6_2_route_try.def $build/6_2_route.def
 }
 
 # Scratch session: every routed net but the changed ones becomes special
@@ -541,10 +660,42 @@ if {$step eq "final"} {
   }
   write_db $build/6_final.odb
   read_clocked_constraints
+  set_kit_cut_resistance
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/6_final.spef
   foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
   }
   report_stage 6_final
+  # the held route's levels get their first slew reading here; it stops the
+  # stage, since the held route has no attempt left to give a spare up in
+  set over [a1_slew_violators $build/6_final_slew.rpt]
+  foreach item $over {
+    puts "A1 ECO: slew [lindex $item 1] ps at [lindex $item 0] (limit [lindex $item 2] ps)"
+  }
+  if {[llength $over]} {
+    error "A1 ECO: [llength $over] pins over the slew limit on the final A1 database"
+  }
+}
+
+# The route stage's slew reading on a level's final A1 database alone
+# (make slew-a1-LEVEL): it stops on any pin over the limit. Run R12's A1
+# top, routed before the reading existed, is the case that must stop it.
+if {$step eq "slew"} {
+  read_db $build/6_final.odb
+  read_clocked_constraints
+  set_kit_cut_resistance
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/a1_slew.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/a1_slew.spef
+  }
+  set over [a1_slew_violators $build/a1_slew.rpt]
+  foreach item $over {
+    puts "A1 ECO: slew [lindex $item 1] ps at [lindex $item 0] (limit [lindex $item 2] ps)"
+  }
+  if {[llength $over]} {
+    error "A1 ECO: [llength $over] pins over the slew limit"
+  }
+  puts "A1 ECO: no pin over the slew limit at [join $corners {, }], with the kit's cut resistances"
 }

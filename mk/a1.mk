@@ -152,6 +152,13 @@ a1_run = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call a1_d
 	|| (grep -v STA-1 $(call a1_dir,$(1))/$(3).log | tail -n 20; exit 1)
 a1_stage = $(call a1_run,$(1),a1_eco,a1_eco_$(2),ECO_STEP=$(2))
 
+# The slew reading of the route and final stages on a level's final A1
+# database alone; it stops on any pin over the limit.
+.PHONY: $(addprefix slew-a1-,$(A1_LEVELS))
+$(addprefix slew-a1-,$(A1_LEVELS)): slew-a1-%: $(A1_BUILD)/%/6_final.odb
+	$(call a1_run,$*,a1_eco,a1_slew,ECO_STEP=slew)
+	@grep "A1 ECO" $(call a1_dir,$*)/a1_slew.log | tail -n 1
+
 .PHONY: $(addprefix eco-a1-,$(A1_LEVELS))
 $(addprefix eco-a1-,$(A1_LEVELS)): eco-a1-%: $(A1_BUILD)/%/6_final.gds $(A1_BUILD)/views/%_slow.lib
 
@@ -177,8 +184,11 @@ A1_ATTEMPTS ?= 3
 # A port that A0 leaves unread (the top's axi_wdata[7:4]) reaches the patch
 # through a chain of spare inverters from its pin, whose place the committed
 # pin order gives.
+# A spare flop of the top's patch drives its loads within 10 um itself and
+# the farther ones through a buffer of free spares beside it (run R12: the
+# SDFHx1 output net of u_csr.sticky_q[5], routed to 107 um, read 375 ps).
 a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100 --prefer-near --substitute --amap \
-	--pins doc/pins/ha_top.csv)
+	--pins doc/pins/ha_top.csv --flop-reach 10)
 
 # On the top, a routed net that the patch only loads keeps its A0 wiring and
 # gains a branch to its new pins. Its decoder nets in the CSR block, routed

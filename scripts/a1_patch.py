@@ -502,6 +502,8 @@ def main():
     parser.add_argument("--pins", help="pin order of the level (scripts/pin_order.py), where its ports lie")
     parser.add_argument("--port-hop", type=float, default=60.0,
                         help="longest wire of a chain of spare inverters from an unread port, um")
+    parser.add_argument("--flop-reach", type=float,
+                        help="farthest patch load that a spare flop drives itself, um; farther ones take a spare buffer")
     parser.add_argument("--delay", type=int, default=1111, help="ABC's delay target, ps")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -1206,6 +1208,87 @@ def main():
             gate_point[name] = (placed[spare][1], placed[spare][2], spare)
             gate_pins[name] = pins
 
+    # A spare flop's only output is the QN of an SDFHx1, which A0 routes to its
+    # scan successor beside it. On run R12's top the patch took such a net to
+    # a load 25 um away, the incremental route gave it 107 um of wire, and
+    # its pins saw 370 to 375 ps of slew at SS against 320. With --flop-reach,
+    # the loads farther than that from the flop take the flop's value through
+    # a buffer of free spares: an AO22 (A1 and A2 on the flop's output, the B
+    # pair left on the cluster's tie-low net) or two spares that serve as
+    # inverters, the first within reach of the flop, whichever makes the
+    # shorter way to those loads (an inverter pair counted STAGE_LENGTH um
+    # more, a substitute SUBSTITUTE_PENALTY um more). The flop then drives its
+    # near loads and the buffer's first stage only. These are placed before
+    # the port chains, after the gates.
+    edits = []
+    buffered = {}
+
+    def span(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    def chain_nodes():
+        """Free spares that serve as an inverter: name, point, pin map, extra length."""
+        nodes = []
+        for kind, pins in substitutes[inverter] if arguments.substitute else [(inverter, {"A": ["A"]})]:
+            for name, x, y in spares[kind]:
+                if name not in taken:
+                    nodes.append((name, (x, y), pins, 0.0 if kind == inverter else SUBSTITUTE_PENALTY))
+        return nodes
+
+    def tied_low(spare, pins):
+        """True if the spare's given inputs sit on one net driven by a tie-low cell."""
+        nets = {old.cells[spare]["pins"].get(pin) for pin in pins}
+        if len(nets) != 1 or None in nets:
+            return False
+        source = old.driver.get(next(iter(nets)))
+        return bool(source) and old.cells[source[0]]["master"].startswith("TIELO")
+
+    if arguments.flop_reach is not None:
+        ao22 = SPARE_KINDS["ao22"]
+        for index, name in enumerate(added):
+            if name not in sources:
+                continue
+            net = sources[name]
+            flop_point = placed[flops[name]][1:]
+            far = [user for user in users[net] if user in gate_point
+                   and span(gate_point[user][:2], flop_point) > arguments.flop_reach]
+            far_targets = [key for key, output in output_nets.items() if output == net and key[0] == "target"
+                           and location(key[1]) and span(location(key[1]), flop_point) > arguments.flop_reach]
+            if not far and not far_targets:
+                continue
+            points = [gate_point[user][:2] for user in far] + [location(key[1]) for key in far_targets]
+            centre_far = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+            best = None
+            for spare, x, y in spares[ao22]:
+                if spare not in taken and tied_low(spare, ("B1", "B2")) and span((x, y), flop_point) <= arguments.flop_reach:
+                    cost = span((x, y), flop_point) + span((x, y), centre_far)
+                    if best is None or cost < best[0]:
+                        best = (cost, [(spare, {"A": ["A1", "A2"]})])
+            nodes = [node for node in chain_nodes() if node[2]["A"] != ["A1", "A2"] or tied_low(node[0], ("B1", "B2"))]
+            firsts = [node for node in nodes if span(node[1], flop_point) <= arguments.flop_reach]
+            for first, first_point, first_pins, first_extra in firsts:
+                for second, second_point, second_pins, second_extra in nodes:
+                    if second == first or span(first_point, second_point) > arguments.port_hop:
+                        continue
+                    cost = span(flop_point, first_point) + span(first_point, second_point) \
+                        + span(second_point, centre_far) + STAGE_LENGTH + first_extra + second_extra
+                    if best is None or cost < best[0]:
+                        best = (cost, [(first, first_pins), (second, second_pins)])
+            if best is None:
+                note(f"register {name}: {len(points)} load{'s' if len(points) != 1 else ''} farther than {arguments.flop_reach} um from {flops[name]}, "
+                     f"and no free spare within that reach of it to buffer them: the flop drives them itself")
+                continue
+            previous = None
+            for stage, (spare, pins) in enumerate(best[1]):
+                taken[spare] = f"buffer of {flops[name]}"
+                output = f"a1_eco_flop{index}_{stage}"
+                edits.append(("net", output))
+                note(f"register {name}: {len(points)} load{'s' if len(points) != 1 else ''} farther than {arguments.flop_reach} um from {flops[name]}, "
+                     f"buffer stage {stage} {spare} ({placed[spare][0]}) at ({placed[spare][1]:.1f}, {placed[spare][2]:.1f}), "
+                     f"{span(placed[spare][1:], flop_point):.1f} um from the flop")
+                buffered.setdefault(net, {"stages": [], "far": set(far), "far_targets": set(far_targets)})
+                buffered[net]["stages"].append((spare, pins, output))
+
     # A port that the routed level leaves unread has no input buffer, and its
     # pin lies at the die's edge, often far from the patch (on run R11's top,
     # AXI write data bits 245 um from the CSR block, whose spare AO22 inputs
@@ -1218,7 +1301,6 @@ def main():
     # would not do), each stage counted as STAGE_LENGTH um more and a
     # substitute as SUBSTITUTE_PENALTY um more; a chain of an odd count takes
     # one more spare where it lengthens the chain least.
-    edits = []
     chain_out = {}
     unread = {}
     for net, key in sorted(by_port.items()):
@@ -1243,18 +1325,6 @@ def main():
             offset = float(offset)
             port_points[pin_name] = {"west": (0.0, offset), "east": (outline[0], offset),
                                      "south": (offset, 0.0), "north": (offset, outline[1])}[edge]
-
-    def chain_nodes():
-        """Free spares that serve as an inverter: name, point, pin map, extra length."""
-        nodes = []
-        for kind, pins in substitutes[inverter] if arguments.substitute else [(inverter, {"A": ["A"]})]:
-            for name, x, y in spares[kind]:
-                if name not in taken:
-                    nodes.append((name, (x, y), pins, 0.0 if kind == inverter else SUBSTITUTE_PENALTY))
-        return nodes
-
-    def span(first, second):
-        return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
     def chain_path(start, end, hop):
         """Shortest chain from a port's pin to a point, or None."""
@@ -1366,16 +1436,31 @@ def main():
             edits.append(("net", net_names[net]))
         return net_names[net]
 
+    for net, buffer in buffered.items():
+        previous = routed_net(net)
+        for spare, pins, output in buffer["stages"]:
+            for spare_pin in pins["A"]:
+                edits.append(("connect", spare, spare_pin, previous))
+            edits.append(("connect", spare, "Y", output))
+            previous = output
+
+    def load_net(net, load):
+        """The database net for a load of a mapped net: a far load of a buffered flop takes the buffer's output."""
+        if net in buffered and (load in buffered[net]["far"] or load in buffered[net]["far_targets"]):
+            return buffered[net]["stages"][-1][2]
+        return routed_net(net)
+
     for name, cell in gates.items():
         spare = gate_point[name][2]
         pins = gate_pins[name] or {}
         for pin, net in cell["pins"].items():
             for spare_pin in pins.get(pin, [pin]):
-                edits.append(("connect", spare, spare_pin, routed_net(mapped_net(net))))
+                edits.append(("connect", spare, spare_pin,
+                              routed_net(mapped_net(net)) if pin == "Y" else load_net(mapped_net(net), name)))
     for key, net in output_nets.items():
         kind, name, pin = key
         instance = name if kind == "target" else flops[name]
-        edits.append(("connect", instance, pin, routed_net(net)))
+        edits.append(("connect", instance, pin, load_net(net, key)))
     for spare, leaf in clock_moves.items():
         edits.append(("connect", spare, "CLK", leaf))
 
