@@ -64,3 +64,9 @@ r12,8211cd1,ha_top,route; ECO stage (DRT-1231 retried); finish (one resize; one 
 r12,8211cd1,ha_top,A1 ECO (44 spare gates and 8 spare flops; 24 spares in port chains; incremental route 0 markers); signoff run fails electrical slew on 5 pins,35.4,0,2.0,,0,4671.3,,r12-release-run.rst
 r12,8211cd1,agent,flat timing A1 (make flat-timing-a1; both modes),6.2,0,4.8,,,,,r12-release-run.rst
 r12,8211cd1,agent,flat timing of the final databases (make flat-timing; both modes),6.2,0,2.0,,,,,r12-release-run.rst
+r13,512981d,ha_slice,make -k signoff from an empty build folder; signoff run (identical to R12 byte for byte),24.3,0,11.9,,0,4264.6,52.3,r13-release-run.rst
+r13,512981d,ha_order,make -k signoff from an empty build folder; signoff run (identical to R12 byte for byte),6.2,0,4.9,,0,6274.0,51.6,r13-release-run.rst
+r13,512981d,ha_slice_a1,A1 ECO (17 spare gates and 3 spare flops; views with the kit's via resistance); signoff run,4.8,0,11.9,,0,4264.6,,r13-release-run.rst
+r13,512981d,ha_top,route; ECO stage (DRT-1231 retried); finish (one resize; one hold swap); signoff run,35.1,0,1.9,,0,4671.3,,r13-release-run.rst
+r13,512981d,ha_top,A1 ECO (44 gates; 8 flops; 24 chain and 5 buffer spares); route stage stopped by its slew reading (branch_997/A 326.2 then 333.9 ps on A0 net net2987),,,,,,,,r13-release-run.rst
+r13,512981d,agent,flat timing of the final databases (make flat-timing; both modes),6.2,0,1.9,,,,,r13-release-run.rst

@@ -8,67 +8,70 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![the top, routed](runs/r12/ha_top_routed.png)
+![the top, routed](runs/r13/ha_top_routed.png)
 
-Release 1.0 is **not made**. Its run, R12 (`runs/r12-release-run.rst`),
+Release 1.0 is **not made**. Its latest run, R13 (`runs/r13-release-run.rst`),
 is `make -k signoff` from an empty build folder, every stage and sign-off
-run of it from the content of commit `8211cd1` (started at `eb8f146`,
-whose A0 scripts are the same, and restarted at `8211cd1` before the A1
-top's route). A0 is **signed off at every level**: the complete `signoff
-run` of `ha_slice`, `ha_order` and `ha_top` ends **SIGNOFF PASS** (29, 29
-and 30 checks), and `signoff run --release` passes on `ha_slice`,
-`ha_order` and `ha_top`. Flat timing of the whole agent and the IR
-drop added across levels pass (flat setup +6.2 ps at SS, hold +2.0 ps at FF in both modes; IR 2.68% VDD and 2.84% VSS against 3%). In A1 the slice ends **SIGNOFF
-PASS** (30 checks, `--release` too) and the top's base layers match A0's
-(XOR clean, 17 layers), but the A1 top's `signoff run` fails two checks: `record`, since
-`runs/signoff.csv` lacks its aspect ratio, and `electrical`, with five pins over the 320 ps slew limit at SS, four on the
-output net of the spare flop `spare_101_flop` (an `SDFHx1` that the patch
-takes for a new register and loads with two spare NOR2 inputs up to 25 um
-away; 370 to 375 ps on 20.8 fF) and one on an A0 net that the A1 route
-changed (`net2883` into `branch_771`, 325 ps). The four ports that R11's
-A1 top failed on are mended: each now reaches the patch through six spare
-inverters (`port_buffers` passes). Both items are in the release notes below. `signoff/pending` is emptied
-for run R13, and `runs/signoff.csv` now holds the A1 top's aspect ratio,
-recorded by a partial `signoff run --record` on R12's A1 top database. The RTL is frozen at commit `bddf73f`.
+run of it at commit `512981d` (started 07:50 UTC). A0 is **signed off at
+every level**: the complete `signoff run` of `ha_slice`, `ha_order` and
+`ha_top` ends **SIGNOFF PASS** (29, 29 and 30 checks), and `signoff run
+--release` passes on all three. Flat timing of the whole agent and the IR drop added across levels
+pass (flat setup +6.2 ps at SS, hold +1.9 ps at FF in both modes; IR 2.68%
+VDD and 2.84% VSS against 3%). In A1 the slice ends **SIGNOFF PASS** (30
+checks, `--release` too). The A1 top has **no final database** in R13: its
+patch now buffers the spare flops' far loads, and its route stage reads the
+slew of the routed top as sign-off extracts it; the patch's own nets came
+out clean, but the incremental route moved the A0 net `net2987` from M5 and
+M6 onto M2 to M6 with four times the vias, and `branch_997/A` read 326 ps
+and, routed again, 334 ps against 320 ps, so the stage stopped. R12's
+sign-off run of the A1 top (five pins over the slew limit) is the last one
+made. The open item is in `signoff/pending` and in the release notes below.
+The RTL is frozen at commit `bddf73f`.
 
 ## Release 1.0 notes
 
 Release 1.0 is the commit whose single `make signoff` from an empty build
-folder signs off every level of both steppings. Run R12 at `8211cd1` is
-its candidate; it is not made.
+folder signs off every level of both steppings. Runs R12 (`8211cd1`) and
+R13 (`512981d`) are its candidates; it is not made.
 
-| configuration | `signoff run` (R12) | `signoff run --release` (R12) |
+| configuration | `signoff run` (R13) | `signoff run --release` (R13) |
 |---|---|---|
 | `ha_slice` (A0) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 | `ha_order` (A0 and A1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 | `ha_top` (A0) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | `ha_slice_a1` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| `ha_top_a1` | SIGNOFF FAIL: `electrical`, `record` (29 pass) | SIGNOFF FAIL: `electrical` (30 pass) |
+| `ha_top_a1` | not run: the A1 route stage stopped on its slew reading (R12: SIGNOFF FAIL, `electrical`, `record`) | not run (R12: SIGNOFF FAIL, `electrical`) |
 
 Not signed off:
 
-- `ha_top_a1`, `electrical`: five pins over the slew limit (370 to 375 ps
-  on the output net of the spare flop that the CSR patch takes for
-  `u_csr.sticky_q[5]`, whose wire the A1 route lengthened from R11's 61 um
-  to 107 um, and 325 ps on the A0 net `net2883`, which the A1 route
-  changed), against 320 ps
-- `ha_top_a1`, `record`: its aspect ratio is not yet in `runs/signoff.csv`
+- `ha_top_a1`: no A1 top database in R13. The route stage's slew reading
+  stopped both attempts on `branch_997/A` (326.2 ps, then 333.9 ps at SS,
+  against 320 ps), on the A0 net `net2987` that the incremental route
+  rewires: A0 routes it 176 um on M5 and M6 with 24 vias (A0's worst slew is
+  298.6 ps), the A1 route 216 um from M2 to M6 with 98 vias
+  (`runs/r13/ha_top_a1_route.txt`). R12's A1 top database failed its
+  sign-off run on five pins over the slew limit, four of them on a spare
+  flop's output net, which R13's patch now buffers
+- `ha_top_a1`, `record`: `runs/signoff.csv` now holds its aspect ratio
+  (written from R12's A1 top database); no complete A1 top run has read it
+  since
 
-What R12 shows besides: A1's base layers match A0's at both changed levels,
-scan shift passes through every chain of both steppings, flat timing and
-the IR drop added across levels pass for A0 and for A1, and the hand-off
-views of every level of both steppings pass their checks (the A1 top's
-on its R12 database, which fails its sign-off run).
+What R13 shows besides: the partitions' and the A1 slice's layouts are
+byte for byte those of R12, A0's own checks and hand-off pass at every
+level, and the A1 slice's base layers match A0's with scan shift through
+its chains.
 
 ## Targets and measured results
 
 The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at commit `34d4df9`, whose RTL is that of
 the freeze; every later complete `signoff run` repeats them. The layout
-figures come from run R12 (`runs/r12-release-run.rst`): every level of A0
-and A1 built by `make -k signoff` from an empty build folder, with every
-stage and `signoff run` from the content of commit `8211cd1`. Earlier runs
-are recorded under `runs/` (R4 to R11). "top" means the top's own `signoff
+figures of A0 and the A1 slice come from run R13
+(`runs/r13-release-run.rst`): every level built by `make -k signoff` from
+an empty build folder at commit `512981d`. R13 made no A1 top database, so
+the A1 top's figures are R12's (`runs/r12-release-run.rst`, commit
+`8211cd1`), marked R12. Earlier runs are recorded under `runs/` (R4 to
+R12). "top" means the top's own `signoff
 run`, which times the partitions by their timing views, and "flat" the
 project's flat timing of the whole agent (`make flat-timing`, and `make
 flat-timing-a1` for the A1 top and slices with A0's `ha_order`).
@@ -80,16 +83,16 @@ flat-timing-a1` for the A1 top and slices with A0's `ha_order`).
 | data lines per 1000 cycles | at least 500 | 500 | 500 | top bench, workload |
 | uncontested request to decision | at most 7 cycles | 6 | 6 | top bench, latency |
 | last conflict ack to first data beat | at most 9 cycles | 9 (memory data 3 cycles ahead), 8 (forward) | as A0 | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +6.2 ps; top +36.2 ps in its own run; flat +6.2 ps (worst inside `ha_order`) | slice +4.8 ps; top +35.4 ps in its own run; flat +6.2 ps | R12 |
-| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +2.0 ps at FF in its own run; flat +2.0 ps at FF in both modes (after the finish stage's hold swap) | slice +11.9 ps; top +2.0 ps at FF in its own run; flat +4.8 ps at FF (func), +4.9 ps (shift) | R12 |
-| slew, capacitance, fanout | Liberty and SDC limits | every level clean (top's worst slew 298.6 ps at SS) | slice clean; **top: 5 pins over the slew limit at SS** (370 to 375 ps on `spare_101_flop`'s output net, 325 ps at `branch_771/A`; `signoff/pending`) | R12 |
-| clock slew at TT | at most 60 ps | every level met (top 55.1 ps) | every level met | R12 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS); added across levels 2.68% (VDD) and 2.84% (VSS) (`make ir-total`) | slice 0.55%; top 2.13% and 2.33%; added across levels 2.68% and 2.84% (`make ir-total-a1`) | R12 |
-| DRC and LVS | clean | both partitions clean; top clean on the 181 of 903 windows that the run drew, LVS by tracing clean | slice clean; top clean on the 181 of 903 windows drawn, LVS by tracing clean | R12 |
-| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 5.1%, routed | no cell's Vt changes | R12 |
-| utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | as A0 (no cell added) | R12 |
-| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.21% (756 of 34,202), routed; every kind within 20 um of every cell | the patches take 20 spares of the slice and 76 of the top | R12 (`make own`) |
-| A1 base layers | XOR clean against A0 | | slice and top: 17 layers, no difference | R12 |
+| setup at SS, both modes | no negative slack | slice +24.3 ps; `ha_order` +6.2 ps; top +35.1 ps in its own run; flat +6.2 ps (worst inside `ha_order`) | slice +4.8 ps; top +35.4 ps in its own run (R12); flat +6.2 ps (R12) | R13, A1 top R12 |
+| hold, every corner and mode | no negative slack | slice +11.9 ps; `ha_order` +4.9 ps; top +1.9 ps at FF in its own run; flat +1.9 ps at FF in both modes (after the finish stage's hold swap) | slice +11.9 ps; top +2.0 ps at FF in its own run (R12); flat +4.8 ps at FF (func), +4.9 ps (shift) (R12) | R13, A1 top R12 |
+| slew, capacitance, fanout | Liberty and SDC limits | every level clean (top's worst slew 298.6 ps at SS) | slice clean; **top not met**: R12's database 5 pins over the slew limit at SS (370 to 375 ps on `spare_101_flop`'s output net, 325 ps at `branch_771/A`); R13's route stage read 326 and 334 ps at `branch_997/A` and stopped (`signoff/pending`) | R13, A1 top R12 and R13 |
+| clock slew at TT | at most 60 ps | every level met (top 55.1 ps) | every level met (top R12) | R13, A1 top R12 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.45%; top 2.13% (VDD) and 2.33% (VSS); added across levels 2.68% (VDD) and 2.84% (VSS) (`make ir-total`) | slice 0.55%; top 2.13% and 2.33% (R12); added across levels 2.68% and 2.84% (`make ir-total-a1`, R12) | R13, A1 top R12 |
+| DRC and LVS | clean | both partitions clean; top clean on the 181 of 903 windows that the run drew, LVS by tracing clean | slice clean; top clean on the 181 of 903 windows drawn, LVS by tracing clean (R12) | R13, A1 top R12 |
+| SLVT share | at most 35% per level | slice 17.9%, `ha_order` 16.0%, top 5.1%, routed | no cell's Vt changes | R13 |
+| utilization of the partitions | 52% | slice 52.3%, `ha_order` 51.6%, routed | as A0 (no cell added) | R13 |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.41%, `ha_order` 2.28%, top 2.21% (756 of 34,202), routed; every kind within 20 um of every cell | the patches take 20 spares of the slice and 76 of the top (R12; R13's top patch 81, with the flop buffers) | R13 (`make own`) |
+| A1 base layers | XOR clean against A0 | | slice: 17 layers, no difference (R13); top: 17 layers, no difference (R12) | R13, A1 top R12 |
 | coverage | at least 90% lines and branches | 100% at every level | 100% at both A1 levels | bench runs |
 
 ## Cell counts and sizes
@@ -163,10 +166,18 @@ Closed:
 - the hand-off of every A0 level and of the A1 slice on R12 (`runs/r12/partitions_signoff.txt`, `runs/r12/ha_top_signoff.txt`): each SDC of both modes stands alone and reads back on the hand-off netlist, and each pin order is as in `doc/pins`
 - CI from a clean clone with an empty HOME at commit `8211cd1`: 16 of 16 steps in 380 s, beside R12, and at `5948a96` (R12's record) in 303 s
 
+- the A1 top's aspect ratio and mended core area in `runs/signoff.csv`, recorded by a partial `signoff run --record` on R12's A1 top database (commit `54ea268`)
+- the top's patch gives each spare flop's loads farther than 10 um a buffer of free spares within 10 um of the flop (`--flop-reach`, commit `512981d`); in R13 three of the eight registers took one (five spares), and no patch net was over the slew limit after the A1 route
+- both A1 routes end with a slew reading, extracted with the kit's cut resistances as sign-off extracts; the incremental route gives up a spare that drives a patch net over the limit, lists an A0 net over it to be routed again, and tries again; the final stage stops on a miss (`doc/flow.rst`). On R12's A1 top it stops with sign-off's five slews to the hundredth of a picosecond (`make slew-a1-ha_top`'s session, `runs/r13/slew_case.txt`); the A1 slice's views now count vias, and its own report reads sign-off's setup (+4.8 ps, against +16.0 ps without)
+- run R13 from an empty build folder at `512981d` (`runs/r13-release-run.rst`): **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29), `ha_top` (30) and `ha_slice_a1` (30), with the partitions' and the A1 slice's GDS identical to R12's byte for byte; the own checks of every A0 level, the A1 slice's XOR and scan shift, flat timing of A0 (8 of 8) and its IR drop added across levels pass
+- `signoff run --release` on R13: **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29), `ha_slice_a1` (30) and `ha_top` (30) (`runs/r13/release.txt`)
+- the hand-off of every A0 level and of the A1 slice on R13 (`runs/r13/partitions_signoff.txt`, `runs/r13/ha_top_signoff.txt`)
+- CI from a clean clone with an empty HOME at commit `512981d`: 16 of 16 steps in 394 s, beside R13
+
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
-- the A1 top's `signoff run` on R12 fails `electrical` and `record` (both in `signoff/pending`); its other 29 checks pass, `frozen` and `port_buffers` among them. `record`: `runs/signoff.csv` holds no `aspect_ratio` of the A1 top (written by a partial `--record` run after R12 and put back, since every sign-off stage reads that file). `electrical`: five pins over the 320 ps slew limit at SS in both modes. Four are on `spare_101_flop_scan`, the output of the spare flop `spare_101_flop` (`SDFHx1`, taken for `u_csr.sticky_q[5]`), which A0 routes 0.6 fF to the hold buffer `hold9097` beside it and the patch also takes to `spare_104_nor/A` (7 um away) and `spare_42_nor/A` (25 um): R11's route gave that net 61 um of wire (13.2 fF) and passed, R12's incremental route 107 um, most on M4, M5 and M7 (20.8 fF), 370 to 375 ps. The fifth is `branch_771/A` on the A0 net `net2883` (325 ps; A0's worst slew is 298.6 ps), whose extracted capacitance differs from A0's (37.2 against 37.5 fF), so the A1 route changed it or its driver's input. The patch needs a stronger or nearer driver for the flop's loads (a spare inverter beside the flop, or a larger spare flop) and a check of the changed nets' slew before sign-off
-- release 1.0: not made while the A1 top fails; `signoff run --release` on `ha_top_a1` fails the same item (`runs/r12/release.txt`)
+- the A1 top (`signoff/pending`): R13 made no A1 top database. Its patch's nets were clean, but its incremental route moved the A0 net `net2987` (`load_slew2996/Y` to `branch_997/A`) from 176 um on M5 and M6 with 24 vias to 216 um from M2 to M6 with 98 vias, and the route's slew reading stopped the first attempt at 326.2 ps and the second, with that net routed again whole, at 333.9 ps, against 320 ps; the third attempt would have repeated the second and was stopped by hand (`runs/r13/ha_top_a1_route.txt`). A0 nets near the limit (A0's worst is 298.6 ps at `branch_1513/A`) need their A0 wiring kept through the A1 route, or a layer floor, which no stage gives yet. The last complete sign-off run of the A1 top is R12's, which failed `electrical` (five pins at 325 to 375 ps, four on a spare flop's output net that R13's patch buffers) and `record` (mended since)
+- release 1.0: not made while the A1 top fails
 - a detailed route on a routed database stops with DRT-1231 at a scan enable pin that nothing touched (the top's ECO reroute: a slice flop's in R8, `u_memory_request.hold_data[172]`'s in R10, R11 and R12; the A1 slice's incremental route trial: `net1056`'s), and is run again in a new session with that net routed too; why the pin loses its access point has not been found
 
 Mutants that survive the benches were each searched for an effect at the
@@ -237,16 +248,17 @@ Known weaknesses:
 - the A1 top's incremental route moved the wiring of 633 nets outside the
   patch (of 36,259); every metal and via layer may differ from A0's, which a
   metal-only respin allows, but the masks that change are not limited
-- the A1 incremental route rewires as it must around the patch, which in
-  R12 took the spare flop net of the CSR patch from R11's 61 um to 107 um
-  of wire and changed an A0 net's slew from under 298.6 ps to 325 ps; the
-  patch is placed before routing and nothing reads the changed nets' slew
-  before the sign-off run
+- the A1 incremental route rewires as it must around the patch: in R12 it took the spare flop net of the CSR patch from R11's 61 um to 107 um of wire and an A0 net's slew from under 298.6 ps to 325 ps, in R13 the A0 net `net2987` from M5 and M6 onto M2 to M6 (334 ps). The route's slew reading now sees such misses before sign-off, but its remedy for an A0 net (routing it again whole) gave the same layers again
+- where no free spare lies within 10 um of a spare flop, the flop drives its far loads itself (R13: `u_csr.w_data_upper_q[2]`'s flop, one load 10 to 25 um away), and the patch report's spare count leaves the buffers' spares out (they stand in its buffer lines)
+- the A0 flow's extraction leaves vias at no resistance (only the A1 stages apply the kit's cut resistances), so A0's stage reports read setup up to about 11 ps better than sign-off (the A1 slice: +16.0 ps without, +4.8 ps with); A0 is judged by sign-off's own extraction, and the A0 views and hand-off SPEF leave vias out
+- the top's global route stage gave a database other than R12's from the same inputs at the same thread count (same timing report), so the routed top differs between R12 and R13; the partitions repeat byte for byte
 - two top-level `signoff run`s at once need up to about 35 GB of the
   machine's 47 GB; with three (R12: the top's sign-off run and both tops'
   release runs) the kernel stopped the first release run of `ha_top` for
-  lack of memory, and the release runs were started again one beside the
-  sign-off run, with the kernel told to stop them first
+  lack of memory, and in R13 it stopped the release run of `ha_top` beside
+  the top's sign-off run and the A1 top's route (about 21 GB) and a trial
+  route of the A1 top beside the partitions' routes; each was run again
+  later or dropped, with the kernel told to stop such runs first
 - OpenROAD left the detailed routing stage with status 1 after writing its
   database in run R4; the stage counts as done when the script's last line
   is in its log
