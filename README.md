@@ -172,7 +172,7 @@ Closed:
 - run R13 from an empty build folder at `512981d` (`runs/r13-release-run.rst`): **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29), `ha_top` (30) and `ha_slice_a1` (30), with the partitions' and the A1 slice's GDS identical to R12's byte for byte; the own checks of every A0 level, the A1 slice's XOR and scan shift, flat timing of A0 (8 of 8) and its IR drop added across levels pass
 - `signoff run --release` on R13: **SIGNOFF PASS** for `ha_slice` (29 checks), `ha_order` (29), `ha_slice_a1` (30) and `ha_top` (30) (`runs/r13/release.txt`)
 - the hand-off of every A0 level and of the A1 slice on R13 (`runs/r13/partitions_signoff.txt`, `runs/r13/ha_top_signoff.txt`)
-- CI from a clean clone with an empty HOME at commit `512981d`: 16 of 16 steps in 394 s, beside R13
+- CI from a clean clone with an empty HOME at commit `512981d`: 16 of 16 steps in 394 s, beside R13, and at `18cc8fc` (R13's record, with the A1 top's row in `signoff/pending`) in 301 s
 
 Open (each miss of a run stands in `signoff/pending` with its figure):
 
