@@ -11,9 +11,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the line buffer SRAMs have only a typical view, so they take twice the derate
+# the line buffer SRAMs have only a typical view, so their delays and checks take twice the derate
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# a hold check is scaled by the early factor, so it takes 1.10 to grow
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -37,12 +37,14 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/ha_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The top's constraints don't name the partitions' SRAMs. They take the
-# doubled derate of the partitions' own constraints, since they have only a
-# typical view.
+# The top's constraints don't name the partitions' SRAMs. Their delays and
+# checks take the doubled derate of the partitions' own constraints, since
+# they have only a typical view.
 set sram_cells [get_lib_cells [lmap sram $srams {string cat */ $sram}]]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # figures for the driver, in ps
 foreach {side check} {max setup min hold} {

@@ -45,6 +45,8 @@ set_propagated_clock [all_clocks]
 set sram_cells [get_lib_cells [lmap sram $srams {string cat */ $sram}]]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # the SLVT cell of the same size, for a top cell in LVT or RVT
 proc slvt_of {cell} {
