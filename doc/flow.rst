@@ -83,8 +83,14 @@ Every OpenROAD stage also reads ``flow/common.tcl``, ``flow/outline.tcl``,
 routing read ``flow/ha_top/ring_tracks.tcl``. At the top every stage reads
 the partitions' LEF and Liberty views.
 
-The top's ECO stage splits routed wires that are still over the slew limit
-after ``repair_design`` and routes again the nets shorted at a partition
+Every extraction of the flow applies the kit's cut resistances first (the
+platform's ``setRC.tcl``), which the technology LEF leaves out and sign-off's
+extraction applies, so the stage reports and the views count vias.
+
+The top's ECO stage holds every pin to 272 ps of slew at SS, 85% of the
+Liberty limit, so that an A0 net that the metal-only respin's route moves
+onto more vias still meets 320 ps. It splits routed wires that are still
+over that after ``repair_design`` and routes again the nets shorted at a partition
 edge, in one router session on the whole top. Its finish stage then routes
 any net that the last detailed route left with a marker in a scratch
 session, with every other net held, and swaps top cells to SLVT of the same
@@ -117,9 +123,8 @@ output net of ``u_csr.sticky_q[5]``'s flop, loaded 25 um away and routed to
 the flop drives its loads itself and the patch report says so.
 
 Both A1 routes end with a slew reading: the routed level is extracted with
-the kit's cut resistances (the platform's ``setRC.tcl``; the technology LEF
-has none, and sign-off's extraction applies them), and every pin is held
-to its Liberty limit at SS and FF. On R12's A1 top the reading gave the five
+the kit's cut resistances, and every pin is held to its Liberty limit at SS
+and FF. On R12's A1 top the reading gave the five
 pins and slews that its sign-off run gave, to the hundredth of a
 picosecond (``make slew-a1-ha_top``, which stops on them). In the
 incremental route a miss gives up each spare that drives a patch net over

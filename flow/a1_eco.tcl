@@ -204,31 +204,6 @@ proc wire_patches {def} {
   return $patches
 }
 
-# The kit's resistance of each cut layer, which the technology LEF leaves out
-# and sign-off's extraction applies (the platform's setRC.tcl gives it in
-# kilohms). Without it the A1 top's extraction read 265 ps of slew at
-# branch_771/A, where run R12's sign-off read 325 ps: the A1 route had taken
-# that net onto M2 and M3 with many vias.
-proc set_kit_cut_resistance {} {
-  global platform
-  set channel [open $platform/setRC.tcl]
-  set text [read $channel]
-  close $channel
-  set tech [ord::get_db_tech]
-  set count 0
-  foreach {match via kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text] {
-    set layer [$tech findLayer $via]
-    if {$layer eq "NULL"} {
-      error "A1 ECO: the kit's cut layer $via is not in the technology"
-    }
-    $layer setResistance [expr {$kilohms * 1000.0}]
-    incr count
-  }
-  if {$count == 0} {
-    error "A1 ECO: no cut resistance read from $platform/setRC.tcl"
-  }
-}
-
 # Pins over the Liberty slew limit on the routed level, extracted as the
 # final step extracts: a list of pin, slew and limit in ps, from the
 # timer's report, which is kept as REPORT. A line of the report's table that

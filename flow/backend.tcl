@@ -36,3 +36,27 @@ proc report_stage {stage} {
   report_clock_skew -hold >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# The kit's resistance of each cut layer, which the technology LEF leaves out
+# and sign-off's extraction applies (the platform's setRC.tcl gives it in
+# kilohms). Every extraction of the flow sets it first, so that slew and delay
+# on a net with many vias read as sign-off reads them.
+proc set_kit_cut_resistance {} {
+  global platform
+  set channel [open $platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {match via kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+    set layer [$tech findLayer $via]
+    if {$layer eq "NULL"} {
+      error "flow: the kit's cut layer $via is not in the technology"
+    }
+    $layer setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "flow: no cut resistance read from $platform/setRC.tcl"
+  }
+}

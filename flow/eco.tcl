@@ -216,6 +216,7 @@ proc same_footprint {old new} {
 if {$step eq "extract"} {
   read_db $routed
   read_clocked_constraints
+  set_kit_cut_resistance
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/5_3_eco.spef
 } elseif {$step eq "reroute"} {

@@ -46,6 +46,7 @@ write_def $build/6_final.def
 # Timing on extracted parasitics. ASAP7 has one set of extraction rules, so one
 # SPEF serves both corners, read for each.
 read_clocked_constraints
+set_kit_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner $corners {

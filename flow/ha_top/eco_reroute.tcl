@@ -163,7 +163,8 @@ proc path_has_segment {path a b} {
 }
 
 proc repair_design {args} {
-  global build
+  global build respin_slew_limit
+  set_max_transition $respin_slew_limit [current_design]
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   # the nets of pins that a router of an earlier session could not reach

@@ -38,7 +38,9 @@ proc swap_on_flat_timing {} {
   set script [open $build/5_4_flat_extract.tcl w]
   puts $script [join [list \
     "source $project/flow/common.tcl" \
+    "source $project/flow/backend.tcl" \
     "read_db $build/5_4_flat.odb" \
+    "set_kit_cut_resistance" \
     "extract_parasitics -ext_model_file \$platform/rcx_patterns.rules" \
     "write_spef $build/5_4_flat.spef" \
     "write_verilog -remove_cells {FILLER* TAPCELL*} $build/5_4_flat.v"] \n]

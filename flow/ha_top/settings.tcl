@@ -25,6 +25,14 @@ set hold_margin 25
 set slew_margin 40
 set cap_margin 20
 
+# Slew limit of the routed top's repair and split (flow/ha_top/eco_reroute.tcl),
+# 85% of the 320 ps limit at SS. The metal-only respin routes its patch in the
+# A0 database, and the router moves A0 nets on the way: in run R13 it took an
+# A0 net from M5 and M6 onto M2 to M6 with four times the vias, and its load
+# from 298.6 to 326 ps. Every A0 pin stays below this limit so that such a
+# detour still meets 320 ps.
+set respin_slew_limit 272
+
 # The top's detailed route runs alone once the partitions are done, on 12
 # threads; it took two hours on 6 (run R4).
 set route_threads 12
