@@ -528,13 +528,13 @@ take part in the address match and count in ``TRK_OCC``.
 
 A transaction is complete when its remaining ack count is 0 and it is a
 CLEAN_UNIQUE, its source is the forward, or its memory data is in the line
-buffer. The source is the forward when any of its counted acks was a
-forward, and memory otherwise. A forward that is the last ack therefore
-completes its transaction at its beat 1, while its beats are still on their
-way to the line buffer, and the read-out waits for them (see Lines and data
-sources). A transaction with an ack count of 0 and a data opcode completes
-when its memory data is in. A CLEAN_UNIQUE with an ack count of 0 completes
-at once.
+buffer. An ack counts when the slice takes it from its input buffer. The
+source is the forward when any of its counted acks was a forward, and memory
+otherwise. A forward that is the last ack therefore completes its
+transaction at its beat 1, while its beats are still on their way to the
+line buffer, and the read-out waits for them (see Lines and data sources). A
+transaction with an ack count of 0 and a data opcode completes when its
+memory data is in. A CLEAN_UNIQUE with an ack count of 0 completes at once.
 
 Each slice releases at most one complete transaction a cycle, the oldest in
 allocation order first. A release sends the transaction's data response to
@@ -584,9 +584,12 @@ requests are woken in the order in which they were parked.
 
 Free nodes are kept in a 256-bit bitmap with a registered pick of the next
 free node. The pick also sees the node taken in the current cycle, so two
-requests in consecutive cycles never take one node. ``WQ_OCC`` counts the
-nodes in use, which is one tail node for every entry in use plus one node
-for every parked request.
+requests in consecutive cycles never take one node. A node freed by a
+dequeue can be taken by a decision from the second cycle after the read.
+The tail node freed with an entry at its release can be taken by a request
+decided in the cycle of the release or later, as the entry can. ``WQ_OCC``
+counts the nodes in use, which is one tail node for every entry in use plus
+one node for every parked request.
 
 Lines and data sources
 ======================
@@ -607,7 +610,8 @@ out no release of a slice while a forward beat of that slice waits there to
 be written (see Partition ports). A forward beat overwrites memory data in
 its line and blocks every later memory beat to that line. The data released
 for a line is therefore the forward's whenever the transaction's source is
-the forward, whichever arrives first. A blocked memory beat still counts as
+the forward, whichever arrives first. When more than one forward is counted,
+the beats of the last one are released. A blocked memory beat still counts as
 received for the memory read and for the line's return to the pool.
 
 Data responses
@@ -745,7 +749,7 @@ Where requests meet
    * - a STICKY bit is set by the hardware and cleared by a write at one edge
      - the bit stays set
    * - a CTRL write while requests are in flight
-     - requests transferred on ``mesh_req`` at or after the edge of the write's B transfer are decided with the new value, earlier ones with either value
+     - requests transferred on ``mesh_req`` at or after the edge of the write's B transfer are decided with the new value, earlier ones with either value of each field, taken field by field
 
 Reset
 =====
@@ -929,7 +933,8 @@ which the output in question is valid.
 
 The limits apply without contention. For ``decision_cycles`` that means no
 staged head in the slice, no request ahead in the slice's pipeline that is
-held, and ``mesh_rsp_ready`` high. For ``ack_to_data_cycles`` the last ack is
+held, no header of another slice waiting for ``mesh_rsp``, and
+``mesh_rsp_ready`` high. For ``ack_to_data_cycles`` the last ack is
 a plain ack or a forward. When the source is memory, both memory beats have
 been transferred on ``mem_dat`` at least three cycles before the last ack.
 No other release of any slice is waiting or being read out, no other forward
@@ -1011,7 +1016,7 @@ the slice number to tracker IDs and memory tags.
    * - ``snp_valid``, ``snp_ready``
      - in, out
      - 1, 1
-     - ack and forward beat handshake. ``snp_ready`` is low while ``fwd_ready`` holds a forward beat.
+     - ack and forward beat handshake. A transfer waits in the two-entry input buffer behind a forward beat while the ``fwd`` buffer is full, and ``snp_ready`` falls when the input buffer is full.
    * - ``snp_hdr``
      - in
      - 8
@@ -1079,7 +1084,7 @@ the slice number to tracker IDs and memory tags.
    * - ``sts_nack``
      - out
      - 1
-     - one pulse for every NACK header that leaves ``dec``
+     - one pulse for every NACK, in the cycle after its decision, whether or not ``dec`` has passed the header on
 
 The ``ord`` inputs are one-cycle events without a ready, at most one of each
 kind a cycle. The slice keeps one memory arrival flag per line, set by

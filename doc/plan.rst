@@ -164,17 +164,14 @@ Each step loads its register at the edge given.
      - address match, entry, node and line pick, with the bypass of step 4
      - 2
    * - 4
-     - issue arbiter and NACK decision, committed
+     - issue arbiter and NACK decision into the slice ``dec`` register
      - 3
    * - 5
-     - slice ``dec`` register
+     - top decision input register (skid buffer)
      - 4
    * - 6
-     - top decision input register (skid buffer)
-     - 5
-   * - 7
      - top response register, drives ``mesh_rsp``
-     - 6
+     - 5
 
 .. list-table:: Last conflict ack to first data beat
    :header-rows: 1
@@ -208,13 +205,14 @@ Each step loads its register at the edge given.
      - top output register, drives ``mesh_dat``
      - 7
 
-The header is valid at edge 7 against a limit of 7, and the first data beat
-at edge 8 against a limit of 9. The decision's spare cycle went to the top's
-input register, because the response merge's grant logic behind a partition
-port and a long wire missed the clock at placement. The data path keeps its
-spare cycle. If the loop and the payload read address do not fit one cycle,
-the payload read moves to step 4 and uses it. The measurement and its
-conditions are given in the CEYHAN-HA interface, Latency and throughput.
+The header is valid at edge 6 against a limit of 7, and the first data beat
+at edge 8 against a limit of 9, so both paths keep a spare cycle. The top
+registers the decisions as they enter, because the response merge's grant
+logic behind a partition port and a long wire missed the clock at placement.
+If the loop and the payload read address do not fit one cycle, the payload
+read moves to step 4 and takes the data path's spare cycle. The measurement
+and its conditions are given in the CEYHAN-HA interface, Latency and
+throughput.
 
 The intake takes one request a cycle and the response channel issues one
 header a cycle. The data channel carries one 256-bit beat a cycle, which is
@@ -845,7 +843,7 @@ channel, well inside the 160 ps allowed for the route.
 Latency and bandwidth
 ---------------------
 
-The decision takes seven register steps against a limit of seven, and the
+The decision takes six register steps against a limit of seven, and the
 ack-to-data path eight against nine (see Pipeline and latency). The data
 channel moves 256 bits = 32 bytes a cycle, and 32 bytes / 1.111 ns =
 28.8 GB/s. The line buffer keeps up because memory beats take at most one

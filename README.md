@@ -197,8 +197,6 @@ Known weaknesses:
   interface states
 - the last conflict ack to the first data beat meets 9 cycles only when memory
   data arrives at least three cycles before the last ack
-- the decision latency uses its spare cycle for the top's input registers, so
-  it meets 7 cycles with no margin in the plan's count
 - hold into and out of the divided CSR clock is repaired in one session
   with the fast corner alone, right after the tree (84 buffers in R6); the
   later two-corner sessions leave hold into `clk_csr` alone, so the routed
