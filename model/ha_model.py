@@ -473,6 +473,7 @@ class Model:
                     self.error(f"request {key} data ahead of {other.key} accepted earlier on its line")
         if nodata:
             self.check(data == 0, f"request {key} nodata response carries data")
+            self.check(source == 0, f"request {key} nodata response has source {source}")
         else:
             self.check(source == int(request.forward), f"request {key} source {source}, forward {request.forward}")
             if request.forward:

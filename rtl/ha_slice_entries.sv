@@ -232,7 +232,7 @@ module ha_slice_entries #(
     freed_node      = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       release_line    = release_line | ({5{release_onehot[entry]}} & line[entry]);
-      release_forward = release_forward | (release_onehot[entry] && forward_source[entry]);
+      release_forward = release_forward | (release_onehot[entry] && forward_source[entry] && !nodata[entry]);
       release_nodata  = release_nodata | (release_onehot[entry] && nodata[entry]);
       entry_freed     = entry_freed | (release_onehot[entry] && count[entry] == 8'd0);
       freed_node      = freed_node | ({8{release_onehot[entry]}} & tail[entry]);

@@ -124,6 +124,7 @@ module ha_slice_bench #(
   int          t_last_ack [MAX_TXN];
   int          t_rise [MAX_TXN];
   int          t_rel_rise [MAX_TXN];
+  bit          t_rel_source [MAX_TXN];
   int          next_txn;
 
   // tracker model
@@ -573,9 +574,10 @@ module ha_slice_bench #(
     if (is_data(t)) begin
       if (header[33] !== t_fwd[t]) fail($sformatf("release source %0d of txn %0d, expected %0d", header[33], t, t_fwd[t]));
       if (int'(line) != t_line[t]) fail($sformatf("release line %0d of txn %0d, expected %0d", line, t, t_line[t]));
-    end
+    end else if (header[33] !== 1'b0) fail($sformatf("release source %0d of txn %0d with nodata", header[33], t));
     if (!possibly_done(t, rise)) fail($sformatf("txn %0d released before complete (acks %0d of %0d, mem %0d, fwd %0d, opcode %0d, line %0d, woken %0d, accepted at %0d, rise %0d)", t, t_acks_sent[t], acks_of(t), t_mem_time[t], t_fwd_time[t], opcode_of(t), t_line[t], t_woken[t], t_dec_time[t], rise));
     t_rel_rise[t] = rise;
+    t_rel_source[t] = header[33];
     void'(e_txns[entry].pop_front());
     if (e_wait[entry].size() > 0) last_wake_hint = cycle;
     e_release_time[entry] = cycle;
@@ -1829,6 +1831,19 @@ module ha_slice_bench #(
     ack_delay_max = 40;
     fwd_pct = 50;
     traffic(40);
+    drain();
+
+    // a CLEAN_UNIQUE whose one ack is a forward completes with source 0
+    calm();
+    auto_ack = 0;
+    fwd_pct = 100;
+    holder = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+    settle();
+    expect_decision(holder, K_ACCEPT, 0);
+    if (deferred_q.size() != 1 || !deferred_q[0].forward) fail("the ack of the nodata probe is not a forward");
+    release_acks_of(holder);
+    wait_state(holder, S_DONE);
+    if (t_rel_source[holder] !== 1'b0) fail($sformatf("nodata release of txn %0d completed by a forward has source %0d", holder, t_rel_source[holder]));
     drain();
 
     // forward to a transaction without a line
