@@ -102,7 +102,10 @@ module ha_slice #(
   logic [2:0]               cause;
   logic                     park_decision;
   logic                     accept_decision;
-  logic                     outputs_ready;
+  logic                     freed_last;
+  logic                     free_pending;
+  logic                     pick_hold;
+  logic                     grant_ready;
   logic                     new_valid;
   logic                     head_eligible;
   logic                     select_new;
@@ -304,11 +307,26 @@ module ha_slice #(
     end
   end
 
+  // freed entry and node hold
+  // the picks see an entry freed by a release, and its tail node, two cycles after the releasing
+  // cycle. No grant is made in those cycles while a new request finds no entry or node in them, and
+  // the hold is taken from flops alone to stay off the select path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_last <= 1'b0;
+    end else begin
+      freed_last <= entry_freed;
+    end
+  end
+
+  assign free_pending = release_pending || freed_last;
+  assign pick_hold    = free_pending && issue_valid && !issue_bad && !(entry_pick_valid && node_pick_valid);
+
   // issue arbiter
   assign stage_nodata  = stage_data[3:0] == OPCODE_CLEAN_UNIQUE;
-  assign outputs_ready = decision_ready && memory_ready;
-  assign new_valid     = issue_valid && outputs_ready;
-  assign head_eligible = stage_valid && (stage_nodata || line_pick_valid) && outputs_ready;
+  assign grant_ready   = decision_ready && memory_ready && !pick_hold;
+  assign new_valid     = issue_valid && grant_ready;
+  assign head_eligible = stage_valid && (stage_nodata || line_pick_valid) && grant_ready;
 
   // last gate of the issue select, kept for change 1, whose term is tied off in this stepping
   ha_keep_ao22 u_issue_select (

@@ -133,6 +133,7 @@ module ha_slice_bench #(
   logic [45:0] e_addr [64];
   bit          e_used [64];
   int          e_release_time [64];
+  int          e_release_rise [64];
   int          e_release_nodes [64];
   int          e_last_done [64];
   int          l_owner [LINES];
@@ -206,6 +207,8 @@ module ha_slice_bench #(
   // monitor state
   bit          dec_seen;
   int          dec_rise;
+  int          dec_last_rise;
+  int          dec_last_take;
   logic [37:0] dec_hold;
   bit          mrq_seen;
   logic [66:0] mrq_hold;
@@ -393,6 +396,7 @@ module ha_slice_bench #(
     int nodes;
     int lines;
     int limit;
+    int decided_by;
     bit match_possible;
     bit match_certain;
     bit busy;
@@ -449,7 +453,14 @@ module ha_slice_bench #(
     t_cause[t] = cause;
     t_rise[t] = rise;
 
-    // model view at the decision
+    // Model view at the decision. A header that rises right after the previous one left may have
+    // waited behind it, so its decision is only known to follow the previous header's and the
+    // intake.
+    decided_by = rise;
+    if (rise <= dec_last_take + 1) begin
+      decided_by = dec_last_rise + 1;
+      if (t_intake[t] + decision_cycles > decided_by) decided_by = t_intake[t] + decision_cycles;
+    end
     busy_entries = 0;
     active_entries = 0;
     nodes = 0;
@@ -464,7 +475,7 @@ module ha_slice_bench #(
       if (busy) begin
         busy_entries++;
         nodes += 1 + e_wait[e].size();
-      end else if (e_release_time[e] >= t_intake[t] - 4) begin
+      end else if (e_release_rise[e] > decided_by) begin
         busy_entries++;
         nodes += e_release_nodes[e];
       end
@@ -581,6 +592,7 @@ module ha_slice_bench #(
     void'(e_txns[entry].pop_front());
     if (e_wait[entry].size() > 0) last_wake_hint = cycle;
     e_release_time[entry] = cycle;
+    e_release_rise[entry] = rise;
     if (t_done_time[t] > e_last_done[entry]) e_last_done[entry] = t_done_time[t];
     e_release_nodes[entry] = 1 + e_wait[entry].size();
     t_state[t] = S_DONE;
@@ -610,6 +622,7 @@ module ha_slice_bench #(
       e_wait[e].delete();
       e_used[e] = 1'b0;
       e_release_time[e] = -100;
+      e_release_rise[e] = -100;
     end
     for (int l = 0; l < line_slots; l++) begin
       l_owner[l] = -1;
@@ -630,6 +643,8 @@ module ha_slice_bench #(
     snp_busy = 1'b0;
     snp_second = 1'b0;
     dec_seen = 1'b0;
+    dec_last_rise = -100;
+    dec_last_take = -100;
     mrq_seen = 1'b0;
     fwd_seen = 1'b0;
     rel_seen = 1'b0;
@@ -685,6 +700,8 @@ module ha_slice_bench #(
       if (dec_ready) begin
         decide(dec_hdr, dec_rise);
         dec_seen = 1'b0;
+        dec_last_rise = dec_rise;
+        dec_last_take = cycle;
       end
     end else if (dec_seen) fail("dec_valid fell before dec_ready");
 
@@ -1218,6 +1235,73 @@ module ha_slice_bench #(
     drain();
   endtask
 
+  // The release of an owner with an empty list frees the last entry, or with nodes set the last
+  // wait-queue node. A probe to the owner's line or to another line, sent around the owner's ack,
+  // is decided before the release against the owner's entry, or in the cycle of the release or
+  // later as a new request that finds the freed entry and node.
+  task automatic release_window(bit nodes);
+    int holders [$];
+    int first;
+    int owner;
+    int probe;
+    int ahead;
+    logic [45:0] addr;
+    bit reached [2][2];
+
+    calm();
+    auto_ack = 0;
+    holders.delete();
+    for (int i = 0; i < (nodes ? 8 : capacity - 1); i++) holders.push_back(new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0));
+    settle();
+    foreach (holders[i]) expect_decision(holders[i], K_ACCEPT, 0);
+    if (nodes) begin
+      first = next_txn;
+      for (int i = 0; i < NODES - 9; i++) void'(new_request(t_addr[holders[i % 8]], random_range(0, 2), 1, 0));
+      settle();
+      for (int t = first; t < next_txn; t++) expect_decision(t, K_PARK, 0);
+      check_status(8, NODES - 1);
+      cfg_park_en = 0;
+      wait_cycles(4);
+    end else check_status(capacity - 1, capacity - 1);
+
+    for (int other = 0; other < 2; other++) begin
+      for (int offset = -4; offset <= 6; offset++) begin
+        owner = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+        settle();
+        expect_decision(owner, K_ACCEPT, 0);
+        addr = other ? random_addr() : t_addr[owner];
+        if (offset < 0) begin
+          probe = new_request(addr, OP_CLEAN_UNIQUE, 0, 0);
+          wait_cycles(-offset);
+          release_acks_of(owner);
+        end else begin
+          release_acks_of(owner);
+          wait_cycles(offset);
+          probe = new_request(addr, OP_CLEAN_UNIQUE, 0, 0);
+        end
+        settle();
+        wait_state(owner, S_DONE);
+        if (t_rise[probe] >= t_rel_rise[owner]) expect_decision(probe, K_ACCEPT, 0);
+        else if (other) expect_decision(probe, K_NACK, nodes ? C_NODES_FULL : C_TRACKER_FULL);
+        else if (nodes) expect_decision(probe, K_NACK, C_CONFLICT);
+        else expect_decision(probe, K_PARK, 0);
+        if (t_kind[probe] != K_NACK) wait_state(probe, S_DONE);
+
+        // decision cycle of an unheld probe, counted from the cycle of the release
+        ahead = t_intake[probe] + decision_cycles - t_rel_rise[owner];
+        if (ahead == 0 || ahead == 1) reached[other][ahead] = 1'b1;
+      end
+    end
+    for (int other = 0; other < 2; other++) begin
+      for (int i = 0; i < 2; i++) if (!reached[other][i]) fail($sformatf("probe %0s not due %0d cycles after the release", other ? "to another line" : "to the owner's line", i));
+    end
+    if (nodes) begin
+      check_status(8, NODES - 1);
+      cfg_park_en = 1;
+    end else check_status(capacity - 1, capacity - 1);
+    drain();
+  endtask
+
   // tests
   task automatic test_capacity();
     int accepted [$];
@@ -1315,6 +1399,10 @@ module ha_slice_bench #(
     settle();
     expect_decision(bad_probe, K_NACK, C_MALFORMED);
     check_status(0, 0);
+
+    // the last entry, then the last node, freed around a request's decision
+    release_window(0);
+    release_window(1);
   endtask
 
   task automatic test_lines();
