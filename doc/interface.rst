@@ -428,22 +428,13 @@ applies.
 
 Rule 2 looks only at the entries in use in the decision cycle. A request can
 reach the slice while its line's entry is in use and wait before its
-decision, behind a woken head, while the slice's decision or memory read
-outputs are held, or while the slice waits for a freed entry and node (see
-below). When that entry is released with an empty wait queue, it is freed in
-the cycle of the release and matches no request decided in that cycle or
-later. Such a request is decided as a new request by rule 3 and is never
-parked on the freed entry. Nothing else can take a free entry while a
+decision, behind a woken head or while the slice's decision or memory read
+outputs are held. When that entry is released with an empty wait queue, it
+is freed in the cycle of the release and matches no request decided in that
+cycle or later. Such a request is decided as a new request by rule 3 and is
+never parked on the freed entry. Nothing else can take a free entry while a
 request waits for its decision, because a woken head is granted on its own
 entry.
-
-An entry and a tail node freed by a release can be taken by a decision two
-cycles after the release cycle. In the release cycle of any release, and in
-the cycle after a release that freed an entry, the slice therefore grants
-neither a new request nor a woken head while a new request waits and the
-slice has no free entry or no free node other than those being freed. The
-request is decided in a later cycle, so it is never NACKed with TRACKER_FULL
-or NODES_FULL while the entry or node that it needs is being freed.
 
 The mesh must send no conflict ack and no forward for a transaction before
 that transaction's ACCEPT header has been transferred. A NACKed request is
@@ -938,8 +929,7 @@ which the output in question is valid.
 
 The limits apply without contention. For ``decision_cycles`` that means no
 staged head in the slice, no request ahead in the slice's pipeline that is
-held, no hold for a freed entry and node (see Decisions), and
-``mesh_rsp_ready`` high. For ``ack_to_data_cycles`` the last ack is
+held, and ``mesh_rsp_ready`` high. For ``ack_to_data_cycles`` the last ack is
 a plain ack or a forward. When the source is memory, both memory beats have
 been transferred on ``mem_dat`` at least three cycles before the last ack.
 No other release of any slice is waiting or being read out, no other forward
@@ -1200,8 +1190,7 @@ after its transfer on ``req`` at the earliest, and at the grant of the new
 request ahead of it when that one is still there. A grant is one decision
 of the arbiter, which is either a woken head's ACCEPT or a new request's
 ACCEPT, PARK or NACK. At most one grant takes place a cycle, and none while
-``dec`` or ``mrq`` holds a header or read that it cannot pass on, or while
-the slice waits for a freed entry and node (see Decisions).
+``dec`` or ``mrq`` holds a header or read that it cannot pass on.
 
 Each slice keeps a wake count of 0 to 4.
 

@@ -87,12 +87,25 @@ module ha_slice #(
   logic                     same_line;
 
   logic [5:0]               entry_pick;
-  logic [ENTRIES-1:0]       entry_pick_onehot;
   logic                     entry_pick_valid;
   logic [7:0]               node_pick;
   logic                     node_pick_valid;
   logic [4:0]               line_pick;
   logic                     line_pick_valid;
+
+  logic                     entry_offer_valid;
+  logic [5:0]               entry_offer;
+  logic [ENTRIES-1:0]       entry_taken_onehot;
+  logic                     node_offer_valid;
+  logic [7:0]               node_offer;
+  logic [ENTRIES-1:0]       release_entry_onehot;
+  logic                     entry_available;
+  logic [5:0]               entry_choice;
+  logic [ENTRIES-1:0]       entry_choice_onehot;
+  logic                     node_available;
+  logic [7:0]               node_choice;
+  logic                     release_entry_taken;
+  logic                     release_node_taken;
 
   logic [ENTRIES-1:0]       match_live;
   logic                     matched;
@@ -102,10 +115,7 @@ module ha_slice #(
   logic [2:0]               cause;
   logic                     park_decision;
   logic                     accept_decision;
-  logic                     freed_last;
-  logic                     free_pending;
-  logic                     pick_hold;
-  logic                     grant_ready;
+  logic                     outputs_ready;
   logic                     new_valid;
   logic                     head_eligible;
   logic                     select_new;
@@ -190,7 +200,8 @@ module ha_slice #(
     .match         (table_match)
   );
 
-  // the entry allocated in this cycle is not in the table yet
+  // The entry allocated in this cycle is not in the table yet, and it may still hold the line of
+  // the release that freed it, so its match comes from the allocating request alone.
   assign same_line     = issue_data[101:56] == request_data[101:56];
   assign issue_advance = !issue_valid || select_new;
   assign request_ready = issue_advance;
@@ -207,7 +218,8 @@ module ha_slice #(
     if (issue_advance) begin
       issue_data  <= request_data[101:0];
       issue_bad   <= request_data[102];
-      issue_match <= table_match | ({ENTRIES{same_line && accept_new}} & entry_pick_onehot);
+      issue_match <= (table_match & ~({ENTRIES{accept_new}} & entry_choice_onehot))
+                     | ({ENTRIES{same_line && accept_new}} & entry_choice_onehot);
     end
   end
 
@@ -216,19 +228,23 @@ module ha_slice #(
     .WIDTH      (ENTRIES),
     .INDEX_BITS (6)
   ) u_entry_pick (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .free        (entry_free),
-    .consume     (accept_new),
-    .pick        (entry_pick),
-    .pick_onehot (entry_pick_onehot),
-    .pick_valid  (entry_pick_valid)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .free         (entry_free),
+    .consume      (accept_new),
+    .offer_valid  (entry_offer_valid),
+    .offer        (entry_offer),
+    .taken_onehot (entry_taken_onehot),
+    .pick         (entry_pick),
+    .pick_valid   (entry_pick_valid)
   );
 
+  // a tail node taken in its release cycle never enters the free bitmap
   always_comb begin
     node_release = '0;
     for (int node = 0; node < 256; node++) begin
-      node_release[node] = (wake_read && wake_node == 8'(node)) || (entry_freed && freed_node == 8'(node));
+      node_release[node] = (wake_read && wake_node == 8'(node))
+                           || (entry_freed && !release_node_taken && freed_node == 8'(node));
     end
   end
 
@@ -239,6 +255,8 @@ module ha_slice #(
     .clk          (clk),
     .rst_n        (rst_n),
     .consume      (node_consume),
+    .offer_valid  (node_offer_valid),
+    .offer        (node_offer),
     .release_mask (node_release),
     .pick         (node_pick),
     .pick_valid   (node_pick_valid)
@@ -258,10 +276,44 @@ module ha_slice #(
     .clk          (clk),
     .rst_n        (rst_n),
     .consume      (line_consume),
+    .offer_valid  (1'b0),
+    .offer        (5'd0),
     .release_mask (line_release),
     .pick         (line_pick),
     .pick_valid   (line_pick_valid)
   );
+
+  // freed entry and node offers
+  // The picks hold an entry freed by a release, and its tail node, only two cycles after the
+  // release cycle. Until then the decision takes them from the release itself and then from
+  // these registers, whenever the pick is empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_offer_valid <= 1'b0;
+      node_offer_valid  <= 1'b0;
+    end else begin
+      entry_offer_valid <= entry_freed && !release_entry_taken;
+      node_offer_valid  <= entry_freed && !release_node_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_offer <= release_entry;
+    node_offer  <= freed_node;
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_release_decode
+    assign release_entry_onehot[entry] = release_entry == 6'(entry);
+  end
+
+  assign entry_available     = entry_pick_valid || entry_offer_valid || entry_freed;
+  assign entry_choice        = entry_pick_valid ? entry_pick
+                                                : (entry_offer_valid ? entry_offer : release_entry);
+  assign entry_choice_onehot = entry_pick_valid || entry_offer_valid ? entry_taken_onehot : release_entry_onehot;
+  assign node_available      = node_pick_valid || node_offer_valid || entry_freed;
+  assign node_choice         = node_pick_valid ? node_pick : (node_offer_valid ? node_offer : freed_node);
+  assign release_entry_taken = accept_new && !entry_pick_valid && !entry_offer_valid;
+  assign release_node_taken  = node_consume && !node_pick_valid && !node_offer_valid;
 
   // decision, step 4
   assign match_live   = issue_match & matchable;
@@ -285,7 +337,7 @@ module ha_slice #(
     end else if (matched) begin
       if (!park_enable) begin
         cause = CAUSE_CONFLICT;
-      end else if (!node_pick_valid) begin
+      end else if (!node_available) begin
         cause = CAUSE_NODES_FULL;
       end else if (wake_read) begin
         cause = CAUSE_WQ_BUSY;
@@ -294,11 +346,11 @@ module ha_slice #(
         park_decision = 1'b1;
       end
     end else begin
-      if (!entry_pick_valid) begin
+      if (!entry_available) begin
         cause = CAUSE_TRACKER_FULL;
       end else if (!issue_nodata && !line_pick_valid) begin
         cause = CAUSE_LINES_FULL;
-      end else if (!node_pick_valid) begin
+      end else if (!node_available) begin
         cause = CAUSE_NODES_FULL;
       end else begin
         kind            = KIND_ACCEPT;
@@ -307,26 +359,11 @@ module ha_slice #(
     end
   end
 
-  // freed entry and node hold
-  // the picks see an entry freed by a release, and its tail node, two cycles after the releasing
-  // cycle. No grant is made in those cycles while a new request finds no entry or node in them, and
-  // the hold is taken from flops alone to stay off the select path.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      freed_last <= 1'b0;
-    end else begin
-      freed_last <= entry_freed;
-    end
-  end
-
-  assign free_pending = release_pending || freed_last;
-  assign pick_hold    = free_pending && issue_valid && !issue_bad && !(entry_pick_valid && node_pick_valid);
-
   // issue arbiter
   assign stage_nodata  = stage_data[3:0] == OPCODE_CLEAN_UNIQUE;
-  assign grant_ready   = decision_ready && memory_ready && !pick_hold;
-  assign new_valid     = issue_valid && grant_ready;
-  assign head_eligible = stage_valid && (stage_nodata || line_pick_valid) && grant_ready;
+  assign outputs_ready = decision_ready && memory_ready;
+  assign new_valid     = issue_valid && outputs_ready;
+  assign head_eligible = stage_valid && (stage_nodata || line_pick_valid) && outputs_ready;
 
   // last gate of the issue select, kept for change 1, whose term is tied off in this stepping
   ha_keep_ao22 u_issue_select (
@@ -363,7 +400,7 @@ module ha_slice #(
 
   // commit
   assign activate        = accept_new || grant_head;
-  assign activate_entry  = select_new ? entry_pick : stage_entry;
+  assign activate_entry  = select_new ? entry_choice : stage_entry;
   assign activate_data   = select_new ? issue_data[55:0] : stage_data;
   assign activate_nodata = select_new ? issue_nodata : stage_nodata;
   assign line_consume    = activate && !activate_nodata;
@@ -381,10 +418,10 @@ module ha_slice #(
     .activate_acks      (activate_data[35:31]),
     .activate_nodata    (activate_nodata),
     .activate_line      (line_pick),
-    .activate_node      (node_pick),
+    .activate_node      (node_choice),
     .park               (park_new),
     .park_select        (match_live),
-    .park_node          (node_pick),
+    .park_node          (node_choice),
     .park_tail          (park_tail),
     .snoop_take         (snoop_take),
     .snoop_entry        (snoop_entry),
@@ -438,7 +475,7 @@ module ha_slice #(
     .enable       (wake_read || park_new),
     .write_enable (park_new),
     .address      (wake_read ? wake_node : park_tail),
-    .write_data   ({node_pick, issue_data[55:0]}),
+    .write_data   ({node_choice, issue_data[55:0]}),
     .read_data    (wait_read_data)
   );
 
@@ -451,7 +488,7 @@ module ha_slice #(
     .in_valid  (select_new || grant_head),
     .in_ready  (decision_ready),
     .in_data   (select_new ? {issue_data[30:15], issue_data[14:4],
-                              accept_decision ? entry_pick : (park_decision ? match_index : 6'd0),
+                              accept_decision ? entry_choice : (park_decision ? match_index : 6'd0),
                               cause, kind}
                            : {stage_data[30:15], stage_data[14:4], stage_entry, CAUSE_NONE, KIND_ACCEPT}),
     .out_valid (dec_valid),

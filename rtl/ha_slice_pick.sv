@@ -6,8 +6,10 @@ module ha_slice_pick #(
   input  logic                  rst_n,
   input  logic [WIDTH-1:0]      free,
   input  logic                  consume,
+  input  logic                  offer_valid,
+  input  logic [INDEX_BITS-1:0] offer,
+  output logic [WIDTH-1:0]      taken_onehot,
   output logic [INDEX_BITS-1:0] pick,
-  output logic [WIDTH-1:0]      pick_onehot,
   output logic                  pick_valid
 );
 
@@ -15,9 +17,15 @@ module ha_slice_pick #(
   logic [INDEX_BITS-1:0] first_index;
   logic                  second_found;
   logic [INDEX_BITS-1:0] second_index;
+  logic                  taken_valid;
+  logic [INDEX_BITS-1:0] taken;
+
+  // what a consume takes: the pick, or with no pick the free bit offered in its place
+  assign taken_valid = pick_valid || offer_valid;
+  assign taken       = pick_valid ? pick : offer;
 
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_decode
-    assign pick_onehot[bit_index] = pick == INDEX_BITS'(bit_index);
+    assign taken_onehot[bit_index] = taken_valid && taken == INDEX_BITS'(bit_index);
   end
 
   ha_slice_lowest #(
@@ -34,7 +42,7 @@ module ha_slice_pick #(
     .WIDTH      (WIDTH),
     .INDEX_BITS (INDEX_BITS)
   ) u_second (
-    .candidates (free & ~pick_onehot),
+    .candidates (free & ~taken_onehot),
     .found      (second_found),
     .index      (second_index)
   );

@@ -114,7 +114,7 @@
  
 --- a/rtl/ha_slice.sv
 +++ b/rtl/ha_slice.sv
-@@ -113,6 +113,8 @@
+@@ -123,6 +123,8 @@
    logic                     accept_new;
    logic                     park_new;
    logic                     nack_new;
@@ -123,9 +123,9 @@
  
    logic                     stage_valid;
    logic [55:0]              stage_data;
-@@ -328,12 +330,12 @@
-   assign new_valid     = issue_valid && grant_ready;
-   assign head_eligible = stage_valid && (stage_nodata || line_pick_valid) && grant_ready;
+@@ -365,12 +367,12 @@
+   assign new_valid     = issue_valid && outputs_ready;
+   assign head_eligible = stage_valid && (stage_nodata || line_pick_valid) && outputs_ready;
  
 -  // last gate of the issue select, kept for change 1, whose term is tied off in this stepping
 +  // last gate of the issue select, whose B term gives a waiting new request its turn
@@ -138,7 +138,7 @@
      .y  (select_new)
    );
  
-@@ -342,6 +344,21 @@
+@@ -379,6 +381,21 @@
    assign park_new   = select_new && park_decision;
    assign nack_new   = select_new && kind == KIND_NACK;
  
