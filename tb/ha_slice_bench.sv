@@ -1244,6 +1244,7 @@ module ha_slice_bench #(
     int first;
     int owner;
     int probe;
+    int follower;
     int ahead;
     logic [45:0] addr;
     bit reached [2][2];
@@ -1279,13 +1280,24 @@ module ha_slice_bench #(
           wait_cycles(offset);
           probe = new_request(addr, OP_CLEAN_UNIQUE, 0, 0);
         end
+
+        // a request to the probe's line right behind it matches the entry that the probe takes
+        follower = new_request(addr, OP_CLEAN_UNIQUE, 0, 0);
         settle();
         wait_state(owner, S_DONE);
         if (t_rise[probe] >= t_rel_rise[owner]) expect_decision(probe, K_ACCEPT, 0);
         else if (other) expect_decision(probe, K_NACK, nodes ? C_NODES_FULL : C_TRACKER_FULL);
         else if (nodes) expect_decision(probe, K_NACK, C_CONFLICT);
         else expect_decision(probe, K_PARK, 0);
+        if (t_kind[probe] == K_ACCEPT && t_intake[follower] == t_intake[probe] + 1) begin
+          if (nodes) expect_decision(follower, K_NACK, C_CONFLICT);
+          else begin
+            expect_decision(follower, K_PARK, 0);
+            if (t_entry[follower] != t_entry[probe]) fail($sformatf("txn %0d parked on entry %0d behind txn %0d on entry %0d", follower, t_entry[follower], probe, t_entry[probe]));
+          end
+        end
         if (t_kind[probe] != K_NACK) wait_state(probe, S_DONE);
+        if (t_kind[follower] != K_NACK) wait_state(follower, S_DONE);
 
         // decision cycle of an unheld probe, counted from the cycle of the release
         ahead = t_intake[probe] + decision_cycles - t_rel_rise[owner];
