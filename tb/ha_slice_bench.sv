@@ -1246,6 +1246,8 @@ module ha_slice_bench #(
     int probe;
     int follower;
     int ahead;
+    int spare;
+    int freed;
     logic [45:0] addr;
     bit reached [2][2];
 
@@ -1306,6 +1308,35 @@ module ha_slice_bench #(
     end
     for (int other = 0; other < 2; other++) begin
       for (int i = 0; i < 2; i++) if (!reached[other][i]) fail($sformatf("probe %0s not due %0d cycles after the release", other ? "to another line" : "to the owner's line", i));
+    end
+
+    // Every entry in turn is freed by its holder's ack while the tracker is full, and a probe to a
+    // new line, sent with the ack, takes it in its release cycle. A follower right behind the probe
+    // goes to the probe's line, which it must find on that entry, or to the freed line, which it
+    // must not find there.
+    if (!nodes) begin
+      foreach (holders[i]) begin
+        spare = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+        settle();
+        expect_decision(spare, K_ACCEPT, 0);
+        freed = holders[i];
+        release_acks_of(freed);
+        probe = new_request(random_addr(), OP_CLEAN_UNIQUE, 0, 0);
+        follower = new_request(i % 2 ? t_addr[freed] : t_addr[probe], OP_CLEAN_UNIQUE, 0, 0);
+        settle();
+        wait_state(freed, S_DONE);
+        if (t_rise[probe] != t_rel_rise[freed] || t_intake[follower] != t_intake[probe] + 1) fail($sformatf("probe %0d not decided in the release cycle of entry %0d, or its follower not right behind it", probe, t_entry[freed]));
+        expect_decision(probe, K_ACCEPT, 0);
+        if (t_entry[probe] != t_entry[freed]) fail($sformatf("probe %0d took entry %0d, entry %0d was freed", probe, t_entry[probe], t_entry[freed]));
+        if (i % 2) expect_decision(follower, K_NACK, C_TRACKER_FULL);
+        else begin
+          expect_decision(follower, K_PARK, 0);
+          if (t_entry[follower] != t_entry[probe]) fail($sformatf("txn %0d parked on entry %0d behind txn %0d on entry %0d", follower, t_entry[follower], probe, t_entry[probe]));
+        end
+        wait_state(probe, S_DONE);
+        if (t_kind[follower] != K_NACK) wait_state(follower, S_DONE);
+        holders[i] = spare;
+      end
     end
     if (nodes) begin
       check_status(8, NODES - 1);
