@@ -1314,7 +1314,7 @@ module ha_slice_bench #(
     // new line, sent with the ack, takes it in its release cycle. A follower right behind the probe
     // goes to the probe's line, which it must find on that entry, or to the freed line, which it
     // must not find there.
-    if (!nodes) begin
+    for (int stale = 0; stale < 2 && !nodes; stale++) begin
       foreach (holders[i]) begin
         spare = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
         settle();
@@ -1322,13 +1322,13 @@ module ha_slice_bench #(
         freed = holders[i];
         release_acks_of(freed);
         probe = new_request(random_addr(), OP_CLEAN_UNIQUE, 0, 0);
-        follower = new_request(i % 2 ? t_addr[freed] : t_addr[probe], OP_CLEAN_UNIQUE, 0, 0);
+        follower = new_request(stale ? t_addr[freed] : t_addr[probe], OP_CLEAN_UNIQUE, 0, 0);
         settle();
         wait_state(freed, S_DONE);
         if (t_rise[probe] != t_rel_rise[freed] || t_intake[follower] != t_intake[probe] + 1) fail($sformatf("probe %0d not decided in the release cycle of entry %0d, or its follower not right behind it", probe, t_entry[freed]));
         expect_decision(probe, K_ACCEPT, 0);
         if (t_entry[probe] != t_entry[freed]) fail($sformatf("probe %0d took entry %0d, entry %0d was freed", probe, t_entry[probe], t_entry[freed]));
-        if (i % 2) expect_decision(follower, K_NACK, C_TRACKER_FULL);
+        if (stale) expect_decision(follower, K_NACK, C_TRACKER_FULL);
         else begin
           expect_decision(follower, K_PARK, 0);
           if (t_entry[follower] != t_entry[probe]) fail($sformatf("txn %0d parked on entry %0d behind txn %0d on entry %0d", follower, t_entry[follower], probe, t_entry[probe]));
