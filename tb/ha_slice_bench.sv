@@ -124,6 +124,7 @@ module ha_slice_bench #(
   int          t_last_ack [MAX_TXN];
   int          t_rise [MAX_TXN];
   int          t_rel_rise [MAX_TXN];
+  bit          t_rel_source [MAX_TXN];
   int          next_txn;
 
   // tracker model
@@ -132,6 +133,7 @@ module ha_slice_bench #(
   logic [45:0] e_addr [64];
   bit          e_used [64];
   int          e_release_time [64];
+  int          e_release_rise [64];
   int          e_release_nodes [64];
   int          e_last_done [64];
   int          l_owner [LINES];
@@ -205,6 +207,8 @@ module ha_slice_bench #(
   // monitor state
   bit          dec_seen;
   int          dec_rise;
+  int          dec_last_rise;
+  int          dec_last_take;
   logic [37:0] dec_hold;
   bit          mrq_seen;
   logic [66:0] mrq_hold;
@@ -392,6 +396,7 @@ module ha_slice_bench #(
     int nodes;
     int lines;
     int limit;
+    int decided_by;
     bit match_possible;
     bit match_certain;
     bit busy;
@@ -448,7 +453,14 @@ module ha_slice_bench #(
     t_cause[t] = cause;
     t_rise[t] = rise;
 
-    // model view at the decision
+    // Model view at the decision. A header that rises right after the previous one left may have
+    // waited behind it, so its decision is only known to follow the previous header's and the
+    // intake.
+    decided_by = rise;
+    if (rise <= dec_last_take + 1) begin
+      decided_by = dec_last_rise + 1;
+      if (t_intake[t] + decision_cycles > decided_by) decided_by = t_intake[t] + decision_cycles;
+    end
     busy_entries = 0;
     active_entries = 0;
     nodes = 0;
@@ -463,7 +475,7 @@ module ha_slice_bench #(
       if (busy) begin
         busy_entries++;
         nodes += 1 + e_wait[e].size();
-      end else if (e_release_time[e] >= t_intake[t] - 4) begin
+      end else if (e_release_rise[e] > decided_by) begin
         busy_entries++;
         nodes += e_release_nodes[e];
       end
@@ -573,12 +585,14 @@ module ha_slice_bench #(
     if (is_data(t)) begin
       if (header[33] !== t_fwd[t]) fail($sformatf("release source %0d of txn %0d, expected %0d", header[33], t, t_fwd[t]));
       if (int'(line) != t_line[t]) fail($sformatf("release line %0d of txn %0d, expected %0d", line, t, t_line[t]));
-    end
+    end else if (header[33] !== 1'b0) fail($sformatf("release source %0d of txn %0d with nodata", header[33], t));
     if (!possibly_done(t, rise)) fail($sformatf("txn %0d released before complete (acks %0d of %0d, mem %0d, fwd %0d, opcode %0d, line %0d, woken %0d, accepted at %0d, rise %0d)", t, t_acks_sent[t], acks_of(t), t_mem_time[t], t_fwd_time[t], opcode_of(t), t_line[t], t_woken[t], t_dec_time[t], rise));
     t_rel_rise[t] = rise;
+    t_rel_source[t] = header[33];
     void'(e_txns[entry].pop_front());
     if (e_wait[entry].size() > 0) last_wake_hint = cycle;
     e_release_time[entry] = cycle;
+    e_release_rise[entry] = rise;
     if (t_done_time[t] > e_last_done[entry]) e_last_done[entry] = t_done_time[t];
     e_release_nodes[entry] = 1 + e_wait[entry].size();
     t_state[t] = S_DONE;
@@ -608,6 +622,7 @@ module ha_slice_bench #(
       e_wait[e].delete();
       e_used[e] = 1'b0;
       e_release_time[e] = -100;
+      e_release_rise[e] = -100;
     end
     for (int l = 0; l < line_slots; l++) begin
       l_owner[l] = -1;
@@ -628,6 +643,8 @@ module ha_slice_bench #(
     snp_busy = 1'b0;
     snp_second = 1'b0;
     dec_seen = 1'b0;
+    dec_last_rise = -100;
+    dec_last_take = -100;
     mrq_seen = 1'b0;
     fwd_seen = 1'b0;
     rel_seen = 1'b0;
@@ -683,6 +700,8 @@ module ha_slice_bench #(
       if (dec_ready) begin
         decide(dec_hdr, dec_rise);
         dec_seen = 1'b0;
+        dec_last_rise = dec_rise;
+        dec_last_take = cycle;
       end
     end else if (dec_seen) fail("dec_valid fell before dec_ready");
 
@@ -1216,6 +1235,116 @@ module ha_slice_bench #(
     drain();
   endtask
 
+  // The release of an owner with an empty list frees the last entry, or with nodes set the last
+  // wait-queue node. A probe to the owner's line or to another line, sent around the owner's ack,
+  // is decided before the release against the owner's entry, or in the cycle of the release or
+  // later as a new request that finds the freed entry and node.
+  task automatic release_window(bit nodes);
+    int holders [$];
+    int first;
+    int owner;
+    int probe;
+    int follower;
+    int ahead;
+    int spare;
+    int freed;
+    logic [45:0] addr;
+    bit reached [2][2];
+
+    calm();
+    auto_ack = 0;
+    holders.delete();
+    for (int i = 0; i < (nodes ? 8 : capacity - 1); i++) holders.push_back(new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0));
+    settle();
+    foreach (holders[i]) expect_decision(holders[i], K_ACCEPT, 0);
+    if (nodes) begin
+      first = next_txn;
+      for (int i = 0; i < NODES - 9; i++) void'(new_request(t_addr[holders[i % 8]], random_range(0, 2), 1, 0));
+      settle();
+      for (int t = first; t < next_txn; t++) expect_decision(t, K_PARK, 0);
+      check_status(8, NODES - 1);
+      cfg_park_en = 0;
+      wait_cycles(4);
+    end else check_status(capacity - 1, capacity - 1);
+
+    for (int other = 0; other < 2; other++) begin
+      for (int offset = -4; offset <= 6; offset++) begin
+        owner = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+        settle();
+        expect_decision(owner, K_ACCEPT, 0);
+        addr = other ? random_addr() : t_addr[owner];
+        if (offset < 0) begin
+          probe = new_request(addr, OP_CLEAN_UNIQUE, 0, 0);
+          wait_cycles(-offset);
+          release_acks_of(owner);
+        end else begin
+          release_acks_of(owner);
+          wait_cycles(offset);
+          probe = new_request(addr, OP_CLEAN_UNIQUE, 0, 0);
+        end
+
+        // a request to the probe's line right behind it matches the entry that the probe takes
+        follower = new_request(addr, OP_CLEAN_UNIQUE, 0, 0);
+        settle();
+        wait_state(owner, S_DONE);
+        if (t_rise[probe] >= t_rel_rise[owner]) expect_decision(probe, K_ACCEPT, 0);
+        else if (other) expect_decision(probe, K_NACK, nodes ? C_NODES_FULL : C_TRACKER_FULL);
+        else if (nodes) expect_decision(probe, K_NACK, C_CONFLICT);
+        else expect_decision(probe, K_PARK, 0);
+        if (t_kind[probe] == K_ACCEPT && t_intake[follower] == t_intake[probe] + 1) begin
+          if (nodes) expect_decision(follower, K_NACK, C_CONFLICT);
+          else begin
+            expect_decision(follower, K_PARK, 0);
+            if (t_entry[follower] != t_entry[probe]) fail($sformatf("txn %0d parked on entry %0d behind txn %0d on entry %0d", follower, t_entry[follower], probe, t_entry[probe]));
+          end
+        end
+        if (t_kind[probe] != K_NACK) wait_state(probe, S_DONE);
+        if (t_kind[follower] != K_NACK) wait_state(follower, S_DONE);
+
+        // decision cycle of an unheld probe, counted from the cycle of the release
+        ahead = t_intake[probe] + decision_cycles - t_rel_rise[owner];
+        if (ahead == 0 || ahead == 1) reached[other][ahead] = 1'b1;
+      end
+    end
+    for (int other = 0; other < 2; other++) begin
+      for (int i = 0; i < 2; i++) if (!reached[other][i]) fail($sformatf("probe %0s not due %0d cycles after the release", other ? "to another line" : "to the owner's line", i));
+    end
+
+    // Every entry in turn is freed by its holder's ack while the tracker is full, and a probe to a
+    // new line, sent with the ack, takes it in its release cycle. A follower right behind the probe
+    // goes to the probe's line, which it must find on that entry, or to the freed line, which it
+    // must not find there.
+    for (int stale = 0; stale < 2 && !nodes; stale++) begin
+      foreach (holders[i]) begin
+        spare = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+        settle();
+        expect_decision(spare, K_ACCEPT, 0);
+        freed = holders[i];
+        release_acks_of(freed);
+        probe = new_request(random_addr(), OP_CLEAN_UNIQUE, 0, 0);
+        follower = new_request(stale ? t_addr[freed] : t_addr[probe], OP_CLEAN_UNIQUE, 0, 0);
+        settle();
+        wait_state(freed, S_DONE);
+        if (t_rise[probe] != t_rel_rise[freed] || t_intake[follower] != t_intake[probe] + 1) fail($sformatf("probe %0d not decided in the release cycle of entry %0d, or its follower not right behind it", probe, t_entry[freed]));
+        expect_decision(probe, K_ACCEPT, 0);
+        if (t_entry[probe] != t_entry[freed]) fail($sformatf("probe %0d took entry %0d, entry %0d was freed", probe, t_entry[probe], t_entry[freed]));
+        if (stale) expect_decision(follower, K_NACK, C_TRACKER_FULL);
+        else begin
+          expect_decision(follower, K_PARK, 0);
+          if (t_entry[follower] != t_entry[probe]) fail($sformatf("txn %0d parked on entry %0d behind txn %0d on entry %0d", follower, t_entry[follower], probe, t_entry[probe]));
+        end
+        wait_state(probe, S_DONE);
+        if (t_kind[follower] != K_NACK) wait_state(follower, S_DONE);
+        holders[i] = spare;
+      end
+    end
+    if (nodes) begin
+      check_status(8, NODES - 1);
+      cfg_park_en = 1;
+    end else check_status(capacity - 1, capacity - 1);
+    drain();
+  endtask
+
   // tests
   task automatic test_capacity();
     int accepted [$];
@@ -1313,6 +1442,10 @@ module ha_slice_bench #(
     settle();
     expect_decision(bad_probe, K_NACK, C_MALFORMED);
     check_status(0, 0);
+
+    // the last entry, then the last node, freed around a request's decision
+    release_window(0);
+    release_window(1);
   endtask
 
   task automatic test_lines();
@@ -1829,6 +1962,19 @@ module ha_slice_bench #(
     ack_delay_max = 40;
     fwd_pct = 50;
     traffic(40);
+    drain();
+
+    // a CLEAN_UNIQUE whose one ack is a forward completes with source 0
+    calm();
+    auto_ack = 0;
+    fwd_pct = 100;
+    holder = new_request(random_addr(), OP_CLEAN_UNIQUE, 1, 0);
+    settle();
+    expect_decision(holder, K_ACCEPT, 0);
+    if (deferred_q.size() != 1 || !deferred_q[0].forward) fail("the ack of the nodata probe is not a forward");
+    release_acks_of(holder);
+    wait_state(holder, S_DONE);
+    if (t_rel_source[holder] !== 1'b0) fail($sformatf("nodata release of txn %0d completed by a forward has source %0d", holder, t_rel_source[holder]));
     drain();
 
     // forward to a transaction without a line
