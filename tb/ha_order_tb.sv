@@ -150,6 +150,7 @@ module ha_order_tb;
   int           mem_delay_max;
   int           fwd_delay_max;
   int           rel_delay_max;
+  bit           release_at_beat0;
   bit           hold_mem_for_forward;
   bit           hold_release;
   int           rsp_ready_pct;
@@ -458,7 +459,7 @@ module ha_order_tb;
       end
       if (fwd_busy[s]) begin
         t = fwd_cur[s].txn;
-        if (fwd_cur[s].beat && t_fwd_offer[t] < 0) t_fwd_offer[t] = cycle;
+        if ((fwd_cur[s].beat || release_at_beat0) && t_fwd_offer[t] < 0) t_fwd_offer[t] = cycle;
         fwd_valid[s] <= 1'b1;
         fwd_line[s] <= 5'(t_line[t]);
         fwd_beat[s] <= fwd_cur[s].beat;
@@ -470,8 +471,8 @@ module ha_order_tb;
         fwd_data[s] <= random_data();
       end
 
-      // releases once the memory data is in, or once the forward's beat 1 is on offer, which is
-      // as early as a slice sends them
+      // releases once the memory data is in, or once the forward's beat 1 is on offer, or its
+      // beat 0 with beat 1 behind it, which is as early as a slice sends them
       if (!rel_busy[s] && !hold_release) begin
         foreach (release_wait[s][i]) begin
           t = release_wait[s][i];
@@ -593,6 +594,7 @@ module ha_order_tb;
     mem_delay_max = 10;
     fwd_delay_max = 10;
     rel_delay_max = 4;
+    release_at_beat0 = 0;
     hold_mem_for_forward = 0;
     hold_release = 0;
     rsp_ready_pct = 100;
@@ -625,7 +627,49 @@ module ha_order_tb;
     run_traffic(1500);
   endtask
 
+  // One slice allocates a line every two cycles, its forward comes 1 to 3 cycles later and the
+  // memory beats 20 and 21 cycles later, so forward and memory beats arrive in every cycle.
+  task automatic forward_stream();
+    int slice;
+    int t;
+    int due;
+    int window_start;
+    int lines_start;
+    int early_start;
+    int lines;
+    calm();
+    release_at_beat0 = 1;
+    slice = random_range(0, 3);
+    for (int step = 0; step < 2800; step++) begin
+      if (step % 2 == 0) begin
+        t = allocate(slice, K_FORWARD);
+        if (t >= 0) begin
+          due = cycle + random_range(1, 3);
+          fwd_beats[slice][$ - 1].due = due;
+          fwd_beats[slice][$].due = due;
+          mem_beats[$ - 1].due = cycle + 20;
+          mem_beats[$].due = cycle + 21;
+          t_rel_due[t] = cycle;
+        end
+      end
+      if (step == 400) begin
+        window_start = cycle;
+        lines_start = n_lines;
+        early_start = n_early_releases;
+      end
+      @(posedge clk);
+    end
+    lines = n_lines - lines_start;
+    $display("forward stream on slice %0d: %0d lines in %0d cycles, %0d releases ahead of their forward's beat 1",
+             slice, lines, cycle - window_start, n_early_releases - early_start);
+    $display("FIGURE order_forward_line_per_kcycle %0.1f", lines * 1000.0 / (cycle - window_start));
+    if (lines * 1000 < 500 * (cycle - window_start)) fail($sformatf("%0d lines in %0d cycles with forwards, limit 500 per 1000 cycles", lines, cycle - window_start));
+    if (n_early_releases == early_start) fail("no release of the forward stream arrived ahead of its forward's beat 1");
+    drain();
+  endtask
+
   task automatic test_forward();
+    forward_stream();
     calm();
     nodata_pct = 0;
     forward_pct = 100;
@@ -668,6 +712,31 @@ module ha_order_tb;
       end
       probe = allocate(1 + rep % 3, K_FORWARD);
       foreach (fwd_beats[1 + rep % 3][i]) fwd_beats[1 + rep % 3][i].due = cycle + 4 + rep;
+      t_rel_due[probe] = cycle;
+      drain();
+    end
+
+    // a release at the queue head whose beat 0 waits on fwd behind another line's forward
+    release_at_beat0 = 1;
+    for (int rep = 0; rep < 4; rep++) begin
+      int slice;
+      int other;
+      slice = 1 + rep % 3;
+      flood.delete();
+      for (int i = 0; i < 24; i++) flood.push_back(allocate(0, K_MEMORY));
+      other = allocate(slice, K_FORWARD);
+      probe = allocate(slice, K_FORWARD);
+      mem_beats.delete();
+      foreach (flood[i]) begin
+        mem_beats.push_back('{flood[i], 1'b0, cycle + 2 + i});
+        mem_beats.push_back('{flood[i], 1'b1, cycle + 40 + i});
+      end
+      for (int b = 0; b < 2; b++) begin
+        mem_beats.push_back('{other, 1'(b), cycle + 70 + rep});
+        mem_beats.push_back('{probe, 1'(b), cycle + 70 + rep});
+      end
+      foreach (fwd_beats[slice][i]) fwd_beats[slice][i].due = cycle + 4 + rep;
+      t_rel_due[other] = cycle + 50;
       t_rel_due[probe] = cycle;
       drain();
     end
@@ -787,6 +856,7 @@ module ha_order_tb;
       rel_delay_max = random_range(1, 30);
       rsp_ready_pct = random_range(30, 100);
       hold_mem_for_forward = random_range(0, 3) == 0;
+      release_at_beat0 = random_range(0, 1) == 1;
       run_traffic(random_range(500, 1200));
     end
   endtask

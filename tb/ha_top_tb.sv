@@ -307,6 +307,8 @@ module ha_top_tb;
   bit [3:0] mem_hold_slices = 4'd0;
   bit  mem_paused = 1'b0;
   bit  workload_on = 1'b0;
+  int  workload_slice = -1;
+  bit  workload_forward = 1'b0;
 
   // reset tracking
   int  rst_fall_edge = -1000;
@@ -1290,8 +1292,9 @@ module ha_top_tb;
     // workload generator
     if (workload_on && send_queue.size() == 0 && req_current < 0) begin
       int acks;
-      acks = chance(50) ? 1 : 0;
-      void'(new_req(chance(50) ? OP_READ_SHARED : OP_READ_UNIQUE, addr_for_slice(random_word() % 4), acks, (acks == 1 && chance(fwd_pct)) ? 0 : -1, 1'b0, 0, 0));
+      acks = (workload_forward || chance(50)) ? 1 : 0;
+      void'(new_req(chance(50) ? OP_READ_SHARED : OP_READ_UNIQUE, addr_for_slice(workload_slice >= 0 ? workload_slice : random_word() % 4), acks,
+                    (acks == 1 && (workload_forward || chance(fwd_pct))) ? 0 : -1, 1'b0, 0, 0));
     end
 
     // request driver
@@ -1641,6 +1644,30 @@ module ha_top_tb;
     $display("FIGURE hdr_per_kcycle %0.1f", window_hdrs * 1000.0 / (window_end - window_start));
     $display("FIGURE line_per_kcycle %0.1f", window_lines * 1000.0 / (window_end - window_start));
     check(window_lines > 0, "workload moved no lines");
+
+    // one slice, every ack a forward 1 to 3 cycles after the ACCEPT, memory data 20 cycles after the read
+    workload_slice = int'(random_word() % 4);
+    workload_forward = 1'b1;
+    ack_delay_max = 2;
+    mem_latency_min = 20;
+    mem_latency_max = 20;
+    window_reqs = 0;
+    window_hdrs = 0;
+    window_lines = 0;
+    workload_on = 1'b1;
+    window_start = cycle + 600;
+    window_end = window_start + 2000;
+    while (cycle < window_end + 10) tick();
+    workload_on = 1'b0;
+    wait_settled();
+    workload_slice = -1;
+    workload_forward = 1'b0;
+    ack_delay_max = 0;
+    $display("forward workload on slice %0d: %0d requests, %0d headers, %0d lines in %0d cycles",
+             txn[txn_count - 1].slice, window_reqs, window_hdrs, window_lines, window_end - window_start);
+    $display("FIGURE forward_line_per_kcycle %0.1f", window_lines * 1000.0 / (window_end - window_start));
+    check(window_lines * 1000 >= 500 * (window_end - window_start),
+          $sformatf("%0d lines in %0d cycles with forwards, limit 500 per 1000 cycles", window_lines, window_end - window_start));
   endtask
 
   // the latency limit covers memory data whose last beat is on mem_dat this many cycles before the last ack
