@@ -93,7 +93,10 @@ module ha_order (
   logic              mem_seen_beat;
   logic [3:0]        fwd_written;
   logic [19:0]       fwd_written_index;
-  logic [3:0]        forward_waiting;
+  logic [3:0]        waiting_valid;
+  logic [19:0]       waiting_line;
+  logic [3:0]        offered_valid;
+  logic [19:0]       offered_line;
   logic [1:0]        bank_write_enable;
   logic [13:0]       bank_write_address;
   logic [511:0]      bank_write_data;
@@ -189,7 +192,10 @@ module ha_order (
     .mem_seen_beat      (mem_seen_beat),
     .fwd_written        (fwd_written),
     .fwd_written_index  (fwd_written_index),
-    .forward_waiting    (forward_waiting),
+    .waiting_valid      (waiting_valid),
+    .waiting_line       (waiting_line),
+    .offered_valid      (offered_valid),
+    .offered_line       (offered_line),
     .bank_write_enable  (bank_write_enable),
     .bank_write_address (bank_write_address),
     .bank_write_data    (bank_write_data)
@@ -250,7 +256,10 @@ module ha_order (
     .head_line         (head_line),
     .head_hdr          (head_hdr),
     .head_pop          (head_pop),
-    .forward_waiting   (forward_waiting),
+    .waiting_valid     (waiting_valid),
+    .waiting_line      (waiting_line),
+    .offered_valid     (offered_valid),
+    .offered_line      (offered_line),
     .credit            (credit),
     .bank_read_enable  (bank_read_enable),
     .bank_read_address (bank_read_address),

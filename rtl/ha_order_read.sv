@@ -5,7 +5,10 @@ module ha_order_read (
   input  logic [19:0]      head_line,
   input  logic [139:0]     head_hdr,
   output logic [3:0]       head_pop,
-  input  logic [3:0]       forward_waiting,
+  input  logic [3:0]       waiting_valid,
+  input  logic [19:0]      waiting_line,
+  input  logic [3:0]       offered_valid,
+  input  logic [19:0]      offered_line,
   input  logic             credit,
   output logic [1:0]       bank_read_enable,
   output logic [6:0]       bank_read_address,
@@ -21,6 +24,7 @@ module ha_order_read (
   logic [6:0]  second_line;
   logic [35:0] second_hdr;
   logic [1:0]  pointer;
+  logic [3:0]  forward_pending;
   logic [3:0]  eligible;
   logic [3:0]  grant;
   logic [1:0]  grant_slice;
@@ -32,11 +36,18 @@ module ha_order_read (
   logic        issue_first;
   logic        issue_second;
 
-  // releases wait for forward beats
-  // A release can arrive while beats of its forward are still on fwd_* or in the slice's skid
-  // buffer here. The slice offers them before it sends the release, and a beat on offer keeps
-  // the skid buffer occupied, so an empty buffer means that every one is written.
-  assign eligible = head_valid & ~forward_waiting;
+  // releases wait for forward beats of their own line
+  // A release can arrive while beats of its forwards are still in the slice, on fwd_* or in the
+  // skid buffer here. A slice sends them in order, the two beats of a forward together, and holds
+  // at most one behind the beat on offer. So while one of them is unwritten, the skid head or the
+  // beat offered in the last cycle is for the same line.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_pending
+    assign forward_pending[slice] = !head_hdr[slice*35 + 34]
+                                    && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == head_line[slice*5 +: 5])
+                                        || (offered_valid[slice] && offered_line[slice*5 +: 5] == head_line[slice*5 +: 5]));
+  end
+
+  assign eligible = head_valid & ~forward_pending;
 
   // round robin at line boundaries
   always_comb begin

@@ -17,7 +17,10 @@ module ha_order_write (
   output logic          mem_seen_beat,
   output logic [3:0]    fwd_written,
   output logic [19:0]   fwd_written_index,
-  output logic [3:0]    forward_waiting,
+  output logic [3:0]    waiting_valid,
+  output logic [19:0]   waiting_line,
+  output logic [3:0]    offered_valid,
+  output logic [19:0]   offered_line,
   output logic [1:0]    bank_write_enable,
   output logic [13:0]   bank_write_address,
   output logic [511:0]  bank_write_data
@@ -139,7 +142,20 @@ module ha_order_write (
   assign fwd_written       = head_ready;
   assign fwd_written_index = head_index;
 
-  // a forward beat of the slice waits for its bank
-  assign forward_waiting   = head_valid;
+  // lines of forward beats not yet written
+  assign waiting_valid = head_valid;
+  assign waiting_line  = head_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offered_valid <= '0;
+    end else begin
+      offered_valid <= fwd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offered_line <= fwd_line;
+  end
 
 endmodule
