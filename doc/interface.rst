@@ -603,8 +603,8 @@ that read never reach the next transaction on the line.
 The ordering partition reports the arrival of memory data per line once both
 memory beats have been received. Forward data is not reported. The slice
 passes each forward beat on as it takes it, and the ordering partition reads
-out no release of a slice while a forward beat of that slice waits there to
-be written (see Partition ports). A forward beat overwrites memory data in
+out no release while a forward beat of its line waits there to be written
+(see Partition ports). A forward beat overwrites memory data in
 its line and blocks every later memory beat to that line. The data released
 for a line is therefore the forward's whenever the transaction's source is
 the forward, whichever arrives first. A blocked memory beat still counts as
@@ -737,7 +737,7 @@ Where requests meet
    * - a request for a slice that cannot take it
      - ``mesh_req_ready`` may fall, and requests to every slice then wait
    * - a forward waiting for the line buffer
-     - ``mesh_snp_ready`` may fall, and snoop traffic to every slice then waits. Data responses of that slice wait as well.
+     - ``mesh_snp_ready`` may fall, and snoop traffic to every slice then waits. The release of its line waits as well, and so do the later releases of that slice.
    * - AXI write address and write data
      - either order or together, and the B response follows both
    * - AXI read and write to one register
@@ -1165,14 +1165,17 @@ The read-out serves the four release queues round-robin. A data release is
 read as beat 0 from bank 0 and then beat 1 from bank 1 with the header from
 the queue entry and tracker ID ``{n, entry}``. A release with ``nodata``
 gives one transfer with data zero and reads no bank. An empty queue is
-bypassed. The queue of slice n is not served in a cycle in which a forward
-beat of slice n waits in its skid buffer. Because a slice keeps
-``fwd<n>_valid`` high from the cycle before it sends a release named for a
-forward until that forward's beat 1 is taken, and a beat offered to the
-skid buffer keeps it occupied until the beat is written, both forward beats
-are in the banks when the line is read. A line is returned to its slice on
-``ord<n>_free`` when it has been read out and both of its memory beats have
-been seen, and its state is cleared then.
+bypassed. The head of the queue of slice n is not served in a cycle in
+which the beat at the head of the slice's skid buffer, or the beat offered
+on ``fwd<n>`` in the cycle before, is for the head's line, unless the head
+has ``nodata``. A slice sends forward beats in the order it takes them, the
+two beats of a forward one after the other, holds at most one beat behind
+the one on offer, and offers a release only after it has taken every beat of
+the release's forwards. While a beat of those forwards is not yet written,
+one of the two beats compared is therefore for the release's line, so every
+forward beat of the line is in the banks when the line is read. A line is
+returned to its slice on ``ord<n>_free`` when it has been read out and
+both of its memory beats have been seen, and its state is cleared then.
 
 A1 stepping
 ===========

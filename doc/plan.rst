@@ -123,8 +123,8 @@ complete when its acks are in and, unless they name a forward, its memory
 data is in the line buffer. The ordering partition reports memory arrival
 per line once both beats are written. A forward needs no report, because
 the slice passes its beats on as it takes them, and the ordering partition
-reads a slice's releases out only while none of that slice's forward beats
-waits to be written.
+reads a release out only once no forward beat of its line waits to be
+written.
 
 At release the entry is freed, or, when its wait queue is not empty, it
 keeps its address and list and its head is read into the slice's staging
@@ -850,7 +850,8 @@ ack-to-data path eight against nine (see Pipeline and latency). The data
 channel moves 256 bits = 32 bytes a cycle, and 32 bytes / 1.111 ns =
 28.8 GB/s. The line buffer keeps up because memory beats take at most one
 write a cycle in one bank, forward beats take the write slots left, and the
-read-out takes one read a cycle in alternating banks.
+read-out takes one read a cycle in alternating banks. A release waits only
+for the forward beats of its own line.
 
 Spare cells
 ===========
