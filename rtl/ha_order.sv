@@ -106,6 +106,8 @@ module ha_order (
   logic [3:0]        head_valid;
   logic [19:0]       head_line;
   logic [139:0]      head_hdr;
+  logic [19:0]       check_line;
+  logic [3:0]        check_nodata;
   logic [3:0]        head_pop;
   logic              credit;
   logic              read_done_valid;
@@ -235,16 +237,18 @@ module ha_order (
   // release queues
   for (genvar slice = 0; slice < 4; slice++) begin : g_queue
     ha_order_queue u_queue (
-      .clk        (clk),
-      .rst_n      (reset_n),
-      .rel_valid  (rel_valid[slice]),
-      .rel_ready  (rel_ready[slice]),
-      .rel_line   (rel_line[slice*5 +: 5]),
-      .rel_hdr    (rel_hdr[slice*35 +: 35]),
-      .head_valid (head_valid[slice]),
-      .head_line  (head_line[slice*5 +: 5]),
-      .head_hdr   (head_hdr[slice*35 +: 35]),
-      .head_pop   (head_pop[slice])
+      .clk          (clk),
+      .rst_n        (reset_n),
+      .rel_valid    (rel_valid[slice]),
+      .rel_ready    (rel_ready[slice]),
+      .rel_line     (rel_line[slice*5 +: 5]),
+      .rel_hdr      (rel_hdr[slice*35 +: 35]),
+      .head_valid   (head_valid[slice]),
+      .head_line    (head_line[slice*5 +: 5]),
+      .head_hdr     (head_hdr[slice*35 +: 35]),
+      .check_line   (check_line[slice*5 +: 5]),
+      .check_nodata (check_nodata[slice]),
+      .head_pop     (head_pop[slice])
     );
   end
 
@@ -255,6 +259,8 @@ module ha_order (
     .head_valid        (head_valid),
     .head_line         (head_line),
     .head_hdr          (head_hdr),
+    .check_line        (check_line),
+    .check_nodata      (check_nodata),
     .head_pop          (head_pop),
     .waiting_valid     (waiting_valid),
     .waiting_line      (waiting_line),

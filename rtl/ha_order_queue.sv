@@ -8,6 +8,8 @@ module ha_order_queue (
   output logic        head_valid,
   output logic [4:0]  head_line,
   output logic [34:0] head_hdr,
+  output logic [4:0]  check_line,
+  output logic        check_nodata,
   input  logic        head_pop
 );
 
@@ -21,6 +23,7 @@ module ha_order_queue (
   logic [39:0]       entry [DEPTH];
   logic [3:0]        write_pointer;
   logic [3:0]        read_pointer;
+  logic [3:0]        read_next;
   logic [3:0]        count;
   logic              empty;
   logic              full;
@@ -28,6 +31,8 @@ module ha_order_queue (
   logic              push;
   logic              pop;
   logic [39:0]       head;
+  logic [4:0]        kept_line;
+  logic              kept_nodata;
 
   ha_skid #(
     .WIDTH (40)
@@ -57,6 +62,8 @@ module ha_order_queue (
   assign push       = skid_valid && !bypass && (!full || pop);
 
   // pointers
+  assign read_next = (read_pointer == DEPTH[3:0] - 4'd1) ? 4'd0 : read_pointer + 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -67,11 +74,28 @@ module ha_order_queue (
         write_pointer <= (write_pointer == DEPTH[3:0] - 4'd1) ? 4'd0 : write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == DEPTH[3:0] - 4'd1) ? 4'd0 : read_pointer + 4'd1;
+        read_pointer <= read_next;
       end
       count <= count + {3'd0, push} - {3'd0, pop};
     end
   end
+
+  // head line and nodata from flops
+  // The read-out compares the head's line with waiting forward beats ahead of its
+  // arbitration, so the entry at the read pointer is kept in flops of its own
+  // rather than read through the entry multiplexer.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      kept_line   <= (count == 4'd1) ? skid_data[39:35] : entry[read_next][39:35];
+      kept_nodata <= (count == 4'd1) ? skid_data[34] : entry[read_next][34];
+    end else if (empty) begin
+      kept_line   <= skid_data[39:35];
+      kept_nodata <= skid_data[34];
+    end
+  end
+
+  assign check_line   = empty ? skid_data[39:35] : kept_line;
+  assign check_nodata = empty ? skid_data[34] : kept_nodata;
 
   // entries
   always_ff @(posedge clk) begin

@@ -4,6 +4,8 @@ module ha_order_read (
   input  logic [3:0]       head_valid,
   input  logic [19:0]      head_line,
   input  logic [139:0]     head_hdr,
+  input  logic [19:0]      check_line,
+  input  logic [3:0]       check_nodata,
   output logic [3:0]       head_pop,
   input  logic [3:0]       waiting_valid,
   input  logic [19:0]      waiting_line,
@@ -42,9 +44,9 @@ module ha_order_read (
   // at most one behind the beat on offer. So while one of them is unwritten, the skid head or the
   // beat offered in the last cycle is for the same line.
   for (genvar slice = 0; slice < 4; slice++) begin : g_pending
-    assign forward_pending[slice] = !head_hdr[slice*35 + 34]
-                                    && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == head_line[slice*5 +: 5])
-                                        || (offered_valid[slice] && offered_line[slice*5 +: 5] == head_line[slice*5 +: 5]));
+    assign forward_pending[slice] = !check_nodata[slice]
+                                    && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == check_line[slice*5 +: 5])
+                                        || (offered_valid[slice] && offered_line[slice*5 +: 5] == check_line[slice*5 +: 5]));
   end
 
   assign eligible = head_valid & ~forward_pending;
