@@ -106,8 +106,9 @@ module ha_order (
   logic [3:0]        head_valid;
   logic [19:0]       head_line;
   logic [139:0]      head_hdr;
-  logic [19:0]       check_line;
-  logic [3:0]        check_nodata;
+  logic [3:0]        next_valid;
+  logic [19:0]       next_line;
+  logic [3:0]        next_nodata;
   logic [3:0]        head_pop;
   logic              credit;
   logic              read_done_valid;
@@ -246,8 +247,9 @@ module ha_order (
       .head_valid   (head_valid[slice]),
       .head_line    (head_line[slice*5 +: 5]),
       .head_hdr     (head_hdr[slice*35 +: 35]),
-      .check_line   (check_line[slice*5 +: 5]),
-      .check_nodata (check_nodata[slice]),
+      .next_valid   (next_valid[slice]),
+      .next_line    (next_line[slice*5 +: 5]),
+      .next_nodata  (next_nodata[slice]),
       .head_pop     (head_pop[slice])
     );
   end
@@ -259,8 +261,9 @@ module ha_order (
     .head_valid        (head_valid),
     .head_line         (head_line),
     .head_hdr          (head_hdr),
-    .check_line        (check_line),
-    .check_nodata      (check_nodata),
+    .next_valid        (next_valid),
+    .next_line         (next_line),
+    .next_nodata       (next_nodata),
     .head_pop          (head_pop),
     .waiting_valid     (waiting_valid),
     .waiting_line      (waiting_line),

@@ -8,8 +8,9 @@ module ha_order_queue (
   output logic        head_valid,
   output logic [4:0]  head_line,
   output logic [34:0] head_hdr,
-  output logic [4:0]  check_line,
-  output logic        check_nodata,
+  output logic        next_valid,
+  output logic [4:0]  next_line,
+  output logic        next_nodata,
   input  logic        head_pop
 );
 
@@ -31,8 +32,7 @@ module ha_order_queue (
   logic              push;
   logic              pop;
   logic [39:0]       head;
-  logic [4:0]        kept_line;
-  logic              kept_nodata;
+  logic [39:0]       next;
 
   ha_skid #(
     .WIDTH (40)
@@ -80,22 +80,11 @@ module ha_order_queue (
     end
   end
 
-  // head line and nodata from flops
-  // The read-out compares the head's line with waiting forward beats ahead of its
-  // arbitration, so the entry at the read pointer is kept in flops of its own
-  // rather than read through the entry multiplexer.
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      kept_line   <= (count == 4'd1) ? skid_data[39:35] : entry[read_next][39:35];
-      kept_nodata <= (count == 4'd1) ? skid_data[34] : entry[read_next][34];
-    end else if (empty) begin
-      kept_line   <= skid_data[39:35];
-      kept_nodata <= skid_data[34];
-    end
-  end
-
-  assign check_line   = empty ? skid_data[39:35] : kept_line;
-  assign check_nodata = empty ? skid_data[34] : kept_nodata;
+  // head after a pop of this cycle
+  assign next        = (count == 4'd1) ? skid_data : entry[read_next];
+  assign next_valid  = (count > 4'd1) || (count == 4'd1 && skid_valid);
+  assign next_line   = next[39:35];
+  assign next_nodata = next[34];
 
   // entries
   always_ff @(posedge clk) begin

@@ -4,8 +4,9 @@ module ha_order_read (
   input  logic [3:0]       head_valid,
   input  logic [19:0]      head_line,
   input  logic [139:0]     head_hdr,
-  input  logic [19:0]      check_line,
-  input  logic [3:0]       check_nodata,
+  input  logic [3:0]       next_valid,
+  input  logic [19:0]      next_line,
+  input  logic [3:0]       next_nodata,
   output logic [3:0]       head_pop,
   input  logic [3:0]       waiting_valid,
   input  logic [19:0]      waiting_line,
@@ -26,7 +27,10 @@ module ha_order_read (
   logic [6:0]  second_line;
   logic [35:0] second_hdr;
   logic [1:0]  pointer;
-  logic [3:0]  forward_pending;
+  logic [3:0]  head_held;
+  logic [3:0]  next_held;
+  logic [3:0]  known;
+  logic [3:0]  held;
   logic [3:0]  eligible;
   logic [3:0]  grant;
   logic [1:0]  grant_slice;
@@ -42,14 +46,32 @@ module ha_order_read (
   // A release can arrive while beats of its forwards are still in the slice, on fwd_* or in the
   // skid buffer here. A slice sends them in order, the two beats of a forward together, and holds
   // at most one behind the beat on offer. So while one of them is unwritten, the skid head or the
-  // beat offered in the last cycle is for the same line.
-  for (genvar slice = 0; slice < 4; slice++) begin : g_pending
-    assign forward_pending[slice] = !check_nodata[slice]
-                                    && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == check_line[slice*5 +: 5])
-                                        || (offered_valid[slice] && offered_line[slice*5 +: 5] == check_line[slice*5 +: 5]));
+  // beat offered in the last cycle is for the same line, and it was so in the cycle before too.
+  // The compare is registered for the head of the next cycle to keep it off the read address. A
+  // head not known a cycle ahead waits while the skid buffer holds any beat, as a beat on offer
+  // keeps it occupied until written.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_held
+    assign head_held[slice] = head_valid[slice] && !head_hdr[slice*35 + 34]
+                              && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == head_line[slice*5 +: 5])
+                                  || (offered_valid[slice] && offered_line[slice*5 +: 5] == head_line[slice*5 +: 5]));
+    assign next_held[slice] = next_valid[slice] && !next_nodata[slice]
+                              && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == next_line[slice*5 +: 5])
+                                  || (offered_valid[slice] && offered_line[slice*5 +: 5] == next_line[slice*5 +: 5]));
   end
 
-  assign eligible = head_valid & ~forward_pending;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      known <= '0;
+      held  <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        known[slice] <= head_pop[slice] ? next_valid[slice] : head_valid[slice];
+        held[slice]  <= head_pop[slice] ? next_held[slice] : head_held[slice];
+      end
+    end
+  end
+
+  assign eligible = head_valid & ((known & ~held) | (~known & ~waiting_valid));
 
   // round robin at line boundaries
   always_comb begin
