@@ -1165,15 +1165,18 @@ The read-out serves the four release queues round-robin. A data release is
 read as beat 0 from bank 0 and then beat 1 from bank 1 with the header from
 the queue entry and tracker ID ``{n, entry}``. A release with ``nodata``
 gives one transfer with data zero and reads no bank. An empty queue is
-bypassed. The head of the queue of slice n is not served in a cycle in
-which the beat at the head of the slice's skid buffer, or the beat offered
-on ``fwd<n>`` in the cycle before, is for the head's line, unless the head
-has ``nodata``. A slice sends forward beats in the order it takes them, the
-two beats of a forward one after the other, holds at most one beat behind
-the one on offer, and offers a release only after it has taken every beat of
-the release's forwards. While a beat of those forwards is not yet written,
-one of the two beats compared is therefore for the release's line, so every
-forward beat of the line is in the banks when the line is read. A line is
+bypassed. The head of the queue of slice n is not served in a cycle if, in
+the cycle before, the beat at the head of the slice's skid buffer or the
+beat offered on ``fwd<n>`` in the cycle before that was for its line, unless
+it has ``nodata``. In its first cycle at the head of an empty queue a release
+is instead not served while the skid buffer of slice n holds a beat. A slice
+sends forward beats in the order it takes them, the two beats of a forward
+one after the other, holds at most one beat behind the one on offer, and
+offers a release only after it has taken every beat of the release's
+forwards. While a beat of those forwards is not yet written, one of the two
+beats compared is therefore for the release's line, and a beat offered to
+the skid buffer keeps it occupied until the beat is written. Every forward
+beat of the line is thus in the banks when the line is read. A line is
 returned to its slice on ``ord<n>_free`` when it has been read out and
 both of its memory beats have been seen, and its state is cleared then.
 
