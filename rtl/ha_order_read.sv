@@ -30,7 +30,7 @@ module ha_order_read (
   logic [3:0]  head_held;
   logic [3:0]  next_held;
   logic [3:0]  known;
-  logic [3:0]  held;
+  logic [3:0]  clear;
   logic [3:0]  eligible;
   logic [3:0]  grant;
   logic [1:0]  grant_slice;
@@ -51,10 +51,10 @@ module ha_order_read (
   // head not known a cycle ahead waits while the skid buffer holds any beat, as a beat on offer
   // keeps it occupied until written.
   for (genvar slice = 0; slice < 4; slice++) begin : g_held
-    assign head_held[slice] = head_valid[slice] && !head_hdr[slice*35 + 34]
+    assign head_held[slice] = !head_hdr[slice*35 + 34]
                               && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == head_line[slice*5 +: 5])
                                   || (offered_valid[slice] && offered_line[slice*5 +: 5] == head_line[slice*5 +: 5]));
-    assign next_held[slice] = next_valid[slice] && !next_nodata[slice]
+    assign next_held[slice] = !next_nodata[slice]
                               && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == next_line[slice*5 +: 5])
                                   || (offered_valid[slice] && offered_line[slice*5 +: 5] == next_line[slice*5 +: 5]));
   end
@@ -62,16 +62,16 @@ module ha_order_read (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       known <= '0;
-      held  <= '0;
+      clear <= '0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
         known[slice] <= head_pop[slice] ? next_valid[slice] : head_valid[slice];
-        held[slice]  <= head_pop[slice] ? next_held[slice] : head_held[slice];
+        clear[slice] <= head_pop[slice] ? next_valid[slice] && !next_held[slice] : head_valid[slice] && !head_held[slice];
       end
     end
   end
 
-  assign eligible = head_valid & ((known & ~held) | (~known & ~waiting_valid));
+  assign eligible = clear | (~known & head_valid & ~waiting_valid);
 
   // round robin at line boundaries
   always_comb begin
