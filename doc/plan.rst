@@ -850,8 +850,10 @@ ack-to-data path eight against nine (see Pipeline and latency). The data
 channel moves 256 bits = 32 bytes a cycle, and 32 bytes / 1.111 ns =
 28.8 GB/s. The line buffer keeps up because memory beats take at most one
 write a cycle in one bank, forward beats take the write slots left, and the
-read-out takes one read a cycle in alternating banks. A release waits only
-for the forward beats of its own line.
+read-out takes one read a cycle in alternating banks. A release waits for
+the forward beats of its own line, and for one cycle at the head of an empty
+queue while its slice's skid buffer holds a beat. In a steady stream of
+lines that cycle falls on the second beat of the line before.
 
 Spare cells
 ===========
