@@ -774,25 +774,27 @@ module ha_order_tb;
     if (transfers < 40) fail($sformatf("%0d response beats in 40 cycles with full queues", transfers));
     drain();
 
-    // one slice alone, a release after a nodata one read in the next cycle
-    calm();
-    slice_mask = 1 << random_range(0, 3);
-    nodata_pct = 40;
-    forward_pct = 0;
-    live_limit = 30;
-    gen_pct = 100;
-    rsp_stop = 1;
-    generate_on = 1;
-    wait_cycles(200);
-    generate_on = 0;
-    wait_cycles(50);
-    rsp_stop = 0;
-    wait_cycles(6);
-    window_start = rsp_transfers;
-    wait_cycles(40);
-    transfers = rsp_transfers - window_start;
-    if (transfers < 40) fail($sformatf("%0d response beats in 40 cycles with one slice's queue full", transfers));
-    drain();
+    // each slice alone, a release after a nodata one read in the next cycle
+    for (int s = 0; s < 4; s++) begin
+      calm();
+      slice_mask = 1 << s;
+      nodata_pct = 40;
+      forward_pct = 0;
+      live_limit = 30;
+      gen_pct = 100;
+      rsp_stop = 1;
+      generate_on = 1;
+      wait_cycles(200);
+      generate_on = 0;
+      wait_cycles(50);
+      rsp_stop = 0;
+      wait_cycles(6);
+      window_start = rsp_transfers;
+      wait_cycles(30);
+      transfers = rsp_transfers - window_start;
+      if (transfers < 30) fail($sformatf("%0d response beats in 30 cycles with the queue of slice %0d full", transfers, s));
+      drain();
+    end
 
     // release to first beat with empty queues
     calm();
