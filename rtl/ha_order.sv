@@ -93,7 +93,10 @@ module ha_order (
   logic              mem_seen_beat;
   logic [3:0]        fwd_written;
   logic [19:0]       fwd_written_index;
-  logic [3:0]        forward_waiting;
+  logic [3:0]        waiting_valid;
+  logic [19:0]       waiting_line;
+  logic [3:0]        offered_valid;
+  logic [19:0]       offered_line;
   logic [1:0]        bank_write_enable;
   logic [13:0]       bank_write_address;
   logic [511:0]      bank_write_data;
@@ -103,6 +106,9 @@ module ha_order (
   logic [3:0]        head_valid;
   logic [19:0]       head_line;
   logic [139:0]      head_hdr;
+  logic [3:0]        next_valid;
+  logic [19:0]       next_line;
+  logic [3:0]        next_nodata;
   logic [3:0]        head_pop;
   logic              credit;
   logic              read_done_valid;
@@ -189,7 +195,10 @@ module ha_order (
     .mem_seen_beat      (mem_seen_beat),
     .fwd_written        (fwd_written),
     .fwd_written_index  (fwd_written_index),
-    .forward_waiting    (forward_waiting),
+    .waiting_valid      (waiting_valid),
+    .waiting_line       (waiting_line),
+    .offered_valid      (offered_valid),
+    .offered_line       (offered_line),
     .bank_write_enable  (bank_write_enable),
     .bank_write_address (bank_write_address),
     .bank_write_data    (bank_write_data)
@@ -229,16 +238,19 @@ module ha_order (
   // release queues
   for (genvar slice = 0; slice < 4; slice++) begin : g_queue
     ha_order_queue u_queue (
-      .clk        (clk),
-      .rst_n      (reset_n),
-      .rel_valid  (rel_valid[slice]),
-      .rel_ready  (rel_ready[slice]),
-      .rel_line   (rel_line[slice*5 +: 5]),
-      .rel_hdr    (rel_hdr[slice*35 +: 35]),
-      .head_valid (head_valid[slice]),
-      .head_line  (head_line[slice*5 +: 5]),
-      .head_hdr   (head_hdr[slice*35 +: 35]),
-      .head_pop   (head_pop[slice])
+      .clk          (clk),
+      .rst_n        (reset_n),
+      .rel_valid    (rel_valid[slice]),
+      .rel_ready    (rel_ready[slice]),
+      .rel_line     (rel_line[slice*5 +: 5]),
+      .rel_hdr      (rel_hdr[slice*35 +: 35]),
+      .head_valid   (head_valid[slice]),
+      .head_line    (head_line[slice*5 +: 5]),
+      .head_hdr     (head_hdr[slice*35 +: 35]),
+      .next_valid   (next_valid[slice]),
+      .next_line    (next_line[slice*5 +: 5]),
+      .next_nodata  (next_nodata[slice]),
+      .head_pop     (head_pop[slice])
     );
   end
 
@@ -249,8 +261,14 @@ module ha_order (
     .head_valid        (head_valid),
     .head_line         (head_line),
     .head_hdr          (head_hdr),
+    .next_valid        (next_valid),
+    .next_line         (next_line),
+    .next_nodata       (next_nodata),
     .head_pop          (head_pop),
-    .forward_waiting   (forward_waiting),
+    .waiting_valid     (waiting_valid),
+    .waiting_line      (waiting_line),
+    .offered_valid     (offered_valid),
+    .offered_line      (offered_line),
     .credit            (credit),
     .bank_read_enable  (bank_read_enable),
     .bank_read_address (bank_read_address),

@@ -8,6 +8,9 @@ module ha_order_queue (
   output logic        head_valid,
   output logic [4:0]  head_line,
   output logic [34:0] head_hdr,
+  output logic        next_valid,
+  output logic [4:0]  next_line,
+  output logic        next_nodata,
   input  logic        head_pop
 );
 
@@ -21,6 +24,7 @@ module ha_order_queue (
   logic [39:0]       entry [DEPTH];
   logic [3:0]        write_pointer;
   logic [3:0]        read_pointer;
+  logic [3:0]        read_next;
   logic [3:0]        count;
   logic              empty;
   logic              full;
@@ -28,6 +32,7 @@ module ha_order_queue (
   logic              push;
   logic              pop;
   logic [39:0]       head;
+  logic [39:0]       next;
 
   ha_skid #(
     .WIDTH (40)
@@ -57,6 +62,8 @@ module ha_order_queue (
   assign push       = skid_valid && !bypass && (!full || pop);
 
   // pointers
+  assign read_next = (read_pointer == DEPTH[3:0] - 4'd1) ? 4'd0 : read_pointer + 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -67,11 +74,17 @@ module ha_order_queue (
         write_pointer <= (write_pointer == DEPTH[3:0] - 4'd1) ? 4'd0 : write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == DEPTH[3:0] - 4'd1) ? 4'd0 : read_pointer + 4'd1;
+        read_pointer <= read_next;
       end
       count <= count + {3'd0, push} - {3'd0, pop};
     end
   end
+
+  // head after a pop of this cycle
+  assign next        = (count == 4'd1) ? skid_data : entry[read_next];
+  assign next_valid  = (count > 4'd1) || (count == 4'd1 && skid_valid);
+  assign next_line   = next[39:35];
+  assign next_nodata = next[34];
 
   // entries
   always_ff @(posedge clk) begin

@@ -4,8 +4,14 @@ module ha_order_read (
   input  logic [3:0]       head_valid,
   input  logic [19:0]      head_line,
   input  logic [139:0]     head_hdr,
+  input  logic [3:0]       next_valid,
+  input  logic [19:0]      next_line,
+  input  logic [3:0]       next_nodata,
   output logic [3:0]       head_pop,
-  input  logic [3:0]       forward_waiting,
+  input  logic [3:0]       waiting_valid,
+  input  logic [19:0]      waiting_line,
+  input  logic [3:0]       offered_valid,
+  input  logic [19:0]      offered_line,
   input  logic             credit,
   output logic [1:0]       bank_read_enable,
   output logic [6:0]       bank_read_address,
@@ -21,6 +27,10 @@ module ha_order_read (
   logic [6:0]  second_line;
   logic [35:0] second_hdr;
   logic [1:0]  pointer;
+  logic [3:0]  head_held;
+  logic [3:0]  next_held;
+  logic [3:0]  known;
+  logic [3:0]  clear;
   logic [3:0]  eligible;
   logic [3:0]  grant;
   logic [1:0]  grant_slice;
@@ -32,11 +42,36 @@ module ha_order_read (
   logic        issue_first;
   logic        issue_second;
 
-  // releases wait for forward beats
-  // A release can arrive while beats of its forward are still on fwd_* or in the slice's skid
-  // buffer here. The slice offers them before it sends the release, and a beat on offer keeps
-  // the skid buffer occupied, so an empty buffer means that every one is written.
-  assign eligible = head_valid & ~forward_waiting;
+  // releases wait for forward beats of their own line
+  // A release can arrive while beats of its forwards are still in the slice, on fwd_* or in the
+  // skid buffer here. A slice sends them in order, the two beats of a forward together, and holds
+  // at most one behind the beat on offer. So while one of them is unwritten, the skid head or the
+  // beat offered in the last cycle is for the same line, and it was so in the cycle before too.
+  // The compare is registered for the head of the next cycle to keep it off the read address. A
+  // head not known a cycle ahead waits while the skid buffer holds any beat, as a beat on offer
+  // keeps it occupied until written.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_held
+    assign head_held[slice] = !head_hdr[slice*35 + 34]
+                              && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == head_line[slice*5 +: 5])
+                                  || (offered_valid[slice] && offered_line[slice*5 +: 5] == head_line[slice*5 +: 5]));
+    assign next_held[slice] = !next_nodata[slice]
+                              && ((waiting_valid[slice] && waiting_line[slice*5 +: 5] == next_line[slice*5 +: 5])
+                                  || (offered_valid[slice] && offered_line[slice*5 +: 5] == next_line[slice*5 +: 5]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      known <= '0;
+      clear <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        known[slice] <= head_pop[slice] ? next_valid[slice] : head_valid[slice];
+        clear[slice] <= head_pop[slice] ? next_valid[slice] && !next_held[slice] : head_valid[slice] && !head_held[slice];
+      end
+    end
+  end
+
+  assign eligible = clear | (~known & head_valid & ~waiting_valid);
 
   // round robin at line boundaries
   always_comb begin
