@@ -97,7 +97,7 @@ named by its plusargs.
    * - DR-12
      - A forward's arrival reached the release loop through the ordering partition and back, five register steps after its beat 1. The last ack to the first data beat took 13 cycles when the forward was the last ack, and 12 when a plain ack followed beat 1 in the next cycle, against 9.
      - serious
-     - Once the slice has counted a forward at its beat 1, it treats the forward as its own data, since it passes the beats on as it takes them, and the forward arrival report (``ord_fwd``) is removed. The ordering partition reads out no release of a slice while a forward beat of that slice waits in its skid buffer. Both cases now take 8 cycles.
+     - Once the slice has counted a forward at its beat 1, it treats the forward as its own data, since it passes the beats on as it takes them, and the forward arrival report (``ord_fwd``) is removed. The ordering partition reads out no release while a forward beat of its own line is unwritten. Both cases now take 8 cycles.
      - top bench ``+test=latency`` (both cases, and memory data three cycles before the last ack, checked against 9 cycles, which failed with 13 before), slice bench ``+test=forward`` (a forward as the last ack releases as soon as a plain ack, 10 against 3 cycles before, and its beats stay on offer until taken), order bench, every test (releases sent as soon as the forward's beat 1 is on offer, which gave wrong data without the wait).
    * - DR-13
      - A request matches entry E at step 3 while E is active with an empty list, then waits at step 4 behind woken heads or held outputs. E's last ack frees E meanwhile, and the request is parked on the free entry by its old match, where nothing wakes it. A release in the commit cycle itself is a second form.
