@@ -1,6 +1,7 @@
 name,figure,value
 ha_order,bench_cycles,4129
 ha_order,bench_order_beats_per_40_cycles,40
+ha_order,bench_order_forward_line_per_kcycle,500
 ha_order,bench_order_release_to_data_cycles,3
 ha_order,cell_area_um2,6274.01
 ha_order,core_area_um2,16688.9
@@ -14,7 +15,7 @@ ha_order,setup_slack_ns,0.006176
 ha_order,synth_cells,34072
 ha_order,timed_endpoints,29590
 ha_order,wire_length_um,431880
-ha_slice,bench_cycles,3423
+ha_slice,bench_cycles,8196
 ha_slice,bench_slice_ack_to_release_cycles,3
 ha_slice,bench_slice_decision_cycles,3
 ha_slice,bench_slice_entries,24
@@ -30,7 +31,7 @@ ha_slice,setup_slack_ns,0.02429
 ha_slice,synth_cells,25525
 ha_slice,timed_endpoints,19546
 ha_slice,wire_length_um,240980
-ha_slice_a1,bench_cycles,3423
+ha_slice_a1,bench_cycles,8196
 ha_slice_a1,bench_slice_ack_to_release_cycles,3
 ha_slice_a1,bench_slice_decision_cycles,3
 ha_slice_a1,bench_slice_entries,24
@@ -49,6 +50,7 @@ ha_slice_a1,wire_length_um,241385
 ha_top,aspect_ratio,2.09756
 ha_top,bench_ack_to_data_cycles,9
 ha_top,bench_decision_cycles,6
+ha_top,bench_forward_line_per_kcycle,500
 ha_top,bench_hdr_per_kcycle,1000
 ha_top,bench_line_per_kcycle,500
 ha_top,bench_req_per_kcycle,1000
@@ -68,6 +70,7 @@ ha_top,wire_length_um,592770
 ha_top_a1,aspect_ratio,2.09756
 ha_top_a1,bench_ack_to_data_cycles,9
 ha_top_a1,bench_decision_cycles,6
+ha_top_a1,bench_forward_line_per_kcycle,500
 ha_top_a1,bench_hdr_per_kcycle,1000
 ha_top_a1,bench_line_per_kcycle,500
 ha_top_a1,bench_req_per_kcycle,1000

@@ -12,3 +12,8 @@ set pin_band 4.0
 # stage settings
 set place_density 0.62
 set routing_layers M1-M6
+
+# Slew margin of the repairs before routing. With 20% the routed slice read
+# 328 ps at SS, against 320 ps, on a BUFx2 net with 19 loads once vias
+# counted (run R14).
+set slew_margin 35
