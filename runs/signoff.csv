@@ -19,18 +19,18 @@ ha_slice,bench_cycles,8196
 ha_slice,bench_slice_ack_to_release_cycles,3
 ha_slice,bench_slice_decision_cycles,3
 ha_slice,bench_slice_entries,24
-ha_slice,cell_area_um2,4264.64
+ha_slice,cell_area_um2,4306.58
 ha_slice,core_area_um2,9753.87
 ha_slice,die_area_um2,10212
 ha_slice,excepted_endpoints,4
 ha_slice,exceptions,3
-ha_slice,hold_slack_ns,0.011919
+ha_slice,hold_slack_ns,0.011411
 ha_slice,period_ns,1.111
-ha_slice,power_mw,21.5011
-ha_slice,setup_slack_ns,0.02429
-ha_slice,synth_cells,25525
-ha_slice,timed_endpoints,19546
-ha_slice,wire_length_um,240980
+ha_slice,power_mw,21.2657
+ha_slice,setup_slack_ns,0.000942
+ha_slice,synth_cells,25709
+ha_slice,timed_endpoints,19606
+ha_slice,wire_length_um,243098
 ha_slice_a1,bench_cycles,8196
 ha_slice_a1,bench_slice_ack_to_release_cycles,3
 ha_slice_a1,bench_slice_decision_cycles,3

@@ -19,6 +19,10 @@ set slice_pitch [expr {$slice_height + $channel}]
 set place_density 0.62
 set routing_layers M1-M6
 
+# Slew margin of the repairs before routing. With 20% the routed partition
+# read up to 328 ps at SS, against 320 ps, once vias counted (run R14).
+set slew_margin 35
+
 # setup margin of the repair at global route, in ps: the SRAM write paths
 # lost 30 ps between global and detailed routing in run R4
 set route_setup_margin 15.0
