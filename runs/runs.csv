@@ -70,3 +70,8 @@ r13,512981d,ha_slice_a1,A1 ECO (17 spare gates and 3 spare flops; views with the
 r13,512981d,ha_top,route; ECO stage (DRT-1231 retried); finish (one resize; one hold swap); signoff run,35.1,0,1.9,,0,4671.3,,r13-release-run.rst
 r13,512981d,ha_top,A1 ECO (44 gates; 8 flops; 24 chain and 5 buffer spares); route stage stopped by its slew reading (branch_997/A 326.2 then 333.9 ps on A0 net net2987),,,,,,,,r13-release-run.rst
 r13,512981d,agent,flat timing of the final databases (make flat-timing; both modes),6.2,0,1.9,,,,,r13-release-run.rst
+r14,8a611af,ha_slice,repaired RTL (slice built at 0e407e6; slew margin 20%); signoff run FAIL electrical (6 pins up to 328.4 ps at SS) and record,43.1,0,9.0,,0,4292.3,,r14-repair-run.rst
+r14,7137873,ha_order,repaired RTL (slew margin 20%); route; ECO 23 Vt swaps (-27.3 to +12.1 ps); flow report: 3 pins over the slew limit (328.0 ps); stopped before sign-off,12.6,0,6.7,,0,,,r14-repair-run.rst
+r14,7137873,ha_slice,slew margin 35%; signoff run FAIL record (setup moved 23.4 ps); signoff run --record SIGNOFF PASS (record written),0.9,0,11.4,,0,4306.6,52.7,r14-repair-run.rst
+r14,d02fae0,ha_slice,make -k signoff (same layout as at 7137873); signoff run SIGNOFF PASS (29 checks),0.9,0,11.4,,0,4306.6,52.7,r14-repair-run.rst
+r14,d02fae0,ha_slice_a1,A1 ECO (25 spare gates and 3 spare flops; held route); signoff run FAIL slack (change-1 path) and record,-142.5,-324.3,11.4,,0,4306.6,,r14-repair-run.rst

@@ -8,16 +8,18 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![the top, routed in run R13 (the floorplan of the current design)](runs/r13/ha_top_routed.png)
+![the slice, routed in run R14](runs/r14/ha_slice_routed.png)
 
 ## Status
 
-The design is **not signed off**. Run R14 is `make -k signoff` from an
-empty build folder at commit `R14: pending`. It builds every level of A0
-and the A1 ECO of both changed levels, and runs `signoff run` on each of
-the five configurations and the project's own scripts. Its figures go into
-the table below when it ends. Earlier runs were made on earlier RTL and
-constraints, so none of their figures holds for the current design.
+The design is **not signed off**. Run R14 (`runs/r14-repair-run.rst`) is
+the first layout of the current RTL and constraints, `make -k signoff` from
+an empty build folder, last started at commit `d02fae0`. It had built and
+signed off the slice and made the A1 slice when this README was written;
+`ha_order` was in its second layout, and the top, the A1 top, flat timing,
+the IR drop across levels, hand-off and the release runs had not started.
+Figures of runs before R14 were made on earlier RTL and constraints, and
+none of them is given here.
 
 Closed in the sources:
 
@@ -35,15 +37,27 @@ Closed in the sources:
 - Every extraction of the flow applies the kit's cut resistances, so the
   stage reports, the views and the hand-off SPEF count vias as sign-off
   does.
-- The top's ECO stage holds every pin to 272 ps of slew at SS, 85% of the
+- The partitions' repairs before routing keep a 35% slew margin, and the
+  top's ECO stage holds every pin to 272 ps of slew at SS, 85% of the
   Liberty limit, so that an A0 net that the A1 route moves onto more vias
   can still meet 320 ps.
 
+Closed in run R14:
+
+- `ha_slice`: **SIGNOFF PASS** (29 checks) at `d02fae0`, and its own
+  checks (SLVT share, spares, floorplan and scan targets, scan shift).
+- The A1 slice's base layers XOR clean against R14's slice (17 layers),
+  and its scan shift passes.
+- The function checks of both tops at the current RTL (`runs/r14/function.txt`).
+
 Open:
 
-- Every figure of the table below, until R14 ends. The layout timing of
-  the changed slice and ordering partition is first measured there.
-- The A1 top, which has never passed its sign-off run (Known weaknesses).
+- `ha_slice_a1`: its patch's change-1 path misses setup by 142.5 ps at SS
+  (`signoff/pending`, `runs/r14/ha_slice_a1.txt`). The patch takes 25
+  spare gates spread over 80 um of the slice, seven of them in series
+  behind the issue select.
+- `ha_order`, the top and the A1 top: not yet laid out from the current
+  RTL (R14 goes on from `ha_order`).
 - Release 1.0 (below).
 - A detailed route on a routed database can stop with DRT-1231 at a scan
   enable pin that nothing touched. The stage then runs again in a new
@@ -54,38 +68,37 @@ Each miss of a run stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
-Figures come from run R14. "top" means the top's own `signoff run`, which
-times the partitions by their timing views, and "flat" the project's flat
-timing of the whole agent (`make flat-timing`, and `make flat-timing-a1`
-for the A1 top and slice with A0's `ha_order`). Timing figures of paths
-that start or end at an SRAM pin rest on the SRAMs' typical-only models
-and are marked as estimates.
+Figures come from run R14 at commit `d02fae0` (the function rows from the
+tops' function checks at `4921e9b`, whose RTL, benches and limits are
+those of `d02fae0`). "Not yet measured" marks what R14 had not reached.
+Timing figures of paths that start or end at an SRAM pin rest on the SRAMs'
+typical-only models and are estimates (marked "est.").
 
 | target | specification | A0, measured | A1, measured | run |
 |---|---|---|---|---|
-| requests accepted per 1000 cycles | at least 1000 | R14: pending | R14: pending | R14, top bench, workload |
-| response headers per 1000 cycles | at least 1000 | R14: pending | R14: pending | R14, top bench, workload |
-| data lines per 1000 cycles | at least 500 | R14: pending | R14: pending | R14, top bench, workload |
-| data lines per 1000 cycles, one slice with forwards | at least 500 | R14: pending | R14: pending | R14, top bench, workload |
-| uncontested request to decision | at most 7 cycles | R14: pending | R14: pending | R14, top bench, latency |
-| last conflict ack to first data beat | at most 9 cycles | R14: pending | R14: pending | R14, top bench, latency |
-| setup at SS, both modes (slice, `ha_order`, top, flat) | no negative slack | R14: pending | R14: pending | R14 |
-| hold, every corner and mode (slice, `ha_order`, top, flat) | no negative slack | R14: pending | R14: pending | R14 |
-| slew, capacitance, fanout | Liberty and SDC limits | R14: pending | R14: pending | R14 |
-| clock slew at TT | at most 60 ps | R14: pending | R14: pending | R14 |
-| static IR drop (slice, `ha_order`, top, across levels) | 0.6% a partition, 2.4% top, 3% in all | R14: pending | R14: pending | R14 |
-| DRC and LVS | clean | R14: pending | R14: pending | R14 |
-| SLVT share | at most 35% per level | R14: pending | R14: pending | R14 |
-| utilization of the partitions | 52% | R14: pending | R14: pending | R14 |
-| spare cells | 2% of instances, seven kinds within 20 um | R14: pending | R14: pending | R14 (`make own`) |
-| A1 base layers | XOR clean against A0 | not applicable | R14: pending | R14 |
-| coverage | at least 90% lines and branches | R14: pending | R14: pending | R14 |
+| requests accepted per 1000 cycles | at least 1000 | 1000 | 1000 | top bench, workload |
+| response headers per 1000 cycles | at least 1000 | 1000 | 1000 | top bench, workload |
+| data lines per 1000 cycles | at least 500 | 500 | 500 | top bench, workload |
+| data lines per 1000 cycles, one slice with forwards | at least 500 | 500 | 500 | top bench, workload |
+| uncontested request to decision | at most 7 cycles | 6 | 6 | top bench, latency |
+| last conflict ack to first data beat | at most 9 cycles | 9 | 9 | top bench, latency |
+| setup at SS, both modes | no negative slack | slice +0.9 ps; `ha_order`, top and flat not yet measured | slice **-142.5 ps** (change-1 path); top not yet measured | R14 |
+| hold, every corner and mode | no negative slack | slice +11.4 ps at FF; others not yet measured | slice +11.4 ps; top not yet measured | R14 |
+| slew, capacitance, fanout | Liberty and SDC limits | slice clean; others not yet measured | slice clean | R14 |
+| clock slew at TT | at most 60 ps | slice 16.1 ps; others not yet measured | slice met | R14 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; others not yet measured | slice met | R14 |
+| DRC and LVS | clean | slice clean (the windows the run drew), LVS by tracing clean | slice clean | R14 |
+| SLVT share | at most 35% per level | slice 19.6% | no cell's Vt changes | R14 |
+| utilization of the partitions | 52% | slice 52.7% | as A0 | R14 |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.39% (714 of 29,915), every kind within 20 um | the slice's patch takes 25 gates and 3 flops | R14 (`make own`) |
+| A1 base layers | XOR clean against A0 | | slice: 17 layers, no difference | R14 |
+| coverage | at least 90% lines and branches | 100% lines and branches at every level | 100% at both A1 levels | R14 and the function checks |
 
 | level | outline (um) | `ENTRIES` | cells at synthesis |
 |---|---|---|---|
-| `ha_slice` | 138.0 x 74.0 | 24 | R14: pending |
-| `ha_order` | 108.0 x 160.0 | | R14: pending |
-| `ha_top` | 430.0 x 205.0 | | R14: pending (with the five blocks) |
+| `ha_slice` | 138.0 x 74.0 | 24 | 25,709 (R14) |
+| `ha_order` | 108.0 x 160.0 | | not yet measured |
+| `ha_top` | 430.0 x 205.0 | | not yet measured |
 
 ## Release 1.0 notes
 
@@ -95,13 +108,13 @@ and every one of the project's own scripts passes. Those scripts are the
 own checks of each level, flat timing and the IR drop added across levels
 in both steppings, and the A1 base-layer XOR and scan shift.
 
-| configuration | `signoff run` |
+| configuration | `signoff run` (R14) |
 |---|---|
-| `ha_slice` (A0) | R14: pending |
-| `ha_order` (A0 and A1) | R14: pending |
-| `ha_top` (A0) | R14: pending |
-| `ha_slice_a1` | R14: pending |
-| `ha_top_a1` | R14: pending |
+| `ha_slice` (A0) | SIGNOFF PASS, 29 checks |
+| `ha_order` (A0 and A1) | not yet run on the current RTL |
+| `ha_top` (A0) | not yet run on the current RTL |
+| `ha_slice_a1` | SIGNOFF FAIL: `slack` (setup -142.5 ps at SS), `record` (its figures follow the setup miss) |
+| `ha_top_a1` | not yet run on the current RTL |
 
 ## What the project has
 
@@ -185,10 +198,18 @@ changes only when lines of different slices are read.
 - The A1 top's incremental route may move the wiring of nets outside the
   patch. A metal-only respin allows this, but the masks that change are
   not limited.
-- The A1 top's ECO is unproven until R14's A1 top runs. Its margin for
+- The A1 top's ECO is unproven on the current RTL. Its margin for
   the A0 nets that the A1 route moves is the 272 ps slew limit of the A0
   top's ECO stage, and the route's own remedy for an A0 net over the limit
   (routing it again whole) has given the same layers again.
+- The slice meets setup at SS by 0.9 ps in R14, on a path from the
+  staging register into the entry table's head register.
+- The A1 slice's patch is mapped onto the spares where they lie, and the
+  slice has no bank of spares at the issue select, where the change-1
+  cone of 16 cells now maps to 25 gates.
+- `ha_order`'s read-out address path to the far bank read -0.1 ps after
+  the clock tree in a trial of the current RTL (six wire buffers); its
+  routed figure comes from R14's `ha_order`.
 - Where no free spare lies within 10 um of a spare flop, the flop drives
   its far patch loads itself. The patch report's spare count leaves out
   the spares that serve as buffers.
