@@ -11,9 +11,9 @@ flow's extractions apply the kit's cut resistances, and the top's routed
 repair holds every pin to 272 ps of slew (commits ``be8a23e`` to
 ``8a611af``). The machine was new, so the build folder started empty.
 
-R14 did not finish. The session's landing came while ``ha_order`` was being
-laid out a second time, before the top's flow could start, so no top
-database of the repaired RTL exists yet, and neither does the A1 top.
+R14 did not finish. It was stopped during ``ha_order``'s second layout,
+before the top's flow could start, so no top database of the repaired RTL
+exists yet, and neither does the A1 top.
 
 Course of the run
 -----------------
@@ -44,11 +44,12 @@ started again twice, each time after a fix that a result asked for:
        ``u_write.mem_data_q[44]/D``)
    * - ``d02fae0``
      - 03:04
-     - ``ha_order`` at a 35% slew margin (landing came during its layout)
+     - stopped in ``ha_order``'s detailed route (35% slew margin)
 
-The bench figures of every configuration were recorded at ``7137873`` by
-``signoff run --only bench --record``, and the slice's layout figures at
-``d02fae0`` by a complete ``signoff run --record`` on R14's slice.
+The bench figures of every configuration were recorded by ``signoff run
+--only bench --record`` and committed in ``7137873``, and the slice's layout
+figures by a complete ``signoff run --record`` on R14's slice at
+``7137873``, committed in ``d02fae0``.
 
 Function
 --------
@@ -84,13 +85,28 @@ buffers and seven spare gates, each at 60 to 115 ps with slews up to
 177 ps, into the new register's flop ``spare_75_flop``
 (``r14/ha_slice_a1.txt``). The patch with the top's options
 (``--prefer-near --substitute --amap``) takes 24 gates at the same places.
-The spares near the select are too few and too far apart for a cone of
-this depth.
+The spares that the patch finds near the select lie 10 to 27 um apart
+along the chain, too far for x1 spares in seven levels.
 
 ``ha_order``
 ------------
 
-RESULT_ORDER
+At ``7137873`` (slew margin 20%) ``ha_order`` routed clean. Its detailed
+route read -27.3 ps of setup at SS with vias counted, and the ECO stage's
+Vt swaps of 23 cells took it to +12.1 ps; the final report had setup
++12.6 ps at SS and hold +6.7 ps at FF, and three pins over the slew limit
+(``_38242_/B`` 328.0 ps, ``_38943_/A1`` 327.9 ps, ``u_write.mem_data_q[44]/D``
+326.5 ps). The worst setup path after the tree ran from ``rsp_ready`` into
+the output skid buffer (a port budget path), not through the new read-out
+check. Its second layout at a 35% slew margin (``d02fae0``) reached global
+route with setup +15.1 ps at SS and hold +2.0 ps at FF, and was stopped in
+detailed route; it has no sign-off run yet.
+
+CI
+--
+
+``.ci/run`` from a clean clone with an empty HOME passed 16 of 16 steps at
+``7137873`` (522 s) and at ``e32889e`` (584 s), each beside R14's runs.
 
 What was not run
 ----------------

@@ -49,6 +49,8 @@ Closed in run R14:
 - The A1 slice's base layers XOR clean against R14's slice (17 layers),
   and its scan shift passes.
 - The function checks of both tops at the current RTL (`runs/r14/function.txt`).
+- CI from a clean clone with an empty HOME: 16 of 16 steps at `7137873`
+  (522 s) and at `e32889e` (584 s).
 
 Open:
 
@@ -92,7 +94,7 @@ typical-only models and are estimates (marked "est.").
 | utilization of the partitions | 52% | slice 52.7% | as A0 | R14 |
 | spare cells | 2% of instances, seven kinds within 20 um | slice 2.39% (714 of 29,915), every kind within 20 um | the slice's patch takes 25 gates and 3 flops | R14 (`make own`) |
 | A1 base layers | XOR clean against A0 | | slice: 17 layers, no difference | R14 |
-| coverage | at least 90% lines and branches | 100% lines and branches at every level | 100% at both A1 levels | R14 and the function checks |
+| coverage | at least 90% lines and branches | 100% lines and branches at every level | 100% at both A1 levels | R14's slice runs, the tops' function checks, CI at `e32889e` (`ha_order`) |
 
 | level | outline (um) | `ENTRIES` | cells at synthesis |
 |---|---|---|---|
