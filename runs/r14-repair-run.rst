@@ -11,7 +11,7 @@ flow's extractions apply the kit's cut resistances, and the top's routed
 repair holds every pin to 272 ps of slew (commits ``be8a23e`` to
 ``8a611af``). The machine was new, so the build folder started empty.
 
-R14 did not finish. It was stopped during ``ha_order``'s second layout,
+R14 did not finish. It was stopped in ``ha_order``'s second layout,
 before the top's flow could start, so no top database of the repaired RTL
 exists yet, and neither does the A1 top.
 
@@ -44,7 +44,7 @@ started again twice, each time after a fix that a result asked for:
        ``u_write.mem_data_q[44]/D``)
    * - ``d02fae0``
      - 03:04
-     - stopped in ``ha_order``'s detailed route (35% slew margin)
+     - stopped in ``ha_order``'s ECO stage (35% slew margin)
 
 The bench figures of every configuration were recorded by ``signoff run
 --only bench --record`` and committed in ``7137873``, and the slice's layout
@@ -99,8 +99,10 @@ Vt swaps of 23 cells took it to +12.1 ps; the final report had setup
 326.5 ps). The worst setup path after the tree ran from ``rsp_ready`` into
 the output skid buffer (a port budget path), not through the new read-out
 check. Its second layout at a 35% slew margin (``d02fae0``) reached global
-route with setup +15.1 ps at SS and hold +2.0 ps at FF, and was stopped in
-detailed route; it has no sign-off run yet.
+route with setup +15.1 ps at SS and hold +2.0 ps at FF, routed with no
+marker left, and read -6.9 ps of setup at SS and +3.2 ps of hold at FF
+before the ECO stage's swaps, in which it was stopped; it has no sign-off
+run yet.
 
 CI
 --
