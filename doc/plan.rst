@@ -969,6 +969,21 @@ register under the condition in which it is seen, an AND of at most four
 routed nets. The routed A0 netlist with the new connections is simulated
 again against the A1 netlist before the database is touched.
 
+ABC maps as if every input arrived at once. In the slice the cone's latest
+input is the issue select's buffered net, which the A0 layout reads at
+822 ps of the 1,111 ps cycle, and mapped whole the cone put seven spare
+gates in series behind it (run R14: -142.5 ps at SS). The slice's patch
+therefore splits each output on its latest input: where the output is
+constant whenever that input is at one value, the input enters one last
+gate (a NOR2 or NAND2, with an inverter for the other polarity), and ABC
+maps only the other cofactor; otherwise the output is a NAND2 multiplexer
+of both. A cofactor counts as constant where ABC reduces it to one, or
+where the 4,096 words never show it otherwise, since the inputs are nets of
+one design (the A0 select implies the head term that the cone reads too).
+A form taken from the words rests on the simulation after mapping and on
+sign-off's equivalence check, which compares the A1 layout's netlist with
+the resynthesised A1 netlist register by register.
+
 The connections are made on the A0 database. The changed nets (the patch's
 own, the cut nets and the spares' tie nets) are routed in a scratch session
 read from the DEF, in which every other net within 8 um of them is held as

@@ -187,8 +187,12 @@ A1_ATTEMPTS ?= 3
 # A spare flop of the top's patch drives its loads within 10 um itself and
 # the farther ones through a buffer of free spares beside it (run R12: the
 # SDFHx1 output net of u_csr.sticky_q[5], routed to 107 um, read 375 ps).
+# The slice's patch ends each output whose last input arrives late (the
+# issue select's buffered net, at 822 ps of 1111 in run R14) in one gate that
+# takes it: mapped whole, R14's patch put seven spare gates in series behind
+# it and missed setup by 142.5 ps.
 a1_patch_options = $(if $(filter ha_top,$(1)),--move-clock --reach 100 --prefer-near --substitute --amap \
-	--pins doc/pins/ha_top.csv --flop-reach 10)
+	--pins doc/pins/ha_top.csv --flop-reach 10,--factor-late)
 
 # On the top, a routed net that the patch only loads keeps its A0 wiring and
 # gains a branch to its new pins. Its decoder nets in the CSR block, routed

@@ -505,6 +505,8 @@ def main():
     parser.add_argument("--flop-reach", type=float,
                         help="farthest patch load that a spare flop drives itself, um; farther ones take a spare buffer")
     parser.add_argument("--delay", type=int, default=1111, help="ABC's delay target, ps")
+    parser.add_argument("--factor-late", action="store_true",
+                        help="split each output on the input that arrives last, so that it enters the last gate")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--verbose", action="store_true")
@@ -990,6 +992,171 @@ def main():
     # ABC needs a buffer in its library; a mapped buffer is taken as a wire
     write_liberty_subset([path for path in arguments.liberty if "_RVT_" in path and "SS" in path],
                          list(SPARE_KINDS.values()) + [MAPPING_BUFFER], out / "spares.lib")
+    def run_yosys(name, script):
+        (out / f"{name}.ys").write_text("\n".join(script) + "\n")
+        result = subprocess.run(["yosys", "-q", "-l", str(out / f"{name}.log"), "-s", str(out / f"{name}.ys")],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            fail("yosys: " + result.stderr.strip()[-400:])
+        return read_netlist(out / f"{name}.v")
+
+    # ABC maps as if every input arrived at once, so an input that arrives
+    # late can come out many gates from the output. With --factor-late each
+    # output o that depends on the latest input s is split into its two
+    # cofactors o0 (s = 0) and o1 (s = 1), and s enters the output's last gate:
+    #   o1 = 0: NOR(s, ~o0)     o0 = 1: NAND(s, ~o1)
+    #   o1 = 1: NAND(~s, ~o0)   o0 = 0: NOR(~s, ~o1)
+    #   else:   NAND(NAND(s, o1), NAND(~s, o0))
+    # The result is checked against the new netlist like any other mapping.
+    patch_ports = sorted(set(inputs.values()))
+    late = None
+    if arguments.factor_late and len(patch_ports) > 1:
+        times = {name: arrival.get(source, 0.0) for source, name in sources.items()}
+        late = max(patch_ports, key=lambda name: (times.get(name, 0.0), name))
+        rest = [name for name in patch_ports if name != late]
+        note(f"late input: {late} ({next(source for source, name in sources.items() if name == late)}, "
+             f"arrival {times.get(late, 0.0):.1f} ps; next {max(times.get(name, 0.0) for name in rest):.1f} ps)")
+
+    def cofactors(module, outputs_of):
+        """A module of the cofactors of patch, with the late input held."""
+        text = [f"module {module} (" + ", ".join(rest + [name for name, _ in outputs_of]) + ");"]
+        text += [f"  input {name};" for name in rest]
+        text += [f"  output {name};" for name, _ in outputs_of]
+        for value in (0, 1):
+            text += [f"  wire [{len(outputs) - 1}:0] f{value};",
+                     f"  patch p{value} (" + ", ".join([f".{late}(1'b{value})"] + [f".{name}({name})" for name in rest]
+                                                   + [f".o_{index}(f{value}[{index}])" for index in range(len(outputs))]) + ");"]
+        text += [f"  assign {name} = {expression};" for name, expression in outputs_of]
+        text.append("endmodule")
+        return (out / "patch.v").read_text() + "\n".join(text) + "\n"
+
+    forms = {}
+    if late is not None:
+        # which cofactors ABC reduces to a constant, and which outputs do not
+        # depend on s
+        probe = []
+        for index in range(len(outputs)):
+            probe += [(f"d_{index}", f"f0[{index}] ^ f1[{index}]"), (f"z0_{index}", f"f0[{index}]"),
+                      (f"z1_{index}", f"f1[{index}]")]
+        (out / "patch_probe_in.v").write_text(cofactors("probe", probe))
+        probed = run_yosys("patch_probe", [
+            f"read_verilog {out / 'patch_probe_in.v'}", "hierarchy -top probe",
+            "proc; flatten; opt; techmap; opt", f"abc -liberty {out / 'spares.lib'}", "opt_clean",
+            "hierarchy -top probe", f"write_verilog -noattr {out / 'patch_probe.v'}"])
+        constant = {}
+        for left, right in probed["aliases"]:
+            if right in ("1'h0", "1'b0", "1'h1", "1'b1"):
+                constant[left] = int(right[-1])
+        # The inputs are nets of one design, so a cofactor that is not
+        # constant as a function may be so wherever the design can put s at
+        # that value (the late input may imply another input). That is read
+        # from the random words: the patch, mapped as it stands, is simulated
+        # on its inputs' values in the new netlist, and a form so taken is
+        # proven only by the final check here and sign-off's equivalence.
+        plain = run_yosys("patch_plain", [
+            f"read_verilog {out / 'patch.v'}", "hierarchy -top patch",
+            "proc; flatten; opt; techmap; opt", f"abc -liberty {out / 'spares.lib'}", "opt_clean",
+            f"write_verilog -noattr {out / 'patch_plain.v'}"])
+        words_new = new.simulate(stimulus)
+        words_old = old.simulate(stimulus)
+        port_words = {}
+        for net, item in cut.items():
+            if item[0] == "constant" or net not in inputs:
+                continue
+            inverted = item[2] if item[0] == "net" else register_polarity(item[1], item[2])
+            if net.startswith(("routed:", "seen:")):
+                value = words_old.get(old.resolve(item[1]), 0)
+            else:
+                value = words_new.get(new.resolve(net), 0)
+            port_words[inputs[net]] = value ^ (MASK if inverted else 0)
+
+        class PortWords:
+            def value(self, key):
+                if key[0] != "port" or key[1] not in port_words:
+                    fail(f"no simulated value for the patch's {key}")
+                return port_words[key[1]]
+
+        plain_design = Design(plain, library)
+        plain_design.prepare()
+        plain_words = plain_design.simulate(PortWords())
+        high = port_words[late]
+        low = ~high & MASK
+        least = WORDS // 16
+        for index in range(len(outputs)):
+            value = plain_words.get(plain_design.resolve(f"o_{index}"), 0)
+            one_seen = bin(high).count("1") >= least
+            zero_seen = bin(low).count("1") >= least
+            if constant.get(f"d_{index}") == 0:
+                forms[index] = "free"
+            elif constant.get(f"z1_{index}") == 0 or (one_seen and value & high == 0):
+                forms[index] = "one_low"
+            elif constant.get(f"z0_{index}") == 1 or (zero_seen and ~value & low == 0):
+                forms[index] = "zero_high"
+            elif constant.get(f"z1_{index}") == 1 or (one_seen and ~value & high == 0):
+                forms[index] = "one_high"
+            elif constant.get(f"z0_{index}") == 0 or (zero_seen and value & low == 0):
+                forms[index] = "zero_low"
+            else:
+                forms[index] = "mux"
+        note(f"late input forms ({late} high in {bin(high).count('1')} of {WORDS} words): "
+             + ", ".join(f"o_{index} {forms[index]}" for index in range(len(outputs))))
+
+    def core_source():
+        """The patch without its late input's last gates, outputs c_<index>_<cofactor>."""
+        ports = []
+        for index in range(len(outputs)):
+            form = forms[index]
+            if form == "free":
+                ports.append((f"c_{index}_0", f"f0[{index}]"))
+            elif form in ("one_low", "one_high"):
+                ports.append((f"c_{index}_0", f"~f0[{index}]"))
+            elif form in ("zero_high", "zero_low"):
+                ports.append((f"c_{index}_1", f"~f1[{index}]"))
+            else:
+                ports += [(f"c_{index}_0", f"f0[{index}]"), (f"c_{index}_1", f"f1[{index}]")]
+        return cofactors("core", ports)
+
+    def last_gates(mapped):
+        """The gates that take the late input, added to the mapped core."""
+        inverter = SPARE_KINDS["inverter"]
+        nand = SPARE_KINDS["nand"]
+        nor = SPARE_KINDS["nor"]
+        added_gates = []
+
+        def gate(master, pins):
+            name = f"late_{len(added_gates)}"
+            added_gates.append(name)
+            mapped["cells"][name] = {"master": master, "pins": pins}
+            return name
+
+        late_low = None
+
+        def inverted_late():
+            nonlocal late_low
+            if late_low is None:
+                late_low = "late_n"
+                gate(inverter, {"A": late, "Y": late_low})
+            return late_low
+
+        for index in range(len(outputs)):
+            form = forms[index]
+            output = f"o_{index}"
+            if form == "free":
+                mapped["aliases"].append((output, f"c_{index}_0"))
+            elif form == "one_low":
+                gate(nor, {"A": late, "B": f"c_{index}_0", "Y": output})
+            elif form == "zero_high":
+                gate(nand, {"A": late, "B": f"c_{index}_1", "Y": output})
+            elif form == "one_high":
+                gate(nand, {"A": inverted_late(), "B": f"c_{index}_0", "Y": output})
+            elif form == "zero_low":
+                gate(nor, {"A": inverted_late(), "B": f"c_{index}_1", "Y": output})
+            else:
+                gate(nand, {"A": late, "B": f"c_{index}_1", "Y": f"late_{index}_1"})
+                gate(nand, {"A": inverted_late(), "B": f"c_{index}_0", "Y": f"late_{index}_0"})
+                gate(nand, {"A": f"late_{index}_1", "B": f"late_{index}_0", "Y": output})
+        return len(added_gates)
+
     mappings = []
     # The mapping with the fewest gates is taken: ABC's default script for
     # delay and for area, and with --amap its area-oriented mapper, which took
@@ -998,25 +1165,27 @@ def main():
               ("area", f"abc -liberty {out / 'spares.lib'}")]
     if arguments.amap:
         styles.append(("count", f"abc -liberty {out / 'spares.lib'} -script +strash;dch,-f;amap;"))
+    source, top = out / "patch.v", "patch"
+    if late is not None:
+        source, top = out / "patch_core_in.v", "core"
+        source.write_text(core_source())
     for style, command in styles:
-        script = "\n".join([
-            f"read_verilog {out / 'patch.v'}",
-            "hierarchy -top patch",
+        mapped = run_yosys(f"patch_{style}", [
+            f"read_verilog {source}",
+            f"hierarchy -top {top}",
             "proc; flatten; opt; techmap; opt",
             command,
             "opt_clean",
+            f"hierarchy -top {top}",
             f"write_verilog -noattr {out / f'patch_{style}.v'}",
         ])
-        (out / f"patch_{style}.ys").write_text(script + "\n")
-        result = subprocess.run(["yosys", "-q", "-l", str(out / f"patch_{style}.log"), "-s", str(out / f"patch_{style}.ys")],
-                                capture_output=True, text=True)
-        if result.returncode != 0:
-            fail("yosys: " + result.stderr.strip()[-400:])
-        mapped = read_netlist(out / f"patch_{style}.v")
+        if late is not None:
+            last_gates(mapped)
         size = sum(1 for cell in mapped["cells"].values() if cell["master"] != MAPPING_BUFFER)
         mappings.append((size, style, mapped))
     size, style, mapped = min(mappings, key=lambda item: item[0])
-    note(f"mapping: {style}, {size} gates (" + ", ".join(f"{item[1]} {item[0]}" for item in mappings) + ")")
+    note(f"mapping: {style}, {size} gates (" + ", ".join(f"{item[1]} {item[0]}" for item in mappings) + ")"
+         + (f", {late} in the last gates" if late is not None else ""))
 
     # mapped gates and the nets between them
     gates = {}
