@@ -518,13 +518,63 @@ if {$step eq "extract"} {
   # them. Swaps alone are made by the apply session: the top's routing again
   # after 19 swaps had 469 markers after its first pass and stopped with
   # DRT-1231 on a swapped flop's scan enable pin (run R5).
+  # The router can stop with DRT-1231 at a pin that no access point reaches
+  # any more, on a net that the moves did not touch (run R15: the scan
+  # enable pin of a u_order skid flop beside the moved SRAM clock buffers).
+  # That net is listed and the session fails; make runs it again, and the
+  # listed nets lose their wires here, to be routed again with the moved
+  # cells' nets.
   if {[llength $moved]} {
+    if {[file exists $build/5_3_repair_retry.txt]} {
+      set channel [open $build/5_3_repair_retry.txt]
+      set retry [lsort -unique [split [string trim [read $channel]] \n]]
+      close $channel
+      set channel [open $report a]
+      foreach name $retry {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "ECO: no net $name to route again"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts $channel "reroute: $name routed again after DRT-1231 in an earlier session"
+      }
+      close $channel
+    }
     global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
     set_routing_layers -signal M2-$top_layer
     if {$level eq "ha_top" && [info exists route_threads]} {
       set_thread_count $route_threads
     }
-    detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+      if {![llength $pins]} {
+        error $message
+      }
+      set retry [open $build/5_3_repair_retry.txt a]
+      set channel [open $report a]
+      foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+          error "ECO: no instance for the pin $pin that the router could not reach"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts $retry [$net getName]
+        puts $channel "reroute: DRT-1231 at $pin, its net [$net getName] to be routed again in a new session"
+      }
+      close $retry
+      close $channel
+      error "ECO: DRT-1231, the session is run again"
+    }
     if {![design_is_routed]} {
       error "ECO: unrouted nets remain"
     }

@@ -120,6 +120,20 @@ eco_reroute = cd $(CURDIR) && rm -f $(call flow_dir,$(1))/5_3_reroute_retry.txt 
 		exit 1; \
 	done
 
+# The repair session runs again from the start where its router stopped
+# without an access point (DRT-1231), with that pin's net routed again too,
+# at most four times, each new run with one more net listed.
+eco_repair = cd $(CURDIR) && rm -f $(call flow_dir,$(1))/5_3_repair_retry.txt && \
+	for attempt in 1 2 3 4; do \
+		LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call flow_dir,$(1)) NUM_CORES=$(NUM_CORES) \
+		ECO_STEP=repair openroad -exit -no_init -threads $(NUM_CORES) -log $(call flow_dir,$(1))/eco_repair.log \
+		flow/eco.tcl > $(call flow_dir,$(1))/eco_repair.out 2>&1 && break; \
+		grep -v STA-1 $(call flow_dir,$(1))/eco_repair.log | tail -n 5; \
+		if [ $$attempt -lt 4 ] && [ -f $(call flow_dir,$(1))/5_3_repair_retry.txt ] \
+			&& [ $$(sort -u $(call flow_dir,$(1))/5_3_repair_retry.txt | wc -l) -ge $$attempt ]; then continue; fi; \
+		exit 1; \
+	done
+
 # ECO on the routed database: its parasitics in a session of their own; at
 # the top, slew repair and the nets shorted at partition edges routed again in
 # one router session, and their parasitics extracted once more; then the
@@ -131,7 +145,7 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 	$(call openroad_stage,$*,eco,ECO_STEP=extract,_extract)
 	$(if $(filter ha_top,$*),$(call eco_reroute,$*))
 	$(if $(filter ha_top,$*),$(call openroad_stage,$*,eco,ECO_STEP=extract,_extract_rerouted))
-	$(call openroad_stage,$*,eco,ECO_STEP=repair,_repair)
+	$(call eco_repair,$*)
 	$(call openroad_stage,$*,eco,ECO_STEP=apply,_apply)
 	$(call stage_done,$*,eco)
 
