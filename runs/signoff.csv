@@ -35,18 +35,18 @@ ha_slice_a1,bench_cycles,8196
 ha_slice_a1,bench_slice_ack_to_release_cycles,3
 ha_slice_a1,bench_slice_decision_cycles,3
 ha_slice_a1,bench_slice_entries,24
-ha_slice_a1,cell_area_um2,4264.64
+ha_slice_a1,cell_area_um2,4306.58
 ha_slice_a1,core_area_um2,9753.87
 ha_slice_a1,die_area_um2,10212
 ha_slice_a1,excepted_endpoints,4
 ha_slice_a1,exceptions,3
-ha_slice_a1,hold_slack_ns,0.011923
+ha_slice_a1,hold_slack_ns,0.011412
 ha_slice_a1,period_ns,1.111
-ha_slice_a1,power_mw,21.5024
-ha_slice_a1,setup_slack_ns,0.004831
-ha_slice_a1,synth_cells,25242
-ha_slice_a1,timed_endpoints,19552
-ha_slice_a1,wire_length_um,241385
+ha_slice_a1,power_mw,21.2681
+ha_slice_a1,setup_slack_ns,0.000466
+ha_slice_a1,synth_cells,25751
+ha_slice_a1,timed_endpoints,19612
+ha_slice_a1,wire_length_um,243828
 ha_top,aspect_ratio,2.09756
 ha_top,bench_ack_to_data_cycles,9
 ha_top,bench_decision_cycles,6
