@@ -3,6 +3,24 @@ source $project/flow/backend.tcl
 
 read_db $build/5_3_eco.odb
 
+# the Vt swaps that flow/finish_swaps.tcl chose, where the level asks for them
+if {[info exists ::env(FINISH_SETUP_MARGIN)] && $::env(FINISH_SETUP_MARGIN) ne ""} {
+  set channel [open $build/5_4_finish_swaps.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master
+    set inst [[ord::get_db_block] findInst $name]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      error "finish: cannot swap $name to $master"
+    }
+    $inst swapMaster $new
+  }
+  close $channel
+}
+
 # Every row filled, taps kept. Plain fillers only, because decaps placed after
 # routing can break the spacing to wires. The placer fills beside each cell
 # with a filler of its Vt.

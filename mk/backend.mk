@@ -56,8 +56,15 @@ stage.finish.output = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.
 stage.finish.needs = $(FLOW_BUILD)/$(1)/5_3_eco.odb $(call block_views,$(1))
 stage.finish.inputs = flow/finish.tcl flow/backend.tcl \
 	$(if $(filter ha_top,$(1)),flow/ha_top/finish_edge.tcl flow/ha_top/edge_route.tcl flow/ha_top/flat_swaps.tcl \
-	constraints/ha_top_shift.sdc) $(call openroad_inputs,$(1))
+	constraints/ha_top_shift.sdc,flow/finish_swaps.tcl) $(call openroad_inputs,$(1))
 stage.finish.after = eco
+stage.finish.vars = $(openroad_vars) $(addprefix --var FINISH_SETUP_MARGIN=,$(call finish_setup_margin,$(1)))
+
+# Vt swaps before a partition's fill aim at this setup margin, in ps, where
+# one is given. Sign-off read an input budget path of ha_order 6.8 ps worse
+# than the flow did (run R15: fwd0_valid into the output skid buffer, +6.6 ps
+# in the flow, -0.2 ps in sign-off).
+finish_setup_margin = $(if $(filter ha_order,$(1)),12)
 
 # the stream reads the DEF that the finish stage writes with the database
 stage.gds.output = $(FLOW_BUILD)/$(1)/6_final.gds
@@ -156,10 +163,12 @@ finish_edge = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call
 	flow/ha_top/finish_edge.tcl > $(call flow_dir,$(1))/finish.out 2>&1 \
 	|| (grep -v STA-1 $(call flow_dir,$(1))/finish.log | tail -n 20; exit 1)
 
-# fill, final database, DEF and parasitics
+# fill, final database, DEF and parasitics; in a partition, Vt swaps chosen
+# on the extracted ECO database first, where its settings ask for them
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/stamps/finish
 	$(call stage_start,$*,finish)
-	$(if $(filter ha_top,$*),$(call finish_edge,$*),$(call openroad_stage,$*,finish))
+	$(if $(filter ha_top,$*),$(call finish_edge,$*),$(call openroad_stage,$*,finish_swaps,FINISH_SETUP_MARGIN=$(call finish_setup_margin,$*)) \
+		&& $(call openroad_stage,$*,finish,FINISH_SETUP_MARGIN=$(call finish_setup_margin,$*)))
 	$(call stage_done,$*,finish)
 
 $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/stamps/gds
