@@ -20,6 +20,7 @@ if {![info exists ::env(FINISH_SETUP_MARGIN)] || $::env(FINISH_SETUP_MARGIN) eq 
 
 read_db $build/5_3_eco.odb
 read_clocked_constraints
+set_parasitic_estimates
 set_backend_dont_use
 set_kit_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
