@@ -2,20 +2,17 @@ source $env(PROJECT_ROOT)/flow/common.tcl
 source $project/flow/backend.tcl
 
 # Vt swaps on the routed database after the ECO stage, for a level that make
-# gives a FINISH_SETUP_MARGIN (ps). Sign-off times an input port's budget from its
-# reference pin with the late derate on that pin's clock path, which this
-# flow's STA reads earlier: run R15's ha_order had +6.6 ps here and -0.2 ps
-# in sign-off on fwd0_valid into u_write.g_skid[0]. This session chooses the
-# swaps and writes their list; the finish session makes them with every wire
-# kept, since the router's callbacks here drop the swapped cells' wires.
+# gives a FINISH_SETUP_MARGIN (ps), and only for such a level. Sign-off times
+# an input port's budget from its reference pin with the late derate on that
+# pin's clock path, which this flow's STA reads earlier: run R15's ha_order
+# had +6.6 ps here and -0.2 ps in sign-off on fwd0_valid into
+# u_write.g_skid[0]. This session chooses the swaps and writes their list;
+# the finish session makes them with every wire kept, since the router's
+# callbacks here drop the swapped cells' wires.
 set list $build/5_4_finish_swaps.txt
 set report $build/5_4_finish_swaps.rpt
 if {![info exists ::env(FINISH_SETUP_MARGIN)] || $::env(FINISH_SETUP_MARGIN) eq ""} {
-  close [open $list w]
-  set channel [open $report w]
-  puts $channel "no FINISH_SETUP_MARGIN: no swaps"
-  close $channel
-  return
+  error "finish swaps: no FINISH_SETUP_MARGIN"
 }
 
 read_db $build/5_3_eco.odb

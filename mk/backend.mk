@@ -56,7 +56,7 @@ stage.finish.output = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.
 stage.finish.needs = $(FLOW_BUILD)/$(1)/5_3_eco.odb $(call block_views,$(1))
 stage.finish.inputs = flow/finish.tcl flow/backend.tcl \
 	$(if $(filter ha_top,$(1)),flow/ha_top/finish_edge.tcl flow/ha_top/edge_route.tcl flow/ha_top/flat_swaps.tcl \
-	constraints/ha_top_shift.sdc,flow/finish_swaps.tcl) $(call openroad_inputs,$(1))
+	constraints/ha_top_shift.sdc,$(if $(call finish_setup_margin,$(1)),flow/finish_swaps.tcl)) $(call openroad_inputs,$(1))
 stage.finish.after = eco
 stage.finish.vars = $(openroad_vars) $(addprefix --var FINISH_SETUP_MARGIN=,$(call finish_setup_margin,$(1)))
 
@@ -167,8 +167,8 @@ finish_edge = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call
 # on the extracted ECO database first, where its settings ask for them
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/stamps/finish
 	$(call stage_start,$*,finish)
-	$(if $(filter ha_top,$*),$(call finish_edge,$*),$(call openroad_stage,$*,finish_swaps,FINISH_SETUP_MARGIN=$(call finish_setup_margin,$*)) \
-		&& $(call openroad_stage,$*,finish,FINISH_SETUP_MARGIN=$(call finish_setup_margin,$*)))
+	$(if $(filter ha_top,$*),$(call finish_edge,$*),$(if $(call finish_setup_margin,$*),$(call openroad_stage,$*,finish_swaps,FINISH_SETUP_MARGIN=$(call finish_setup_margin,$*)) \
+		&&) $(call openroad_stage,$*,finish,FINISH_SETUP_MARGIN=$(call finish_setup_margin,$*)))
 	$(call stage_done,$*,finish)
 
 $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/stamps/gds
