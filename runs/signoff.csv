@@ -3,18 +3,18 @@ ha_order,bench_cycles,4129
 ha_order,bench_order_beats_per_40_cycles,40
 ha_order,bench_order_forward_line_per_kcycle,500
 ha_order,bench_order_release_to_data_cycles,3
-ha_order,cell_area_um2,6274.01
+ha_order,cell_area_um2,6445.05
 ha_order,core_area_um2,16688.9
 ha_order,die_area_um2,17280
 ha_order,excepted_endpoints,4
 ha_order,exceptions,3
-ha_order,hold_slack_ns,0.00492
+ha_order,hold_slack_ns,0.001703
 ha_order,period_ns,1.111
-ha_order,power_mw,72.8545
-ha_order,setup_slack_ns,0.006176
-ha_order,synth_cells,34072
-ha_order,timed_endpoints,29590
-ha_order,wire_length_um,431880
+ha_order,power_mw,73.5557
+ha_order,setup_slack_ns,0.007945
+ha_order,synth_cells,34746
+ha_order,timed_endpoints,29710
+ha_order,wire_length_um,454650
 ha_slice,bench_cycles,8196
 ha_slice,bench_slice_ack_to_release_cycles,3
 ha_slice,bench_slice_decision_cycles,3
