@@ -62,7 +62,7 @@ Stages
      - ``5_3_eco.odb``
    * - ``finish``
      - ``final-LEVEL``
-     - ``flow/finish.tcl``; at the top also ``flow/ha_top/finish_edge.tcl``, ``flow/ha_top/edge_route.tcl`` and ``flow/ha_top/flat_swaps.tcl``
+     - ``flow/finish.tcl``; in a partition with a setup margin also ``flow/finish_swaps.tcl``; at the top also ``flow/ha_top/finish_edge.tcl``, ``flow/ha_top/edge_route.tcl`` and ``flow/ha_top/flat_swaps.tcl``
      - ``6_final.odb``, ``6_final.def``, ``6_final.spef``
    * - ``gds``
      - ``gds-LEVEL``
@@ -86,6 +86,19 @@ the partitions' LEF and Liberty views.
 Every extraction of the flow applies the kit's cut resistances first (the
 platform's ``setRC.tcl``), which the technology LEF leaves out and sign-off's
 extraction applies, so the stage reports and the views count vias.
+
+A partition's ECO stage routes again the nets of the cells it moves. Where
+that detailed route stops with DRT-1231 at a pin that no access point
+reaches, the session lists the pin's net and fails, and make runs it again,
+up to four times, with the listed nets' wires removed before the route.
+
+``FINISH_SETUP_MARGIN`` (``mk/backend.mk``, 12 ps for ``ha_order``) gives a
+partition's finish stage a session of its own before the fill: it extracts
+the ECO database, swaps Vt within each footprint to that setup margin,
+takes swaps back while hold misses, and lists the swaps, which the finish
+session makes with every wire kept. Sign-off times an input budget path
+from the clock arrival at its reference pin with the late derate, which
+the flow reads earlier (6.8 ps on ``ha_order`` in run R15).
 
 The top's ECO stage holds every pin to 272 ps of slew at SS, 85% of the
 Liberty limit, so that an A0 net that the metal-only respin's route moves

@@ -75,3 +75,8 @@ r14,7137873,ha_order,repaired RTL (slew margin 20%); route; ECO 23 Vt swaps (-27
 r14,7137873,ha_slice,slew margin 35%; signoff run FAIL record (setup moved 23.4 ps); signoff run --record SIGNOFF PASS (record written),0.9,0,11.4,,0,4306.6,52.7,r14-repair-run.rst
 r14,d02fae0,ha_slice,make -k signoff (same layout as at 7137873); signoff run SIGNOFF PASS (29 checks),0.9,0,11.4,,0,4306.6,52.7,r14-repair-run.rst
 r14,d02fae0,ha_slice_a1,A1 ECO (25 spare gates and 3 spare flops; held route); signoff run FAIL slack (change-1 path) and record,-142.5,-324.3,11.4,,0,4306.6,,r14-repair-run.rst
+r15,11edbc8,ha_slice_a1,A1 ECO with a1_patch.py --factor-late (26 spare gates and 3 spare flops; held route; one spare given up); signoff run --record SIGNOFF PASS,0.5,0,11.4,,0,4306.6,,r15-closing-run.rst
+r15,63afbd6,ha_slice,make signoff-ha_slice own-ha_slice on R14's slice (adopted at 11edbc8); signoff run SIGNOFF PASS (29 checks),0.9,0,11.4,,0,4306.6,52.7,r15-closing-run.rst
+r15,11edbc8,ha_order,ECO stage: 8 SRAM clock buffers moved under straps; 14 Vt swaps; reroute retried once after DRT-1231,6.4,,3.2,,0,,,r15-closing-run.rst
+r15,63afbd6,ha_order,finish; signoff run --record FAIL slack (setup -0.2 ps on the fwd0_valid budget path),-0.2,-0.2,1.7,,0,,,r15-closing-run.rst
+r15,907590f,ha_order,finish with Vt swaps to a 12 ps margin (one swap); signoff run --record SIGNOFF PASS,7.9,0,1.7,,0,6445.0,52.6,r15-closing-run.rst
