@@ -201,6 +201,14 @@ proc repair_design {args} {
       continue
     }
     set load [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    # A pin that drives its net (a partition's output) is no load to split
+    # off: run R15's split took u_slice3/scan_out[1] as the load of its own
+    # net, and the buffer then fought the partition on one net with its input
+    # left open. Such a pin is left for the report.
+    if {[$load isOutputSignal]} {
+      puts $channel "slew on wire: $pin at $slew ps left, the pin drives its net"
+      continue
+    }
     set net [$load getNet]
     set drivers {}
     set others 0
