@@ -141,3 +141,26 @@ them on the routed database and keeps every wire. On R15's ``ha_order`` it
 swapped one cell (``_40658_``, ``BUFx6f`` to SLVT). The flow's final report
 then read setup +14.7 ps at SS and hold +1.7 ps at FF
 (``build/ha_order/5_4_finish_swaps.rpt``, ``6_final.rpt``).
+
+The top
+-------
+
+The top's flow ran at ``907590f`` from 07:10 (global route setup +18.3 ps,
+detailed route 0 markers, final report setup +21.6 ps at SS, hold +4.8 ps
+at FF). ``signoff run signoff/ha_top.toml --record`` at ``50dbe86``:
+**SIGNOFF FAIL** (``runs/r15/ha_top.txt``; its figures were not committed).
+``structure``, ``equiv``, ``rtl`` and ``constrained`` fail because the ECO
+stage's slew split took ``u_slice2``/``u_slice3`` ``scan_out[1]`` and
+``[3]``, pins that drive their nets, as loads, so each new buffer drives
+the partition's net beside the partition with its input open, and
+``u_order``'s ``scan_in[0..3]`` lost their drivers. ``65bdf70`` leaves such
+a pin for the report; it has not run. ``electrical`` fails on 12 pins up
+to 415.5 ps at SS (``wire4138/A``), on buffers that the ECO stage's
+``repair_design`` added and routed without a slew reading afterwards.
+Setup +25.8 ps, hold +4.8 ps, IR, DRC, LVS, benches and mutants pass.
+Flat timing of the final databases passes (setup +1.0 ps at SS, hold
++1.0 ps at FF, ``runs/r15/flat_timing.txt``). The A1 top was started and
+stopped at its route when the top's failures were read. The top's picture
+timed out after 10 minutes beside the sign-off run and is not committed.
+
+CI from a clean clone with an empty HOME: 16 of 16 at ``907590f`` (558 s).

@@ -80,3 +80,4 @@ r15,63afbd6,ha_slice,make signoff-ha_slice own-ha_slice on R14's slice (adopted 
 r15,11edbc8,ha_order,ECO stage: 8 SRAM clock buffers moved under straps; 14 Vt swaps; reroute retried once after DRT-1231,6.4,,3.2,,0,,,r15-closing-run.rst
 r15,63afbd6,ha_order,finish; signoff run --record FAIL slack (setup -0.2 ps on the fwd0_valid budget path),-0.2,-0.2,1.7,,0,,,r15-closing-run.rst
 r15,907590f,ha_order,finish with Vt swaps to a 12 ps margin (one swap); signoff run --record SIGNOFF PASS,7.9,0,1.7,,0,6445.0,52.6,r15-closing-run.rst
+r15,50dbe86,ha_top,route; ECO (31 slew cells; 22 Vt swaps); finish; signoff run --record FAIL structure/equiv/rtl/constrained (split of partition-driven scan nets) and electrical (12 pins up to 415.5 ps),25.8,0,4.8,,0,4678.1,,r15-closing-run.rst

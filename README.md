@@ -8,16 +8,14 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![the slice, routed in run R14](runs/r14/ha_slice_routed.png)
+![ha_order, routed in run R15](runs/r15/ha_order_routed.png)
 
 ## Status
 
-The design is **not signed off**. Run R14 (`runs/r14-repair-run.rst`) is
-the first layout of the current RTL and constraints, `make -k signoff` from
-an empty build folder, last started at commit `d02fae0`. It had built and
-signed off the slice and made the A1 slice when this README was written;
-`ha_order` was in its second layout, and the top, the A1 top, flat timing,
-the IR drop across levels, hand-off and the release runs had not started.
+The design is **not signed off**. Run R15 (`runs/r15-closing-run.rst`)
+goes on from run R14 on the same build folder: it made the A1 slice again
+with a new patch mapping, finished `ha_order` and built the top
+from the current RTL and constraints. The top's first layout of the current RTL (`50dbe86`) fails sign-off: its ECO stage split four partition-driven scan nets wrongly, and twelve pins are over the slew limit. The A1 top, hand-off and the release runs have not run on the current RTL.
 Figures of runs before R14 were made on earlier RTL and constraints, and
 none of them is given here.
 
@@ -34,32 +32,48 @@ Closed in the sources:
   patches apply to the current sources.
 - The SRAMs' doubled derate (10%) applies to their setup and hold checks
   as well as to their delays, in both modes and in flat timing.
-- Every extraction of the flow applies the kit's cut resistances, so the
-  stage reports, the views and the hand-off SPEF count vias as sign-off
-  does.
+- Every extraction of the flow applies the kit's cut resistances.
 - The partitions' repairs before routing keep a 35% slew margin, and the
   top's ECO stage holds every pin to 272 ps of slew at SS, 85% of the
-  Liberty limit, so that an A0 net that the A1 route moves onto more vias
-  can still meet 320 ps.
+  Liberty limit.
+- The A1 slice's patch puts the late issue select into the last gate of
+  each new register's data input (`a1_patch.py --factor-late`), so its
+  change-1 path no longer runs through seven spare gates.
+- The ECO stage's reroute runs its session again when the router stops
+  with DRT-1231 at a pin that no access point reaches, with that pin's net
+  routed again too.
+- A partition's finish stage can swap Vt to a setup margin before the fill
+  (`ha_order`: 12 ps), since sign-off reads input budget paths from their
+  reference pin later than the flow does.
 
-Closed in run R14:
+Closed in runs R14 and R15:
 
-- `ha_slice`: **SIGNOFF PASS** (29 checks) at `d02fae0`, and its own
-  checks (SLVT share, spares, floorplan and scan targets, scan shift).
-- The A1 slice's base layers XOR clean against R14's slice (17 layers),
-  and its scan shift passes.
+- `ha_slice`: **SIGNOFF PASS** (29 checks) at `63afbd6` on R14's slice,
+  and its own checks (SLVT share, spares, floorplan and scan targets,
+  scan shift).
+- `ha_slice_a1`: **SIGNOFF PASS** (29 checks, `signoff run --record` at
+  `11edbc8`); its 17 base layers XOR clean against the slice and its scan
+  shift passes.
+- `ha_order`: **SIGNOFF PASS** (28 checks, `signoff run --record` at
+  `907590f`), and its own checks.
+- Flat timing of the final databases of R15 (`make flat-timing`): setup +1.0 ps at SS and hold +1.0 ps at FF, both modes (`runs/r15/flat_timing.txt`).
 - The function checks of both tops at the current RTL (`runs/r14/function.txt`).
-- CI from a clean clone with an empty HOME: 16 of 16 steps at `7137873`
-  (522 s) and at `e32889e` (584 s).
+- CI from a clean clone with an empty HOME: 16 of 16 steps at `907590f`
+  (558 s).
 
 Open:
 
-- `ha_slice_a1`: its patch's change-1 path misses setup by 142.5 ps at SS
-  (`signoff/pending`, `runs/r14/ha_slice_a1.txt`). The patch takes 25
-  spare gates spread over 80 um of the slice, seven of them in series
-  behind the issue select.
-- `ha_order`, the top and the A1 top: not yet laid out from the current
-  RTL (R14 goes on from `ha_order`).
+- `ha_top`: `signoff run --record` at `50dbe86` fails `structure`, `equiv`,
+  `rtl` and `constrained`, because the ECO stage's slew split took
+  `u_slice2` and `u_slice3` `scan_out[1]` and `[3]`, pins that drive their
+  nets, as loads: each new buffer drives the partition's net beside the
+  partition and its input is open, so `u_order`'s `scan_in[0..3]` lost
+  their drivers. `65bdf70` leaves such a pin alone (not yet run). It also
+  fails `electrical`: 12 pins over 320 ps at SS, up to 415.5 ps
+  (`wire4138/A`), on buffers that the ECO stage's `repair_design` added
+  and routed without reading their routed slew again. Setup, hold, IR,
+  DRC windows, LVS and the benches pass (`runs/r15/ha_top.txt`).
+- The A1 top: not yet built from the current RTL (`signoff/pending`).
 - Release 1.0 (below).
 - A detailed route on a routed database can stop with DRT-1231 at a scan
   enable pin that nothing touched. The stage then runs again in a new
@@ -70,11 +84,14 @@ Each miss of a run stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
-Figures come from run R14 at commit `d02fae0` (the function rows from the
-tops' function checks at `4921e9b`, whose RTL, benches and limits are
-those of `d02fae0`). "Not yet measured" marks what R14 had not reached.
-Timing figures of paths that start or end at an SRAM pin rest on the SRAMs'
-typical-only models and are estimates (marked "est.").
+Figures come from run R15 (`runs/r15-closing-run.rst`): the slice of R14
+(built at `d02fae0`, signed off again at `63afbd6`), the A1 slice and
+`ha_order` of R15 (sign-off at `11edbc8` and `907590f`), and the top's first layout of the current RTL (sign-off at `50dbe86`, failed). The
+function rows come from the tops' function checks at `4921e9b`, whose RTL,
+benches and limits are those of every later commit. "Not yet measured"
+marks what R15 had not reached. Timing figures of paths that start or end
+at an SRAM pin rest on the SRAMs' typical-only models and are estimates
+(marked "est.").
 
 | target | specification | A0, measured | A1, measured | run |
 |---|---|---|---|---|
@@ -84,23 +101,23 @@ typical-only models and are estimates (marked "est.").
 | data lines per 1000 cycles, one slice with forwards | at least 500 | 500 | 500 | top bench, workload |
 | uncontested request to decision | at most 7 cycles | 6 | 6 | top bench, latency |
 | last conflict ack to first data beat | at most 9 cycles | 9 | 9 | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +0.9 ps; `ha_order`, top and flat not yet measured | slice **-142.5 ps** (change-1 path); top not yet measured | R14 |
-| hold, every corner and mode | no negative slack | slice +11.4 ps at FF; others not yet measured | slice +11.4 ps; top not yet measured | R14 |
-| slew, capacitance, fanout | Liberty and SDC limits | slice clean; others not yet measured | slice clean | R14 |
-| clock slew at TT | at most 60 ps | slice 16.1 ps; others not yet measured | slice met | R14 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; others not yet measured | slice met | R14 |
-| DRC and LVS | clean | slice clean (the windows the run drew), LVS by tracing clean | slice clean | R14 |
-| SLVT share | at most 35% per level | slice 19.6% | no cell's Vt changes | R14 |
-| utilization of the partitions | 52% | slice 52.7% | as A0 | R14 |
-| spare cells | 2% of instances, seven kinds within 20 um | slice 2.39% (714 of 29,915), every kind within 20 um | the slice's patch takes 25 gates and 3 flops | R14 (`make own`) |
-| A1 base layers | XOR clean against A0 | | slice: 17 layers, no difference | R14 |
-| coverage | at least 90% lines and branches | 100% lines and branches at every level | 100% at both A1 levels | R14's slice runs, the tops' function checks, CI at `e32889e` (`ha_order`) |
+| setup at SS, both modes | no negative slack | slice +0.9 ps; `ha_order` +7.9 ps; top passes in sign-off (flow +21.6 ps); flat +1.0 ps | slice +0.5 ps (change-1 path +177.1 ps); top not yet measured | R14, R15 |
+| hold, every corner and mode | no negative slack | slice +11.4 ps at FF; `ha_order` +1.7 ps est. at FF (SRAM write data); top +4.8 ps at FF; flat +1.0 ps at FF | slice +11.4 ps; top not yet measured | R14, R15 |
+| slew, capacitance, fanout | Liberty and SDC limits | slice and `ha_order` clean; top **12 pins over the slew limit**, up to 415.5 ps at SS | slice clean | R14, R15 |
+| clock slew at TT | at most 60 ps | slice 16.1 ps; `ha_order` 23.0 ps; top not yet recorded | slice met | R14, R15 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.54%; top passes its limit in sign-off; the sum across levels not yet read | slice met | R14, R15 |
+| DRC and LVS | clean | slice and `ha_order` clean (the windows the runs drew), LVS by tracing clean; top DRC and LVS pass in sign-off | slice clean | R14, R15 |
+| SLVT share | at most 35% per level | slice 19.6%; `ha_order` 22.5%; top not yet measured | no cell's Vt changes | R15 (`make own`) |
+| utilization of the partitions | 52% | slice 52.7%; `ha_order` 52.6% | as A0 | R14, R15 |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.39% (714 of 29,915); `ha_order` 2.14% (987 of 46,040); every kind within 20 um in both; top not yet measured | the slice's patch takes 26 gates and 3 flops | R15 (`make own`) |
+| A1 base layers | XOR clean against A0 | | slice: 17 layers, no difference | R15 |
+| coverage | at least 90% lines and branches | 100% lines and branches at every level | 100% at both A1 levels | R15's sign-off runs, the tops' function checks |
 
 | level | outline (um) | `ENTRIES` | cells at synthesis |
 |---|---|---|---|
 | `ha_slice` | 138.0 x 74.0 | 24 | 25,709 (R14) |
-| `ha_order` | 108.0 x 160.0 | | not yet measured |
-| `ha_top` | 430.0 x 205.0 | | not yet measured |
+| `ha_order` | 108.0 x 160.0 | | 34,746 (R15) |
+| `ha_top` | 430.0 x 205.0 | | not yet recorded |
 
 ## Release 1.0 notes
 
@@ -110,12 +127,12 @@ and every one of the project's own scripts passes. Those scripts are the
 own checks of each level, flat timing and the IR drop added across levels
 in both steppings, and the A1 base-layer XOR and scan shift.
 
-| configuration | `signoff run` (R14) |
+| configuration | `signoff run` (R15) |
 |---|---|
-| `ha_slice` (A0) | SIGNOFF PASS, 29 checks |
-| `ha_order` (A0 and A1) | not yet run on the current RTL |
-| `ha_top` (A0) | not yet run on the current RTL |
-| `ha_slice_a1` | SIGNOFF FAIL: `slack` (setup -142.5 ps at SS), `record` (its figures follow the setup miss) |
+| `ha_slice` (A0) | SIGNOFF PASS, 29 checks, at `63afbd6` |
+| `ha_order` (A0 and A1) | SIGNOFF PASS, 28 checks, at `907590f` (`--record`) |
+| `ha_top` (A0) | SIGNOFF FAIL at `50dbe86`: `structure`, `electrical`, `equiv`, `rtl`, `constrained` (`--record`, figures not committed) |
+| `ha_slice_a1` | SIGNOFF PASS, 29 checks, at `11edbc8` (`--record`) |
 | `ha_top_a1` | not yet run on the current RTL |
 
 ## What the project has
@@ -177,6 +194,10 @@ changes only when lines of different slices are read.
   margin rests on the SRAM's typical-only model.
 - The ECO stage routes the nets of moved cells again, which has run only on
   `ha_order`. Vt swaps are made without routing.
+- Stages of the slice (twice) and of `ha_order` were adopted in R15 after
+  changes to `flow/eco.tcl`, `flow/finish.tcl` and `flow/finish_swaps.tcl`
+  whose new code those levels' runs never reach; a `make signoff` from an
+  empty folder has not run them again with those scripts.
 - The kit's files and the stock flow's scripts are not among a stage's
   inputs, so a change of either needs an empty build folder. Detailed
   routing has not been compared between two runs, and the top's global
@@ -206,12 +227,18 @@ changes only when lines of different slices are read.
   (routing it again whole) has given the same layers again.
 - The slice meets setup at SS by 0.9 ps in R14, on a path from the
   staging register into the entry table's head register.
-- The A1 slice's patch is mapped onto the spares where they lie, and the
-  slice has no bank of spares at the issue select, where the change-1
-  cone of 16 cells now maps to 25 gates.
-- `ha_order`'s read-out address path to the far bank read -0.1 ps after
-  the clock tree in a trial of the current RTL (six wire buffers); its
-  routed figure comes from R14's `ha_order`.
+- The A1 slice's patch takes the form in which the issue select enters
+  the last gate from the 4,096 random words (the select implies another
+  input of the cone), so that form rests on the patch's own check after
+  mapping and on sign-off's equivalence check, which passed in R15.
+- The A1 slice meets setup at SS by 0.5 ps, on A0's worst path, which the
+  patch's load on the select's buffered net takes 0.4 ps from.
+- `ha_order` meets hold at FF by 1.7 ps est., on a path into an SRAM's
+  write data, whose hold check rests on the SRAM's typical-only model.
+- The flow reads an input budget path from its reference pin's clock
+  earlier than sign-off does (6.8 ps on `ha_order` in R15). The partitions'
+  finish swaps to a 12 ps margin cover it on `ha_order` only; the slice
+  has no such margin and meets setup by 0.9 ps on an internal path.
 - Where no free spare lies within 10 um of a spare flop, the flop drives
   its far patch loads itself. The patch report's spare count leaves out
   the spares that serve as buffers.
