@@ -49,7 +49,7 @@ stage.route_detail.after = route_global
 
 stage.eco.output = $(FLOW_BUILD)/$(1)/5_3_eco.odb
 stage.eco.needs = $(FLOW_BUILD)/$(1)/5_2_route.odb $(call block_views,$(1))
-stage.eco.inputs = flow/eco.tcl flow/backend.tcl $(if $(filter ha_top,$(1)),flow/ha_top/eco_reroute.tcl) $(call openroad_inputs,$(1))
+stage.eco.inputs = flow/eco.tcl flow/backend.tcl $(if $(filter ha_top,$(1)),flow/ha_top/eco_reroute.tcl flow/ha_top/eco_slew_reading.tcl) $(call openroad_inputs,$(1))
 stage.eco.after = route_detail
 
 stage.finish.output = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.spef
@@ -141,9 +141,17 @@ eco_repair = cd $(CURDIR) && rm -f $(call flow_dir,$(1))/5_3_repair_retry.txt &&
 		exit 1; \
 	done
 
+# The top's slew after its reroute, read on the parasitics extracted from
+# the rerouted database; a pin over its library's limit stops the stage.
+eco_slew_reading = cd $(CURDIR) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(call flow_dir,$(1)) NUM_CORES=$(NUM_CORES) \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(call flow_dir,$(1))/eco_slew_reading.log \
+	flow/ha_top/eco_slew_reading.tcl > $(call flow_dir,$(1))/eco_slew_reading.out 2>&1 \
+	|| (grep -v STA-1 $(call flow_dir,$(1))/eco_slew_reading.log | tail -n 20; exit 1)
+
 # ECO on the routed database: its parasitics in a session of their own; at
 # the top, slew repair and the nets shorted at partition edges routed again in
-# one router session, and their parasitics extracted once more; then the
+# one router session, their parasitics extracted once more and their slew
+# read; then the
 # choice of Vt swaps on failing setup paths (and the moves that a level asks
 # for, routed again there), then swaps alone made on the routed database
 $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
@@ -152,6 +160,7 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 	$(call openroad_stage,$*,eco,ECO_STEP=extract,_extract)
 	$(if $(filter ha_top,$*),$(call eco_reroute,$*))
 	$(if $(filter ha_top,$*),$(call openroad_stage,$*,eco,ECO_STEP=extract,_extract_rerouted))
+	$(if $(filter ha_top,$*),$(call eco_slew_reading,$*))
 	$(call eco_repair,$*)
 	$(call openroad_stage,$*,eco,ECO_STEP=apply,_apply)
 	$(call stage_done,$*,eco)

@@ -186,7 +186,13 @@ proc repair_design {args} {
     }
     close $channel
   }
+  # Hold buffers are delay cells, freed for hold repair alone
+  # (set_backend_dont_use): run R15's repair here took HB1xp67 as the
+  # repeater of 17 long wires, whose outputs then read up to 412 ps at SS
+  # once routed, over the 320 ps limit.
+  set_dont_use [get_lib_cells */HB*]
   repair_design_stock {*}$args
+  unset_dont_use [get_lib_cells */HB*]
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
