@@ -54,19 +54,19 @@ ha_top,bench_forward_line_per_kcycle,500
 ha_top,bench_hdr_per_kcycle,1000
 ha_top,bench_line_per_kcycle,500
 ha_top,bench_req_per_kcycle,1000
-ha_top,cell_area_um2,4669.26
+ha_top,cell_area_um2,4678.33
 ha_top,core_area_um2,85957.9
 ha_top,die_area_um2,88150
 ha_top,excepted_endpoints,52
 ha_top,exceptions,11
-ha_top,hold_slack_ns,0.008691
+ha_top,hold_slack_ns,0.004761
 ha_top,max_delays_ns,11.111
 ha_top,period_ns,1.111
-ha_top,power_mw,178.498
-ha_top,setup_slack_ns,0.021343
+ha_top,power_mw,180.027
+ha_top,setup_slack_ns,0.024409
 ha_top,synth_cells,18024
-ha_top,timed_endpoints,23174
-ha_top,wire_length_um,592770
+ha_top,timed_endpoints,23190
+ha_top,wire_length_um,588751
 ha_top_a1,aspect_ratio,2.09756
 ha_top_a1,bench_ack_to_data_cycles,9
 ha_top_a1,bench_decision_cycles,6
