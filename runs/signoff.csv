@@ -74,16 +74,16 @@ ha_top_a1,bench_forward_line_per_kcycle,500
 ha_top_a1,bench_hdr_per_kcycle,1000
 ha_top_a1,bench_line_per_kcycle,500
 ha_top_a1,bench_req_per_kcycle,1000
-ha_top_a1,cell_area_um2,4671.33
+ha_top_a1,cell_area_um2,4678.33
 ha_top_a1,core_area_um2,85957.9
 ha_top_a1,die_area_um2,88150
 ha_top_a1,excepted_endpoints,52
 ha_top_a1,exceptions,11
-ha_top_a1,hold_slack_ns,0.001932
+ha_top_a1,hold_slack_ns,0.004798
 ha_top_a1,max_delays_ns,11.111
 ha_top_a1,period_ns,1.111
-ha_top_a1,power_mw,178.545
-ha_top_a1,setup_slack_ns,0.037192
+ha_top_a1,power_mw,180.037
+ha_top_a1,setup_slack_ns,0.024219
 ha_top_a1,synth_cells,18025
 ha_top_a1,timed_endpoints,23206
-ha_top_a1,wire_length_um,593898
+ha_top_a1,wire_length_um,590894
