@@ -81,3 +81,7 @@ r15,11edbc8,ha_order,ECO stage: 8 SRAM clock buffers moved under straps; 14 Vt s
 r15,63afbd6,ha_order,finish; signoff run --record FAIL slack (setup -0.2 ps on the fwd0_valid budget path),-0.2,-0.2,1.7,,0,,,r15-closing-run.rst
 r15,907590f,ha_order,finish with Vt swaps to a 12 ps margin (one swap); signoff run --record SIGNOFF PASS,7.9,0,1.7,,0,6445.0,52.6,r15-closing-run.rst
 r15,50dbe86,ha_top,route; ECO (31 slew cells; 22 Vt swaps); finish; signoff run --record FAIL structure/equiv/rtl/constrained (split of partition-driven scan nets) and electrical (12 pins up to 415.5 ps),25.8,0,4.8,,0,4678.1,,r15-closing-run.rst
+r16,c671e87,ha_top,ECO from R15's route (HB* barred from slew repair: 17 BUFx2 and 14 split buffers; slew after reroute 0 pins over 272 ps; 7 Vt swaps); finish,26.0,0,4.8,,0,,,r16-closing-run.rst
+r16,14a2b32,ha_top,signoff run --record SIGNOFF PASS (29 checks); own checks pass,24.4,0,4.8,,0,4678.3,,r16-closing-run.rst
+r16,14a2b32,ha_top_a1,A1 ECO on R16's top (44 gates and 8 flops; 130 nets routed with 0 markers; no pin over the slew limit),26.0,0,4.8,,0,,,r16-closing-run.rst
+r16,1cbd41d,ha_top_a1,signoff run --record SIGNOFF PASS (30 checks); XOR 17 layers clean; scan shift pass,24.2,0,4.8,,0,4678.3,,r16-closing-run.rst

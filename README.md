@@ -8,14 +8,16 @@ one order per line. It is built on ASAP7 for 900 MHz at SS, 0.63 V and 100 C.
 Four tracker slices (`ha_slice`) and one ordering partition (`ha_order`) are
 hardened blocks placed under the top (`ha_top`), with 16 SRAMs in all.
 
-![ha_order, routed in run R15](runs/r15/ha_order_routed.png)
+![ha_top, routed in run R16](runs/r16/ha_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. Run R15 (`runs/r15-closing-run.rst`)
-goes on from run R14 on the same build folder: it made the A1 slice again
-with a new patch mapping, finished `ha_order` and built the top
-from the current RTL and constraints. The top's first layout of the current RTL (`50dbe86`) fails sign-off: its ECO stage split four partition-driven scan nets wrongly, and twelve pins are over the slew limit. The A1 top, hand-off and the release runs have not run on the current RTL.
+Every level of both steppings has a layout of the current RTL and
+constraints that `signoff run` gives SIGNOFF PASS, each at the commit named
+below. Run R16 (`runs/r16-closing-run.rst`) goes on from runs R14 and R15
+on the same build folder: it ran the top's ECO stage again from R15's
+routed top, then built the A1 top on the new top. Release 1.0 is not made:
+one `make signoff` from an empty build folder has not run to its end.
 Figures of runs before R14 were made on earlier RTL and constraints, and
 none of them is given here.
 
@@ -45,8 +47,13 @@ Closed in the sources:
 - A partition's finish stage can swap Vt to a setup margin before the fill
   (`ha_order`: 12 ps), since sign-off reads input budget paths from their
   reference pin later than the flow does.
+- The top's ECO stage bars hold buffers from its slew repair, and it reads
+  slew again on the parasitics of its rerouted database. A pin over its
+  library's limit there stops the stage, and every pin over 272 ps is
+  listed in its report. A pin that drives its own net is never split off
+  as a load.
 
-Closed in runs R14 and R15:
+Closed in runs R14 to R16:
 
 - `ha_slice`: **SIGNOFF PASS** (29 checks) at `63afbd6` on R14's slice,
   and its own checks (SLVT share, spares, floorplan and scan targets,
@@ -56,25 +63,27 @@ Closed in runs R14 and R15:
   shift passes.
 - `ha_order`: **SIGNOFF PASS** (28 checks, `signoff run --record` at
   `907590f`), and its own checks.
-- Flat timing of the final databases of R15 (`make flat-timing`): setup +1.0 ps at SS and hold +1.0 ps at FF, both modes (`runs/r15/flat_timing.txt`).
+- `ha_top`: **SIGNOFF PASS** (29 checks, `signoff run --record` at
+  `14a2b32`, R16), and its own checks.
+- `ha_top_a1`: **SIGNOFF PASS** (30 checks, `signoff run --record` at
+  `1cbd41d`, R16); its base layers XOR clean against the top and its
+  scan shift passes.
+- Flat timing of the final databases of R16 (`make flat-timing`): setup
+  +1.0 ps at SS and hold +1.0 ps at FF, both modes; the IR drop added
+  across levels: 2.699% on VDD and 2.894% on VSS, against 3%
+  (`runs/r16/flat_timing.txt`). In A1 (the A1 top and slice with
+  `ha_order`): flat setup +0.5 ps at SS, hold +1.3 ps at FF, and the same
+  IR sums.
+- The hand-off views of both steppings (`make handoff-views`): every
+  level's constraints read back on its hand-off netlist, and every pin order
+  matches `doc/pins` (`runs/r16/handoff.txt`, `runs/handoff/`).
 - The function checks of both tops at the current RTL (`runs/r14/function.txt`).
-- CI from a clean clone with an empty HOME: 16 of 16 steps at `907590f`
-  (558 s).
+- CI from a clean clone with an empty HOME: 16 of 16 steps at `1cbd41d`
+  (the longest lane 451 s).
 
 Open:
 
-- `ha_top`: `signoff run --record` at `50dbe86` fails `structure`, `equiv`,
-  `rtl` and `constrained`, because the ECO stage's slew split took
-  `u_slice2` and `u_slice3` `scan_out[1]` and `[3]`, pins that drive their
-  nets, as loads: each new buffer drives the partition's net beside the
-  partition and its input is open, so `u_order`'s `scan_in[0..3]` lost
-  their drivers. `65bdf70` leaves such a pin alone (not yet run). It also
-  fails `electrical`: 12 pins over 320 ps at SS, up to 415.5 ps
-  (`wire4138/A`), on buffers that the ECO stage's `repair_design` added
-  and routed without reading their routed slew again. Setup, hold, IR,
-  DRC windows, LVS and the benches pass (`runs/r15/ha_top.txt`).
-- The A1 top: not yet built from the current RTL (`signoff/pending`).
-- Release 1.0 (below).
+- Release 1.0 (below): one `make signoff` from an empty build folder.
 - A detailed route on a routed database can stop with DRT-1231 at a scan
   enable pin that nothing touched. The stage then runs again in a new
   session with that net routed too. Why the pin loses its access point
@@ -84,14 +93,14 @@ Each miss of a run stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
-Figures come from run R15 (`runs/r15-closing-run.rst`): the slice of R14
-(built at `d02fae0`, signed off again at `63afbd6`), the A1 slice and
-`ha_order` of R15 (sign-off at `11edbc8` and `907590f`), and the top's first layout of the current RTL (sign-off at `50dbe86`, failed). The
-function rows come from the tops' function checks at `4921e9b`, whose RTL,
-benches and limits are those of every later commit. "Not yet measured"
-marks what R15 had not reached. Timing figures of paths that start or end
-at an SRAM pin rest on the SRAMs' typical-only models and are estimates
-(marked "est.").
+Figures come from runs R14 to R16 (`runs/r16-closing-run.rst`): the slice
+of R14 (built at `d02fae0`, signed off again at `63afbd6`), the A1 slice
+and `ha_order` of R15 (sign-off at `11edbc8` and `907590f`), and the top
+and the A1 top of R16 (sign-off at `14a2b32` and `1cbd41d`). The function
+rows come from the tops' sign-off runs of R16 (`bench` and their figures
+in `runs/signoff.csv`). Timing figures of paths that start or end at an
+SRAM pin rest on the SRAMs' typical-only models and are estimates (marked
+"est.").
 
 | target | specification | A0, measured | A1, measured | run |
 |---|---|---|---|---|
@@ -101,23 +110,24 @@ at an SRAM pin rest on the SRAMs' typical-only models and are estimates
 | data lines per 1000 cycles, one slice with forwards | at least 500 | 500 | 500 | top bench, workload |
 | uncontested request to decision | at most 7 cycles | 6 | 6 | top bench, latency |
 | last conflict ack to first data beat | at most 9 cycles | 9 | 9 | top bench, latency |
-| setup at SS, both modes | no negative slack | slice +0.9 ps; `ha_order` +7.9 ps; top passes in sign-off (flow +21.6 ps); flat +1.0 ps | slice +0.5 ps (change-1 path +177.1 ps); top not yet measured | R14, R15 |
-| hold, every corner and mode | no negative slack | slice +11.4 ps at FF; `ha_order` +1.7 ps est. at FF (SRAM write data); top +4.8 ps at FF; flat +1.0 ps at FF | slice +11.4 ps; top not yet measured | R14, R15 |
-| slew, capacitance, fanout | Liberty and SDC limits | slice and `ha_order` clean; top **12 pins over the slew limit**, up to 415.5 ps at SS | slice clean | R14, R15 |
-| clock slew at TT | at most 60 ps | slice 16.1 ps; `ha_order` 23.0 ps; top not yet recorded | slice met | R14, R15 |
-| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.54%; top passes its limit in sign-off; the sum across levels not yet read | slice met | R14, R15 |
-| DRC and LVS | clean | slice and `ha_order` clean (the windows the runs drew), LVS by tracing clean; top DRC and LVS pass in sign-off | slice clean | R14, R15 |
-| SLVT share | at most 35% per level | slice 19.6%; `ha_order` 22.5%; top not yet measured | no cell's Vt changes | R15 (`make own`) |
+| setup at SS, both modes | no negative slack | slice +0.9 ps; `ha_order` +7.9 ps; top +24.4 ps; flat +1.0 ps | slice +0.5 ps (change-1 path +177.1 ps); top +24.2 ps; flat +0.5 ps | R14 to R16 |
+| hold, every corner and mode | no negative slack | slice +11.4 ps at FF; `ha_order` +1.7 ps est. at FF (SRAM write data); top +4.8 ps at FF; flat +1.0 ps at FF | slice +11.4 ps; top +4.8 ps at FF; flat +1.3 ps at FF | R14 to R16 |
+| slew, capacitance, fanout | Liberty and SDC limits | every level clean; top's worst slew 267.1 ps at SS (`wire3790/A`) | slice clean; top clean, worst slew 274.2 ps at SS (`spare_106_ao22/B1`, a patch pin) | R14 to R16 |
+| clock slew at TT | at most 60 ps | slice 16.1 ps; `ha_order` 23.0 ps; top 57.0 ps | slice met; top 57.0 ps | R14 to R16 |
+| static IR drop | 0.6% a partition, 2.4% top, 3% in all | slice 0.55%; `ha_order` 0.54%; top 2.153% VDD, 2.358% VSS; in all 2.699% VDD, 2.894% VSS | top as A0; in all 2.699% VDD, 2.894% VSS | R14 to R16 (`make ir-total`) |
+| DRC and LVS | clean | slice and `ha_order` clean (the windows the runs drew), LVS by tracing clean; top DRC and LVS clean in sign-off | slice and top clean | R14 to R16 |
+| SLVT share | at most 35% per level | slice 19.6%; `ha_order` 22.5%; top 5.3% | no cell's Vt changes | R15, R16 (`make own`) |
 | utilization of the partitions | 52% | slice 52.7%; `ha_order` 52.6% | as A0 | R14, R15 |
-| spare cells | 2% of instances, seven kinds within 20 um | slice 2.39% (714 of 29,915); `ha_order` 2.14% (987 of 46,040); every kind within 20 um in both; top not yet measured | the slice's patch takes 26 gates and 3 flops | R15 (`make own`) |
-| A1 base layers | XOR clean against A0 | | slice: 17 layers, no difference | R15 |
-| coverage | at least 90% lines and branches | 100% lines and branches at every level | 100% at both A1 levels | R15's sign-off runs, the tops' function checks |
+| spare cells | 2% of instances, seven kinds within 20 um | slice 2.39% (714 of 29,915); `ha_order` 2.14% (987 of 46,040); top 2.21% (756 of 34,228); every kind within 20 um at each level | the slice's patch takes 26 gates and 3 flops, the top's 44 gates and 8 flops | R15, R16 (`make own`) |
+| A1 base layers | XOR clean against A0 | | slice and top: 17 layers, no difference | R15, R16 |
+| A1 frozen views | as A0 (the A1 configurations' `[frozen]` tables: ports, placement, base layers, clock tree, pins, pin order, outline) | | slice and top: 0 changes in sign-off | R15, R16 |
+| coverage | at least 90% lines and branches | 100% lines and branches at every level | 100% at both A1 levels | sign-off runs of R15 and R16 |
 
 | level | outline (um) | `ENTRIES` | cells at synthesis |
 |---|---|---|---|
 | `ha_slice` | 138.0 x 74.0 | 24 | 25,709 (R14) |
 | `ha_order` | 108.0 x 160.0 | | 34,746 (R15) |
-| `ha_top` | 430.0 x 205.0 | | not yet recorded |
+| `ha_top` | 430.0 x 205.0 | | 18,024; A1 18,025 (R16) |
 
 ## Release 1.0 notes
 
@@ -127,13 +137,19 @@ and every one of the project's own scripts passes. Those scripts are the
 own checks of each level, flat timing and the IR drop added across levels
 in both steppings, and the A1 base-layer XOR and scan shift.
 
-| configuration | `signoff run` (R15) |
+| configuration | `signoff run` (R14 to R16) |
 |---|---|
 | `ha_slice` (A0) | SIGNOFF PASS, 29 checks, at `63afbd6` |
 | `ha_order` (A0 and A1) | SIGNOFF PASS, 28 checks, at `907590f` (`--record`) |
-| `ha_top` (A0) | SIGNOFF FAIL at `50dbe86`: `structure`, `electrical`, `equiv`, `rtl`, `constrained` (`--record`, figures not committed) |
+| `ha_top` (A0) | SIGNOFF PASS, 29 checks, at `14a2b32` (`--record`) |
 | `ha_slice_a1` | SIGNOFF PASS, 29 checks, at `11edbc8` (`--record`) |
-| `ha_top_a1` | not yet run on the current RTL |
+| `ha_top_a1` | SIGNOFF PASS, 30 checks, at `1cbd41d` (`--record`) |
+
+These runs were made on one build folder across runs R14 to R16, each at
+its own commit; `signoff run --release` has not run on them. A `make -k
+signoff` from an empty build folder was started at `1cbd41d` beside the
+A1 top's sign-off run and stopped before this landing, with its partitions'
+flows unfinished; its folder is not part of any figure here.
 
 ## What the project has
 
@@ -143,8 +159,8 @@ in both steppings, and the A1 base-layer XOR and scan shift.
   stages, with scan chains stitched and spare clusters placed at global
   placement.
 - An ECO stage on the routed database that swaps Vt on failing setup paths
-  and, at the top, repairs slew to 272 ps and splits routed wires still
-  over it.
+  and, at the top, repairs slew to 272 ps, splits routed wires still over
+  it, and reads slew again after routing them.
 - A finish stage at the top that routes nets left with markers, times the
   whole agent flat, and swaps or resizes top cells for flat setup and hold.
 - Extraction with the kit's cut resistances in every stage.
@@ -221,10 +237,15 @@ changes only when lines of different slices are read.
 - The A1 top's incremental route may move the wiring of nets outside the
   patch. A metal-only respin allows this, but the masks that change are
   not limited.
-- The A1 top's ECO is unproven on the current RTL. Its margin for
-  the A0 nets that the A1 route moves is the 272 ps slew limit of the A0
-  top's ECO stage, and the route's own remedy for an A0 net over the limit
-  (routing it again whole) has given the same layers again.
+- The A1 top's margin for the A0 nets that its route moves is the 272 ps
+  slew limit of the A0 top's ECO stage. R16's A1 route left no pin over the
+  limit, but the route's own remedy for an A0 net over it (routing it
+  again whole) has given the same layers again in R13.
+- The top's slew reading after its reroute stops the stage on a pin over
+  the library's limit, but it mends nothing: such a pin needs a change to
+  the stage before it runs again.
+- The top's clock slew at TT is 57.0 ps against 60 ps, and its own IR drop
+  on VSS is 2.358% against 2.4% (R16's sign-off run).
 - The slice meets setup at SS by 0.9 ps in R14, on a path from the
   staging register into the entry table's head register.
 - The A1 slice's patch takes the form in which the issue select enters
