@@ -242,8 +242,8 @@ named by its plusargs.
    * - DR-41
      - The split puts in a copy of the driver's cell, which is right only for a non-inverting buffer. A net driven by an inverter, a gate, a flop, a partition pin or a port would get a cell that inverts, leaves inputs open, adds a register, or cannot be copied.
      - serious
-     - The split copies the driver only where it is a buffer and puts a ``BUFx12f`` elsewhere. A net driven by a port is listed and left.
-     - The equivalence check of the top's ``signoff run`` on the ECO'd netlist, and the stage's report, which lists each inserted cell with its driver. Fixed in commit ``303b7c4``, after R9's ECO stage had run with the copy rule. R9's two nets are driven by ``BUFx24`` wire buffers, and the revised stage chose the same cells on R8's route. Equivalence of R9b passes.
+     - The split copies the driver only where it is a buffer and puts a ``BUFx12f`` elsewhere. A net driven by a port is listed and left, and a pin that drives its net (a partition's output) is never taken as a load.
+     - The equivalence check of the top's ``signoff run`` on the ECO'd netlist, and the stage's report, which lists each inserted cell with its driver. Fixed in commit ``303b7c4``, after R9's ECO stage had run with the copy rule. R9's two nets are driven by ``BUFx24`` wire buffers, and the revised stage chose the same cells on R8's route. Equivalence of R9b passes. Run R15's split took ``u_slice2`` and ``u_slice3`` ``scan_out`` pins as loads, and its top failed the structure, equivalence, RTL and constrained checks; with the guard of ``65bdf70`` R16's top passes them.
    * - DR-42
      - Nothing keeps the split off clock nets. A partition's clock feed is a chain of two-pin nets between ``BUFx12`` buffers padded to the partition's mean register arrival, and a buffer added there skews every port of that partition against the top.
      - serious
@@ -262,8 +262,8 @@ named by its plusargs.
    * - DR-45
      - The split keeps the detour instead of removing it, and adds a cell delay on a partition input path. Nothing in the stage reads the halves again after its router session.
      - moderate
-     - None in the stage. The parasitics of the rerouted database are extracted again before the repair session, which reports setup and hold, and sign-off reads both halves.
-     - Setup, hold and slew of the top's ``signoff run`` and flat timing at SS and FF. In R9b the top's slew check passes, and flat setup is +6.2 ps at SS after the finish stage's flat swaps (-15.3 ps before them, worst on an intake path into ``u_slice3`` through ``branch_1502``).
+     - The parasitics of the rerouted database are extracted again, and a session of the stage reads slew on them: it lists every pin over 272 ps and stops the stage on a pin over the library's limit (``flow/ha_top/eco_slew_reading.tcl``). The repair session reports setup and hold, and sign-off reads both halves.
+     - Setup, hold and slew of the top's ``signoff run`` and flat timing at SS and FF. In R9b the top's slew check passes, and flat setup is +6.2 ps at SS after the finish stage's flat swaps (-15.3 ps before them, worst on an intake path into ``u_slice3`` through ``branch_1502``). Run R15's top failed the slew check on 12 pins up to 415.5 ps, behind hold buffers that the reroute's repair had used as repeaters; the reading stops on those 12 pins of R15's final database, and on R16's reroute it found none over 272 ps, and the top's slew check passes.
    * - DR-46
      - The split changes the base layers at places that the detailed route decides. A1 must not add cells, and a rebuild whose route differs can place a split cell elsewhere than in the delivered A0.
      - moderate

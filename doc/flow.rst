@@ -58,7 +58,7 @@ Stages
      - ``5_2_route.odb``
    * - ``eco``
      - ``eco-LEVEL``
-     - ``flow/eco.tcl``; at the top also ``flow/ha_top/eco_reroute.tcl``
+     - ``flow/eco.tcl``; at the top also ``flow/ha_top/eco_reroute.tcl`` and ``flow/ha_top/eco_slew_reading.tcl``
      - ``5_3_eco.odb``
    * - ``finish``
      - ``final-LEVEL``
@@ -104,7 +104,12 @@ The top's ECO stage holds every pin to 272 ps of slew at SS, 85% of the
 Liberty limit, so that an A0 net that the metal-only respin's route moves
 onto more vias still meets 320 ps. It splits routed wires that are still
 over that after ``repair_design`` and routes again the nets shorted at a partition
-edge, in one router session on the whole top. Its finish stage then routes
+edge, in one router session on the whole top. That ``repair_design`` may
+not use the hold buffers (``HB*``), which are delay cells, and a pin that
+drives its net is never split off as a load. A session of its own then
+reads slew on the parasitics extracted from the rerouted database: it lists
+every pin over 272 ps in ``5_3_eco.rpt`` and stops the stage on a pin over
+its library's limit, leaving out the tie cells' nets. Its finish stage then routes
 any net that the last detailed route left with a marker in a scratch
 session, with every other net held, and swaps top cells to SLVT of the same
 footprint where flat timing of the whole agent (``sta`` on every level's
