@@ -120,14 +120,23 @@ matches ``doc/pins`` (18 PASS lines, ``runs/r16/handoff.txt``). ``make
 handoff-excerpts`` then rewrote ``runs/handoff/`` from the five sign-off
 reports named above (``HANDOFF_SIGNOFF=build/r16_reports``).
 
-CI ran from a clean clone of ``1cbd41d`` with an empty HOME: 16 of 16
-steps passed (the longest lane 451 s).
+CI ran from a clean clone with an empty HOME: 16 of 16 steps passed at
+``1cbd41d`` (451 s) and at ``f10b3bb`` (923 s, beside the release runs
+below).
+
+Release bars
+------------
+
+``signoff run --release -j 4`` at ``94bb083`` on the partitions' layouts
+of R14 and R15 (``runs/r16/release.txt``): ``ha_slice`` SIGNOFF PASS (29
+checks), ``ha_order`` SIGNOFF PASS (29 checks) and ``ha_slice_a1``
+SIGNOFF PASS (30 checks). The two tops' release runs (about an hour each)
+did not fit before landing and have not run.
 
 Not done
 --------
 
 Release 1.0 needs one ``make signoff`` from an empty build folder. One was
 started at ``1cbd41d`` (14:29, at the lowest priority, in a folder of its
-own) beside the A1 top's sign-off run. It was stopped before landing, in
-the partitions' routes, and none of its results is used here. ``signoff
-run --release`` has not run on any configuration of this run.
+own) beside the A1 top's sign-off run. It was stopped before landing, and
+none of its results is used here.

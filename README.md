@@ -79,7 +79,7 @@ Closed in runs R14 to R16:
   matches `doc/pins` (`runs/r16/handoff.txt`, `runs/handoff/`).
 - The function checks of both tops at the current RTL (`runs/r14/function.txt`).
 - CI from a clean clone with an empty HOME: 16 of 16 steps at `1cbd41d`
-  (the longest lane 451 s).
+  (451 s) and at `f10b3bb` (923 s, beside other runs).
 
 Open:
 
@@ -137,16 +137,16 @@ and every one of the project's own scripts passes. Those scripts are the
 own checks of each level, flat timing and the IR drop added across levels
 in both steppings, and the A1 base-layer XOR and scan shift.
 
-| configuration | `signoff run` (R14 to R16) |
-|---|---|
-| `ha_slice` (A0) | SIGNOFF PASS, 29 checks, at `63afbd6` |
-| `ha_order` (A0 and A1) | SIGNOFF PASS, 28 checks, at `907590f` (`--record`) |
-| `ha_top` (A0) | SIGNOFF PASS, 29 checks, at `14a2b32` (`--record`) |
-| `ha_slice_a1` | SIGNOFF PASS, 29 checks, at `11edbc8` (`--record`) |
-| `ha_top_a1` | SIGNOFF PASS, 30 checks, at `1cbd41d` (`--record`) |
+| configuration | `signoff run` (R14 to R16) | `signoff run --release` (R16, at `94bb083`) |
+|---|---|---|
+| `ha_slice` (A0) | SIGNOFF PASS, 29 checks, at `63afbd6` | SIGNOFF PASS, 29 checks |
+| `ha_order` (A0 and A1) | SIGNOFF PASS, 28 checks, at `907590f` (`--record`) | SIGNOFF PASS, 29 checks |
+| `ha_top` (A0) | SIGNOFF PASS, 29 checks, at `14a2b32` (`--record`) | not run |
+| `ha_slice_a1` | SIGNOFF PASS, 29 checks, at `11edbc8` (`--record`) | SIGNOFF PASS, 30 checks |
+| `ha_top_a1` | SIGNOFF PASS, 30 checks, at `1cbd41d` (`--record`) | not run |
 
 These runs were made on one build folder across runs R14 to R16, each at
-its own commit; `signoff run --release` has not run on them. A `make -k
+its own commit (`runs/r16/release.txt` for the release bars). A `make -k
 signoff` from an empty build folder was started at `1cbd41d` beside the
 A1 top's sign-off run and stopped before this landing, with its partitions'
 flows unfinished; its folder is not part of any figure here.
