@@ -130,13 +130,15 @@ Release bars
 ``signoff run --release -j 4`` at ``94bb083`` on the partitions' layouts
 of R14 and R15 (``runs/r16/release.txt``): ``ha_slice`` SIGNOFF PASS (29
 checks), ``ha_order`` SIGNOFF PASS (29 checks) and ``ha_slice_a1``
-SIGNOFF PASS (30 checks). The two tops' release runs (about an hour each)
-did not fit before landing and have not run.
+SIGNOFF PASS (30 checks). ``signoff run signoff/ha_top.toml --release -j 6``
+at ``c001239`` (15:34 to 16:37): SIGNOFF PASS (30 checks). The A1 top's
+release run did not fit before landing and has not run.
 
 Not done
 --------
 
 Release 1.0 needs one ``make signoff`` from an empty build folder. One was
 started at ``1cbd41d`` (14:29, at the lowest priority, in a folder of its
-own) beside the A1 top's sign-off run. It was stopped before landing, and
-none of its results is used here.
+own) beside the A1 top's sign-off run. It was stopped at 16:38, after the
+slice's and the A1 slice's flows, with ``ha_order``'s in its last stages, before the
+top's layout began, and none of its results is used here.

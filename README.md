@@ -137,19 +137,20 @@ and every one of the project's own scripts passes. Those scripts are the
 own checks of each level, flat timing and the IR drop added across levels
 in both steppings, and the A1 base-layer XOR and scan shift.
 
-| configuration | `signoff run` (R14 to R16) | `signoff run --release` (R16, at `94bb083`) |
+| configuration | `signoff run` (R14 to R16) | `signoff run --release` (R16, at `94bb083` unless named) |
 |---|---|---|
 | `ha_slice` (A0) | SIGNOFF PASS, 29 checks, at `63afbd6` | SIGNOFF PASS, 29 checks |
 | `ha_order` (A0 and A1) | SIGNOFF PASS, 28 checks, at `907590f` (`--record`) | SIGNOFF PASS, 29 checks |
-| `ha_top` (A0) | SIGNOFF PASS, 29 checks, at `14a2b32` (`--record`) | not run |
+| `ha_top` (A0) | SIGNOFF PASS, 29 checks, at `14a2b32` (`--record`) | SIGNOFF PASS, 30 checks, at `c001239` |
 | `ha_slice_a1` | SIGNOFF PASS, 29 checks, at `11edbc8` (`--record`) | SIGNOFF PASS, 30 checks |
-| `ha_top_a1` | SIGNOFF PASS, 30 checks, at `1cbd41d` (`--record`) | not run |
+| `ha_top_a1` | SIGNOFF PASS, 30 checks, at `1cbd41d` (`--record`) | not run (no time left before landing) |
 
 These runs were made on one build folder across runs R14 to R16, each at
 its own commit (`runs/r16/release.txt` for the release bars). A `make -k
 signoff` from an empty build folder was started at `1cbd41d` beside the
-A1 top's sign-off run and stopped before this landing, with its partitions'
-flows unfinished; its folder is not part of any figure here.
+A1 top's sign-off run and stopped before this landing, after the slice's
+and the A1 slice's flows, with `ha_order`'s in its last stages; the top's layout had not
+begun. Its folder is not part of any figure here.
 
 ## What the project has
 
